@@ -1,0 +1,189 @@
+Chiffchaff-ICD interface
+========================
+
+This document gives what is seen at the ports and registers of ``icd_top``,
+and at the ports of the hardened tile ``icd_tile``, fully enough to verify
+from. The algorithm and number formats are in the Chiffchaff-ICD
+specification. All cycle counts are rising edges of the named clock.
+
+Ports of icd_top
+----------------
+
+=============  ====  =====  ===========================================================
+Port           Dir   Width  Description
+=============  ====  =====  ===========================================================
+clk_core       in    1      Core clock, 900 MHz (1.111 ns)
+clk_cfg        in    1      Register clock, 250 MHz, asynchronous to clk_core
+rst_core_n     in    1      Core reset, active low, asynchronous at the pin
+rst_cfg_n      in    1      Register-port reset, active low, asynchronous at the pin
+sr_valid       in    1      Soft-read beat offered
+sr_ready       out   1      Soft-read beat accepted when both are high at a clk_core edge
+sr_data        in    128    Bits [8t+3:8t] the cell's code and [8t+7:8t+4] the neighbour's code, for tile t
+llr_valid      out   1      LLR beat offered
+llr_ready      in    1      LLR beat taken when both are high at a clk_core edge
+llr_data       out   240    Bits [15t+14:15t] tile t: bit 0's LLR in [15t+4:15t], bit 1's in [15t+9:15t+5], bit 2's in [15t+14:15t+10]
+cfg_req        in    1      Register request, four-phase, clk_cfg
+cfg_we         in    1      1 for a write, 0 for a read
+cfg_addr       in    16     Byte address, bits [1:0] ignored
+cfg_wdata      in    32     Write data
+cfg_ack        out   1      Access done
+cfg_rdata      out   32     Read data, valid while cfg_ack is high
+scan_en        in    1      Scan shift enable, 0 in functional mode
+scan_in        in    208    Scan chain inputs
+scan_out       out   208    Scan chain outputs
+=============  ====  =====  ===========================================================
+
+Every output is driven from a flop. Both valid/ready ports follow the usual
+rule: a beat moves at an edge where valid and ready are both high, and an
+offered beat (valid high) is held unchanged until it moves.
+
+Soft reads and LLRs
+-------------------
+
+A wordline is split into sixteen segments of SEG_LEN cells, one for each
+tile, in bitline order (tile t owns bitlines t x SEG_LEN to
+(t + 1) x SEG_LEN - 1). Soft-read beat i of a wordline carries cell i of every
+segment, and LLR beat i carries the LLRs of those sixteen cells. LLR beats
+leave in the order in which their soft reads were accepted, one LLR beat for
+each soft-read beat. A 16 KB wordline is 131,072 cells, so 8,192 beats at
+SEG_LEN = 8192.
+
+Wordlines follow each other without any marker. The block counts beats and
+starts a new wordline after SEG_LEN beats. Clearing CTRL.run stops the block
+from accepting the first beat of the next wordline. The beats of the current
+wordline are still accepted.
+
+When no beat stalls, the LLR beat of a soft-read beat accepted at edge e is
+offered from edge e + L, with L = 4W + 12 (76 at W = 16), and the sixteen
+cells of a beat leave together. The latency is fixed. A stall on either port
+delays the beats behind it but never reorders or drops one.
+
+Between wordlines the block pads the last window of each segment and then
+drains. While it pads to a window boundary sr_ready is low, so a gap between
+two wordlines costs up to W - 1 cycles more than the gap itself. Inside a
+wordline the block waits for input and adds nothing.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on clk_cfg:
+
+#. The controller sets cfg_we, cfg_addr and cfg_wdata and raises cfg_req. It
+   holds all four until cfg_ack is seen high.
+#. The block performs the access in the core domain and raises cfg_ack. For a
+   read, cfg_rdata holds the data while cfg_ack is high.
+#. The controller lowers cfg_req.
+#. The block lowers cfg_ack. The controller may raise cfg_req again from the
+   next edge on.
+
+Inside, the request and a completion flag cross between the domains as levels,
+each through a two-flop synchroniser. The clk_cfg side captures the address
+and data when it starts an access, latches completion, and holds cfg_ack until
+cfg_req falls. It drops its own request as soon as completion is latched, and
+starts the next access only after the synchronised completion has stayed low
+for four clk_cfg cycles.
+
+Because of this the block never acknowledges an access that has not reached
+the core. If the core is reset during an access, the access waits until the
+core leaves reset and is then performed. A read may be performed twice in that
+case, which has no side effect. A write may be performed twice with the same
+data.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Unused bits read as 0.
+Addresses that are not listed read as 0 and ignore writes.
+
+=================  ========  ========  ============  ==========================================================
+Address            Name      Access    Reset         Fields
+=================  ========  ========  ============  ==========================================================
+0x0000             CTRL      rw        0             [0] run. 1 lets wordlines in
+0x0004             STATUS    ro, w1c   0             [0] busy (ro), [1] refused (w1c)
+0x0008             SEG_LEN   rw, idle  8192          [15:0] cells per segment, 0 means 65,536
+0x000C             PARAM     ro        W             [4:0] window length W
+0x0040 + 4t        COEF[t]   rw, idle  0             [5:0] coupling coefficient of tile t, signed, t = 0 to 15
+0x0100 + 4i        TRD[i]    rw, idle  none          [7:0] read level for code i, signed, i = 0 to 15
+0x0140 + 4i        TNB[i]    rw, idle  none          [7:0] neighbour level for code i, signed
+0x0200 + 4a        LEVEL[a]  rw, idle  none          [7:0] expected level E[p][c], signed, a = 8p + c
+=================  ========  ========  ============  ==========================================================
+
+STATUS.busy is 1 while CTRL.run is 1 or while any accepted soft-read beat has
+an LLR beat that has not yet left the llr port. Registers marked idle can be
+written only while busy is 0. A write to one of them while busy is
+acknowledged, changes nothing, and sets STATUS.refused. Writing 1 to
+STATUS.refused clears it. Reads are always performed.
+
+A LEVEL write also reaches the tiles' own copies of the table. CTRL, STATUS,
+SEG_LEN and COEF are reset by the core reset. TRD, TNB and LEVEL have no reset
+and keep their contents through a core reset, so they must be written after
+power-up before the first wordline.
+
+Resets and clocks
+-----------------
+
+Each reset pin passes a two-flop synchroniser in its own domain. A reset of one
+domain alone resets only that domain.
+
+The core domain is in reset from the second clk_core edge at which rst_core_n
+has been sampled low until the eighth clk_core edge after rst_core_n is first
+sampled high again. Any pulse that is sampled at least once therefore holds the
+core in reset for at least eight cycles. The stretch outlasts the reset's path
+through the distribution registers to the tiles, so no LLR of a cell accepted
+before the reset leaves the block after it. While the core is in reset
+sr_ready and llr_valid are 0, every cell in flight and every buffered LLR beat
+is discarded, and a register access waits without acknowledge.
+
+The register domain is in reset from the second clk_cfg edge at which
+rst_cfg_n has been sampled low until the second clk_cfg edge after it is
+sampled high. While it is in reset cfg_ack is 0. An access that was under way
+is dropped, and a write may or may not have been performed. The controller
+starts it again after the reset.
+
+After power-up both resets must be asserted for at least two cycles of their
+own clock while the clock runs.
+
+In functional mode clk_core runs at 900 MHz, clk_cfg at 250 MHz and scan_en is
+0. In shift mode both clocks run at 100 MHz and scan_en is 1.
+
+Ports of icd_tile
+-----------------
+
+Every tile input and output passes a flop at the pin.
+
+=============  ====  =====  ==========================================================
+Port           Dir   Width  Description
+=============  ====  =====  ==========================================================
+clk_core       in    1      Core clock
+ctl_rst        in    1      Synchronous reset, active high
+ctl_adv        in    1      Advance: one cell or pad enters with each advance
+cr_data        in    10     Corrected read y, signed
+cr_first       in    1      First cell of a segment
+cr_last        in    1      Last real cell of a segment
+cr_pad         in    1      Pad cell, which produces no LLR
+lt_we          in    1      Level-table write
+lt_addr        in    6      Level-table address a = 8p + c
+lt_data        in    8      Level-table entry, signed
+llr_data       out   15     Bit 0's LLR in [4:0], bit 1's in [9:5], bit 2's in [14:10]
+llr_valid      out   1      High for exactly one cycle for each new LLR beat
+scan_en        in    1      Scan shift enable
+scan_in        in    48     Scan chain inputs
+scan_out       out   48     Scan chain outputs
+=============  ====  =====  ==========================================================
+
+All tile stages step on the advance registered at the pin and hold otherwise.
+The LLR of a non-pad cell presented with ctl_adv = 1 leaves with llr_valid = 1
+after exactly 4W + 7 advances when every cycle advances. llr_valid is low in
+every cycle in which the tile holds, and during ctl_rst. A segment starts only
+at window step 0, and the tile asserts this. A tile reset clears the step and
+slot counters and the per-window valid bits, so no cell written before the
+reset produces an LLR after it. The level-table copy has no reset.
+
+Scan chains
+-----------
+
+Chains 0 to 191 run through the tiles: chain 48 x row + k enters chain k of tile
+(row, 0) and passes through tiles (row, 1), (row, 2) and (row, 3), west to east.
+Chains 192 to 206 hold the top's own clk_core flops and chain 207 its clk_cfg
+flops. Each tile chain holds at most 125 flops and each top-level chain at most
+500.
