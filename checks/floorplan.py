@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+"""Hold a placed level and its flow settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+
+TILE_INPUTS = ("clk_core", "ctl_", "cr_", "lt_", "scan_en", "scan_in")
+TILE_OUTPUTS = ("llr_", "scan_out")
+TOP_SIDES = (
+    ("sr_", "W"), ("scan_in", "W"),
+    ("llr_", "E"), ("scan_out", "E"),
+    ("cfg_", "S"), ("clk_", "S"), ("rst_", "S"), ("scan_en", "S"),
+)
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def read_lef_cells(paths):
+    cells = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                cells[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+            elif name and words[0] == "SIZE":
+                cells[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "CLASS" and not cells[name]["class"]:
+                cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                cells[name]["pins"][pin] = words[1]
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return cells
+
+
+def read_def(path):
+    design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
+              "blockages": 0, "wire_layers": set()}
+    text = open(path, errors="replace").read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if match:
+        design["units"] = float(match.group(1))
+    units = design["units"]
+    match = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not match:
+        raise SystemExit(f"{path}: no DIEAREA")
+    design["die"] = tuple(int(value) / units for value in match.groups())
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = row.groups()
+        design["rows"].append((site, int(x) / units, int(y) / units, int(count_x), int(step_x) / units))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        design["components"][words[1]] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in (section.group(1).split(";\n") if section else []):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = words[1].replace("\\", "")
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        special = "+ SPECIAL" in entry or "USE POWER" in entry or "USE GROUND" in entry
+        design["pins"][name] = {
+            "direction": direction.group(1) if direction else "",
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "special": special,
+        }
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for entry in (section.group(1).split(";\n") if section else []):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+ ROUTED")[0])
+        design["nets"][words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                                                      for inst, pin in connections]
+        for layer in re.findall(r"(?:ROUTED|NEW) (M\d)", entry):
+            design["wire_layers"].add(layer)
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        design["blockages"] = section.group(1).count("- PLACEMENT")
+    return design
+
+
+def edge_of(x, y, die, tolerance=0.5):
+    x0, y0, x1, y1 = die
+    if abs(x - x0) <= tolerance:
+        return "W"
+    if abs(x - x1) <= tolerance:
+        return "E"
+    if abs(y - y0) <= tolerance:
+        return "S"
+    if abs(y - y1) <= tolerance:
+        return "N"
+    return "inside"
+
+
+class Findings:
+    def __init__(self):
+        self.failures = []
+        self.lines = []
+
+    def check(self, name, passed, detail):
+        self.lines.append(f"{'pass' if passed else 'FAIL'}  {name}: {detail}")
+        if not passed:
+            self.failures.append(name)
+
+
+def check_pins(design, level, findings):
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["x"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        edge = edge_of(pin["x"], pin["y"], design["die"])
+        if level == "icd_tile":
+            want = "W" if name.startswith(TILE_INPUTS) else "E" if name.startswith(TILE_OUTPUTS) else None
+        else:
+            want = next((side for prefix, side in TOP_SIDES if name.startswith(prefix)), None)
+        if want is None:
+            wrong.append(f"{name} has no rule")
+        elif edge != want:
+            wrong.append(f"{name} on {edge}, wanted {want}")
+    count = sum(1 for pin in design["pins"].values() if not pin["special"])
+    findings.check("pin sides", count > 0 and not wrong,
+                   f"{count} signal pins, {len(wrong)} misplaced" + ("; " + "; ".join(wrong[:5]) if wrong else ""))
+
+
+def check_utilisation(design, cells, target, tolerance, findings):
+    core = sum(count * step for _, _, _, count, step in design["rows"]) * 0.270
+    area = 0.0
+    for component in design["components"].values():
+        cell = cells.get(component["master"])
+        if cell is None or not cell["class"].startswith("CORE") or "FILL" in component["master"].upper():
+            continue
+        if "DECAP" in component["master"].upper():
+            continue
+        area += cell["size"][0] * cell["size"][1]
+    percent = 100.0 * area / core if core else 0.0
+    findings.check("utilisation", core > 0 and abs(percent - target) <= tolerance,
+                   f"{percent:.1f} % of a {core:.0f} um2 core (target {target} +/- {tolerance})")
+    return percent
+
+
+def check_placed(design, findings):
+    unplaced = [name for name, component in design["components"].items() if component["status"] == "UNPLACED"]
+    findings.check("placement", bool(design["components"]) and not unplaced,
+                   f"{len(design['components'])} instances, {len(unplaced)} unplaced")
+
+
+def trace_chains(design, cells, prefix_in="scan_in", prefix_out="scan_out"):
+    loads = {}
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                continue
+            master = design["components"].get(inst, {}).get("master")
+            direction = cells.get(master, {}).get("pins", {}).get(pin, "")
+            if direction == "OUTPUT":
+                drivers[(inst, pin)] = net
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    output_net = {inst: net for (inst, pin), net in drivers.items()}
+    port_nets = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                port_nets.setdefault(pin, []).append(net)
+    chains = {}
+    inputs = sorted((name for name in design["pins"] if name.startswith(prefix_in)),
+                    key=lambda name: int(re.sub(r"\D", "", name) or 0))
+    for port in inputs:
+        flops = []
+        nets = port_nets.get(port, [])
+        net = nets[0] if nets else None
+        seen = set()
+        end = None
+        while net and net not in seen:
+            seen.add(net)
+            outs = [name for inst, name in design["nets"].get(net, []) if inst == "PIN" and name.startswith(prefix_out)]
+            step = [(inst, pin) for inst, pin in loads.get(net, []) if pin == "SI"]
+            through = [(inst, pin) for inst, pin in loads.get(net, [])
+                       if re.match(r"(BUF|HB\dx)", design["components"].get(inst, {}).get("master", ""))]
+            if step:
+                flops.append(step[0][0])
+                net = output_net.get(step[0][0])
+            elif through and not outs:
+                net = output_net.get(through[0][0])
+            else:
+                end = outs[0] if outs else None
+                break
+        chains[port] = (flops, end)
+    return chains
+
+
+def check_chains(design, cells, level, findings):
+    chains = trace_chains(design, cells)
+    wanted = 48 if level == "icd_tile" else 16
+    limit = 125 if level == "icd_tile" else 500
+    real = {port: value for port, value in chains.items() if value[0]}
+    if level == "icd_top":
+        real = {port: value for port, value in real.items() if int(re.sub(r"\D", "", port)) >= 192}
+    lengths = [len(flops) for flops, _ in real.values()]
+    open_ends = [port for port, (flops, end) in real.items() if end is None]
+    backwards = []
+    for port, (flops, _) in real.items():
+        first = design["components"][flops[0]]["x"]
+        last = design["components"][flops[-1]]["x"]
+        if level == "icd_tile" and last < first:
+            backwards.append(port)
+    passed = len(real) == wanted and lengths and max(lengths) <= limit and not open_ends and not backwards
+    detail = (f"{len(real)} chains (want {wanted}), longest {max(lengths) if lengths else 0} flops (limit {limit}), "
+              f"{len(open_ends)} not reaching a scan output, {len(backwards)} running east to west")
+    findings.check("scan chains", bool(passed), detail)
+
+
+def check_layers(settings_text, design, top_layer, findings):
+    match = re.search(r"set_routing_layers\s+.*-signal\s+\S+-(M\d)", settings_text) or \
+        re.search(r"MAX_ROUTING_LAYER\D*(M\d)", settings_text) or \
+        re.search(r"max_routing_layer\s+(M\d)", settings_text)
+    declared = match.group(1) if match else None
+    findings.check("routing layers (settings)", declared == top_layer,
+                   f"settings route signals up to {declared}, the level's top layer is {top_layer}")
+    above = [layer for layer in design["wire_layers"] if LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_layer)]
+    pins_above = [name for name, pin in design["pins"].items()
+                  if not pin["special"] and pin["layer"] and LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index(top_layer)]
+    findings.check("routing layers (layout)", not above and not pins_above,
+                   f"signal wires above {top_layer}: {sorted(above) or 'none'}, pins above: {len(pins_above)}")
+
+
+def check_tile_array(design, cells, findings):
+    tiles = {name: comp for name, comp in design["components"].items() if comp["master"] == "icd_tile"}
+    findings.check("tile count", len(tiles) == 16, f"{len(tiles)} tiles placed")
+    if not tiles:
+        return
+    width, height = cells.get("icd_tile", {}).get("size", (0.0, 0.0))
+    orients = {comp["orient"] for comp in tiles.values()}
+    findings.check("tile orientation", len(orients) == 1, f"orientations {sorted(o or '-' for o in orients)}")
+    xs = sorted({round(comp["x"], 3) for comp in tiles.values() if comp["x"] is not None})
+    ys = sorted({round(comp["y"], 3) for comp in tiles.values() if comp["y"] is not None})
+    array = len(xs) == 4 and len(ys) == 4
+    findings.check("tile array", array, f"{len(xs)} columns x {len(ys)} rows")
+    if array and width and height:
+        gaps = [xs[i + 1] - xs[i] - width for i in range(3)] + [ys[i + 1] - ys[i] - height for i in range(3)]
+        findings.check("channel widths", all(0.0 < gap <= 10.0 + 1e-6 for gap in gaps),
+                       "channels " + ", ".join(f"{gap:.2f}" for gap in gaps) + " um (limit 10)")
+    findings.check("channel keep-outs", design["blockages"] > 0, f"{design['blockages']} placement blockages")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=["icd_tile", "icd_top"])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True, help="the level's flow settings file")
+    parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF files")
+    parser.add_argument("--utilisation", type=float, default=62.0)
+    parser.add_argument("--tolerance", type=float, default=2.0)
+    parser.add_argument("--no-chains", action="store_true", help="for a layout from before stitching")
+    arguments = parser.parse_args()
+
+    for path in [arguments.def_file, arguments.settings] + arguments.lef:
+        if not os.path.isfile(path):
+            print(f"FAIL  input: {path} is missing")
+            return 1
+    cells = read_lef_cells(arguments.lef)
+    design = read_def(arguments.def_file)
+    settings = open(arguments.settings).read()
+    findings = Findings()
+
+    check_placed(design, findings)
+    check_pins(design, arguments.level, findings)
+    if arguments.level == "icd_tile":
+        check_utilisation(design, cells, arguments.utilisation, arguments.tolerance, findings)
+        check_layers(settings, design, "M6", findings)
+    else:
+        check_layers(settings, design, "M7", findings)
+        check_tile_array(design, cells, findings)
+    if arguments.no_chains:
+        findings.lines.append("skip  scan chains: not stitched at this stage (--no-chains)")
+    else:
+        check_chains(design, cells, arguments.level, findings)
+
+    print("\n".join(findings.lines))
+    print(f"{len(findings.lines) - len(findings.failures)} passed, {len(findings.failures)} failed")
+    return 1 if findings.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

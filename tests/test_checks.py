@@ -1,0 +1,120 @@
+"""The project's own layout checks, each run on a good and a bad layout."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+LEF = """MACRO SDFHx1_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 1.0 BY 0.27 ;
+  PIN SI
+    DIRECTION INPUT ;
+  END SI
+  PIN QN
+    DIRECTION OUTPUT ;
+  END QN
+END SDFHx1_ASAP7_75t_R
+MACRO BUFx2_ASAP7_75t_SL
+  CLASS CORE ;
+  SIZE 0.5 BY 0.27 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END BUFx2_ASAP7_75t_SL
+"""
+
+
+def tile_def(utilised_flops, pin_x_out=10000, chains=48, flops_per_chain=2, backwards=False, slvt_buffers=0):
+    """A 10 x 10 um tile: 37 rows of 10 um, chains of scan flops between scan_in[k] and scan_out[k]."""
+    components = []
+    nets = []
+    pins = []
+    for k in range(chains):
+        names = [f"f_{k}_{i}" for i in range(flops_per_chain)]
+        for i, name in enumerate(names):
+            x = (i if not backwards else flops_per_chain - i) * 1000
+            components.append(f"- {name} SDFHx1_ASAP7_75t_R + PLACED ( {x} {k * 100} ) N ;")
+        nets.append(f"- si_{k} ( PIN scan_in[{k}] ) ( {names[0]} SI ) ;")
+        for i in range(len(names) - 1):
+            nets.append(f"- c_{k}_{i} ( {names[i]} QN ) ( {names[i + 1]} SI ) ;")
+        nets.append(f"- so_{k} ( {names[-1]} QN ) ( PIN scan_out[{k}] ) ;")
+        pins.append(f"- scan_in[{k}] + NET si_{k} + DIRECTION INPUT + LAYER M4 + PLACED ( 0 {k * 100} ) N ;")
+        pins.append(f"- scan_out[{k}] + NET so_{k} + DIRECTION OUTPUT + LAYER M4 + PLACED ( {pin_x_out} {k * 100} ) N ;")
+    for index in range(utilised_flops - chains * flops_per_chain):
+        components.append(f"- extra_{index} SDFHx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;")
+    for index in range(slvt_buffers):
+        components.append(f"- fast_{index} BUFx2_ASAP7_75t_SL + PLACED ( 0 0 ) N ;")
+    rows = "\n".join(f"ROW row_{r} asap7sc7p5t 0 {r * 270} N DO 1000 BY 1 STEP 10 0 ;" for r in range(37))
+    return f"""VERSION 5.8 ;
+DESIGN icd_tile ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+{rows}
+COMPONENTS {len(components)} ;
+{chr(10).join(components)}
+END COMPONENTS
+PINS {len(pins)} ;
+{chr(10).join(pins)}
+END PINS
+NETS {len(nets)} ;
+{chr(10).join(nets)}
+END NETS
+END DESIGN
+"""
+
+
+def run(tmp_path, name, text, *extra):
+    lef = tmp_path / "cells.lef"
+    lef.write_text(LEF)
+    settings = tmp_path / "settings.tcl"
+    settings.write_text("set_routing_layers -signal M2-M6\n")
+    layout = tmp_path / f"{name}.def"
+    layout.write_text(text)
+    result = subprocess.run([sys.executable, str(ROOT / "checks/floorplan.py"), "--level", "icd_tile",
+                             "--def", str(layout), "--settings", str(settings), "--lef", str(lef), *extra],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_good_tile_passes(tmp_path):
+    # 62 % of 37 rows x 10 um x 0.27 um = 61.9 um2 of 1 x 0.27 flops
+    code, out = run(tmp_path, "good", tile_def(229))
+    assert code == 0, out
+
+
+def test_output_on_west_edge_fails(tmp_path):
+    code, out = run(tmp_path, "pins", tile_def(229, pin_x_out=0))
+    assert code == 1 and "FAIL  pin sides" in out
+
+
+def test_crowded_tile_fails(tmp_path):
+    code, out = run(tmp_path, "full", tile_def(300))
+    assert code == 1 and "FAIL  utilisation" in out
+
+
+def test_long_or_backward_chain_fails(tmp_path):
+    code, out = run(tmp_path, "long", tile_def(48 * 130, flops_per_chain=130), "--tolerance", "1000")
+    assert code == 1 and "FAIL  scan chains" in out
+    code, out = run(tmp_path, "back", tile_def(229, backwards=True))
+    assert code == 1 and "FAIL  scan chains" in out
+
+
+def test_missing_chains_fail(tmp_path):
+    code, out = run(tmp_path, "few", tile_def(229, chains=40, flops_per_chain=2))
+    assert code == 1 and "FAIL  scan chains" in out
+
+
+def test_vt_mix(tmp_path):
+    good = tmp_path / "good.def"
+    good.write_text(tile_def(229, slvt_buffers=20))
+    bad = tmp_path / "bad.def"
+    bad.write_text(tile_def(229, slvt_buffers=200))
+    check = [sys.executable, str(ROOT / "checks/vt_mix.py"), "--def"]
+    assert subprocess.run(check + [str(good)], capture_output=True).returncode == 0
+    result = subprocess.run(check + [str(bad)], capture_output=True, text=True)
+    assert result.returncode == 1 and "FAIL  SLVT" in result.stdout
