@@ -1,0 +1,181 @@
+Chiffchaff-ICD design review
+============================
+
+Before any design work the architecture plan was reviewed against the
+requirements alone. Concrete cases were worked through it step by step:
+ordinary operation, limits, errors and mode changes, and the budgets (area and
+pin counts against the floorplan, timing across boundaries and corners, clocks
+and power). Only faults that could be shown with a failing case were kept.
+Findings DR-1 to DR-11 come from that review and R2-1 to R2-3 from a second
+pass over the fixed plan. The plan was then fixed, and the Chiffchaff-ICD
+specification states the result.
+
+Each row names the test or run that covers it. The bench runs belong to the
+top-level testbench (``icd_top_tb``) or to the tile testbench
+(``icd_tile_tb``). At the time of writing none of these runs, the trial
+synthesis or sign-off has been made, so no row is closed yet. Each result will
+be recorded in runs/.
+
+DR-5 also depends on W. At W = 12 the model's own tests cover the padding and
+window alignment (random streams at W from 12 to 24, and test cases written at
+W = 12, 16 and 24), and they pass at the time of writing. They do not exercise
+the top's padding in the RTL. The RTL's ``gaps`` run with W = 12: not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-1
+     - With the advance registered once in the top and again at the tile
+       pins, llr_ready low for one cycle makes the tile output register hold
+       one cycle after the collection register, so one beat is lost and the
+       next is captured twice, on every bubble.
+     - high
+     - Every lockstep stage uses the advance delayed to its own position, and
+       the collection register and output buffer capture on the tiles'
+       llr_valid.
+     - ``stalls`` (two seeds) and ``gaps``, with random llr_ready and
+       sr_valid gaps down to one cycle, bit-exact against the model. Tile
+       bench with random advance gaps.
+   * - DR-2
+     - Beats keep arriving for several cycles after the advance falls. A
+       two-entry output buffer then either cuts the rate to two beats in five
+       or overwrites beats, and room for every LLR in flight would take 76
+       beats (18,240 flops).
+     - high
+     - The advance is asserted only while at least R entries are free, and
+       the buffer holds R + 1 beats. R is derived from the RTL and stated in
+       the Chiffchaff-ICD interface document.
+     - ``ready_hold`` (llr_ready low for 1 to 20 cycles at every phase) and
+       ``workload`` (wordline_cycles at full rate).
+   * - DR-3
+     - At power-up the advance registers reset to 0, so counters and valid
+       bits behind clock gates enabled by the advance get no edge and stay
+       unknown. A reset in mid-slot at step 7 leaves the step counters at 7
+       and shifts every later window.
+     - high
+     - Every clock gate's enable is the advance (or a buffer entry's write
+       enable) or the synchronous reset.
+     - The four-state reset simulation. ``core_reset`` (reset in mid-slot,
+       then a full wordline against the model). Tile bench mid-stream tile
+       reset.
+   * - DR-4
+     - The sample, window and reorder buffers have no reset. After a core
+       reset in mid-wordline, slots 0 to 3 read windows written before it,
+       and up to 64 stale beats leave the port.
+     - high
+     - One valid bit per sample-buffer window, cleared by the reset, so
+       nothing written before a reset produces an LLR after it.
+     - ``core_reset`` (reset in mid-traffic, then a new wordline, with the
+       count of LLR beats checked exactly). Tile bench mid-stream tile reset.
+   * - DR-5
+     - At W = 16 the last cell of wordline 1 is accepted, sr_valid stays low
+       for five cycles and the drain sends five pads. Wordline 2's first cell
+       then reaches the tiles at step 5, which either cuts off windows of
+       wordline 1 or shifts every window of wordline 2.
+     - high
+     - A segment starts only on a window boundary. The top pads to the
+       boundary with sr_ready low, and the tile asserts that cr_first falls
+       on step 0.
+     - ``gaps`` (gaps of 1 to 2W cycles between wordlines) and ``aligned``
+       at W = 16. At W = 12 the model's tests, and the run with W = 12: not
+       yet run.
+   * - DR-6
+     - Counted at the fewest kit cells, the tile's units need about 32,000
+       cells and 4,400 um2, which is 73% of the first 78 um outline instead
+       of 62%.
+     - high
+     - The specification carries a cell estimate per unit. The trial
+       synthesis counts each unit, W is set to come nearest 25,000 cells, and
+       the outline follows at 62%.
+     - Trial synthesis record in runs/.
+   * - DR-7
+     - SEG_LEN written in mid-wordline to a value below the current count
+       means that the segment end is never seen. Wordlines fuse, run never
+       clears, and every table write is refused.
+     - medium
+     - SEG_LEN may be written only while idle, with the same
+       refuse-and-flag rule as the tables.
+     - ``registers`` (SEG_LEN written while busy, STATUS.refused and
+       unchanged results checked).
+   * - DR-8
+     - The reset synchroniser clears sr_ready only at the third edge after
+       rst_core_n falls, so up to three transfers are accepted and then
+       discarded. cfg_ack can rise in the first two clk_cfg cycles of
+       rst_cfg_n.
+     - medium
+     - Each domain is in reset from the second edge of its clock at which
+       its pin has been sampled low, and ready, valid and acknowledge are low
+       exactly while it is in reset. The
+       release edges are stated in the specification (see R2-1 for the core).
+     - ``core_reset`` and ``cfg_reset`` (each reset alone in mid-traffic,
+       checked at those edges, and an access in the first cycle after each
+       reset ends).
+   * - DR-9
+     - The parallel compare loop at SS with real fanout takes about 1,030 ps
+       clock to D in RVT against 1,051 ps available before the 5% derate, so
+       it cannot close in RVT.
+     - medium
+     - The loops are budgeted in LVT from synthesis and the rest stays RVT,
+       with a Vt count per unit that shows RVT at least 35% and SLVT at most
+       25%.
+     - Trial synthesis record in runs/ (placed timing at SS and the Vt count
+       per unit).
+   * - DR-10
+     - With the top fed from bumps 50 um apart, a top grid up to M9 was
+       estimated to drop 1.3 to 2.7%, far more than a block's own grid. An
+       even split of 1.5% for each level leaves the top short.
+     - medium
+     - The tile gets 1.0% and the top 2.0% in the locked limits, and the top
+       is computed with feeds at a 50 um bump pattern for each rail.
+     - Sign-off ir at both levels and the project's own sum of the two
+       drops.
+   * - DR-11
+     - The pads at a segment's end make a wordline's cost depend on W: 8,192
+       cycles at W = 16, 8,196 at W = 12, 8,208 at W = 24 and 8,211 at
+       W = 21 or 23.
+     - medium
+     - Not changed. Windows that run on through the stream would make a
+       wordline's LLRs depend on what was streamed before it, which
+       bit-exact results against the model rule out. The cost is zero at
+       W = 16, at most 0.23% elsewhere, and every W meets 8,270 cycles.
+     - ``workload`` (wordline_cycles at the chosen W).
+   * - R2-1
+     - A core reset of one or two cycles ends in the top before it has
+       reached the tiles through the distribution and pin registers, so old
+       LLR beats leave the port and the next wordline is shifted.
+     - high
+     - The core reset is stretched to at least eight cycles, longer than its
+       path to the tiles, with sr_ready and llr_valid low. The core leaves
+       reset at the eighth rising edge after rst_core_n is first sampled
+       high.
+     - ``core_reset``, with pulses of one and two cycles in mid-traffic, no
+       old beat leaving, and the next wordline bit-exact.
+   * - R2-2
+     - A core reset during a register access clears the core's done level
+       while the cfg side still waits. The done of the interrupted access,
+       still in the synchroniser, can then be taken for the done of the next
+       access, which is acknowledged without being performed.
+     - high
+     - The cfg side latches completion, holds cfg_ack until cfg_req falls
+       and drops its request at once. It starts another access only after
+       the synchronised done has stayed low for four clk_cfg cycles. A
+       repeated access is harmless.
+     - ``reset_during_access``.
+   * - R2-3
+     - If tile stages use copies of the advance at different delays, or
+       llr_valid stays high while a tile holds, tile and top disagree on
+       llr_valid and on the beats after a stall, so a beat is counted twice
+       or missed.
+     - high
+     - All tile stages share the advance registered at the tile pin.
+       llr_valid is high for exactly one cycle per new beat and low while
+       the tile holds.
+     - Tile bench on tile_stream and tile_typical with random advance gaps
+       (LLRs and the number of llr_valid cycles checked exactly). ``stalls``
+       (two seeds).

@@ -1,0 +1,608 @@
+Chiffchaff-ICD specification
+============================
+
+Chiffchaff-ICD is the two-dimensional intercell-interference soft detector of
+the SSD controller. The controller calls it on soft-decode retries and carries
+two of them, one per ECC cluster. For every cell of a TLC wordline it takes a
+4-bit soft-read code of the cell and one of the same bitline in the neighbour
+wordline, and it returns max-log a posteriori LLRs for the cell's three bits,
+which go to the LDPC decoder.
+
+The block is one hard macro on ASAP7 at 900 MHz. It has two levels: the top
+``icd_top`` and sixteen copies of one hardened tile ``icd_tile`` in a 4 x 4
+array, about 412,000 placed cells in all and no SRAMs. The wordline is cut into
+sixteen segments in bitline order, and each tile runs an eight-state trellis
+along its own segment, one cell per cycle. The top translates the codes,
+removes the coupling from the neighbour wordline, feeds the tiles in lockstep
+and collects their LLRs, sixteen cells per cycle in and out.
+
+Ports, registers, resets and handshakes at cycle level are given in the
+Chiffchaff-ICD interface document and are not repeated here. This document
+gives the algorithm and number formats that the model (``model/icd_model.py``)
+and the RTL are held to bit for bit, the structure of both levels, and the
+physical plan.
+
+Algorithm and number formats
+----------------------------
+
+Translation and coupling
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each code goes through one of two 16-entry tables of 8-bit signed values, TRD
+for the cell's own code and TNB for the neighbour's code. The neighbour's
+value is scaled by the tile's coupling coefficient and subtracted from the
+read::
+
+    r = TRD[code]                  8-bit signed
+    n = TNB[neighbour code]        8-bit signed
+    k = COEF[t]                    6-bit signed, one per tile t
+    t = (k * n) >>> 5              9-bit signed, the 14-bit product shifted arithmetically
+    y = r - t                      10-bit signed, the corrected read
+
+The shift truncates toward minus infinity (it is a floor, not a truncation
+toward zero). The product lies in -4,064 to 4,096, the coupling term in -127
+to 128 and y in -256 to 254, so none of these formats can overflow. The tile
+takes cr_data as any 10-bit signed value and must give the model's result for
+all of them, although the top never sends more than this range.
+
+The coupling multipliers are 8 x 6 two's-complement array multipliers in
+Baugh-Wooley form with two pipeline stages, the second of which also does the
+subtraction. The arithmetic follows "A 650 MHz Pipelined MAC for DSP
+Applications using a New Clocking Strategy", section 2 (MAC basic cells), and
+the pipelined array of "A High-Speed Pipelined Multiplier Using Modified Domino
+Adders" (in Chinese), section 2 (structure of the pipelined multiplier). Only
+the arithmetic is taken from them. The cells are the kit's static cells.
+
+Trellis and branch metric
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The state at bitline i is the level of cell i (0 to 7), so a branch into cell i
+goes from level p of cell i-1 to level c of cell i, and every state follows
+every state. The level table E holds 64 entries of 8-bit signed expected
+levels, addressed a = 8p + c (register LEVEL[a]). The branch metric of cell i
+is the distance from the corrected read, saturated to 6 bits::
+
+    bm_i(p, c) = min(|y_i - E[p][c]|, 63)
+
+Forward and backward recursions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+State metrics are 8-bit and wrap modulo 256. The forward and backward
+recursions are::
+
+    a_i(c)     = min over p of (a_{i-1}(p) + bm_i(p, c)) mod 256
+    b_{i-1}(p) = min over c of (b_i(c) + bm_i(p, c)) mod 256
+
+Every compare is modulo. x is less than y when ((x - y) mod 256) >= 128. Ties
+go to the lower index. Only the minimum value is kept, so the tie rule never
+changes a metric, but it is stated so that the model and the RTL agree on it.
+
+No normalisation is needed, because the trellis is fully connected. Let m be
+the smallest of the a_{i-1}. Every a_i(c) is at least m and at most m + 63,
+since the best state of step i-1 reaches every state with a branch of at most
+63. The metrics of one step therefore spread over at most 63, the eight
+candidates of one compare over at most 126, and the modulo difference of any
+two values that are compared is exact. The same holds for the backward
+metrics. Equal metrics (all zero) at a segment edge or after a pad have no
+spread at all.
+
+Windows, warm-up and segment edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile's segment holds SEG_LEN cells, numbered from 0. It is cut into
+windows of W cells aligned to the segment start, so window j holds cells jW to
+jW + W - 1. W is a design constant in 12 to 24 (PARAM reads it back).
+
+The forward recursion starts from equal metrics before the first cell of a
+segment (a = 0 for all states) and runs through the whole segment.
+
+The backward recursion of window j starts at b_{jW+W-1}. That start comes from
+a warm-up recursion, which is the backward recursion run over window j + 1 from
+equal metrics at its far end. It sets b_{(j+2)W-1} = 0 and steps down over
+cells (j+2)W - 1 to (j+1)W, which gives b_{(j+1)W-1}. When window j is the last
+window of its segment, its backward recursion starts from equal metrics
+instead (b_{jW+W-1} = 0 for all states), and no warm-up result is used.
+
+Because the windows are aligned to the segment start, the LLRs of a wordline
+depend only on its own reads and the configuration, never on what was streamed
+before it.
+
+Pads
+~~~~
+
+When W does not divide SEG_LEN, the last window of each segment is filled with
+P pad cells::
+
+    P = (-SEG_LEN) mod W
+
+A pad passes every unit like a cell and produces no LLR. The backward and
+warm-up recursions hold equal metrics over a pad, so b_{i-1} = 0 for all states
+when cell i is a pad. Pads also fill the time after the last wordline while the
+pipeline drains. They never appear inside a segment.
+
+Level metrics, Gray map and LLRs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level metric of cell i is M_i(c) = (a_i(c) + b_i(c)) mod 256. Levels carry
+bits through the binary-reflected Gray code g = c ^ (c >> 1):
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+Level   0    1    2    3    4    5    6    7
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+g      000  001  011  010  110  111  101  100
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+
+The LLR of bit k (k = 0, 1, 2) is the modulo difference between the smallest
+level metric among levels whose g has bit k set and the smallest among those
+where it is clear, read as a signed 8-bit number and clamped to -16 to 15::
+
+    D_k   = (min {M(c) : bit k of g(c) = 1} - min {M(c) : bit k of g(c) = 0}) mod 256
+    LLR_k = clamp(signed8(D_k), -16, 15)
+
+A positive LLR means that bit k is more likely 0. The level metrics spread over
+at most 126 (63 each from a and b), so the minima and D_k are exact.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Take a level table E[p][c] = 16c - 56 + 2p (only for this example), a
+coefficient k = -11, a neighbour value n = 45 and a read r = 20. The product is
+-495, and -495 / 32 = -15.47 floors to t = -16. A truncation toward zero would
+give -15 and a wrong result. So y = 20 - (-16) = 36.
+
+For the next state c = 5 the expected levels E[p][5] are 24, 26, ... 38, and
+the branch metrics bm(p, 5) for p = 0 to 7 are 12, 10, 8, 6, 4, 2, 0, 2. With
+forward metrics a_{i-1} = (250, 3, 240, 12, 7, 255, 20, 30) the eight
+candidates are::
+
+    p            0    1    2    3    4    5    6    7
+    a + bm      262  13   248  18   11   257  20   32
+    mod 256      6   13   248  18   11    1   20   32
+
+The modulo minimum is 248 from p = 2, because (248 - 1) mod 256 = 247 is at
+least 128, so 248 lies below 1. An unsigned compare would have picked 1 from
+p = 5. Hence a_i(5) = 248.
+
+For an LLR, take the level metrics M = (40, 22, 250, 9, 30, 60, 70, 90) for
+levels 0 to 7. For bit 0 the levels with the bit set are 1, 2, 5 and 6, whose
+minimum is 250 (which lies below 22), and the others are 0, 3, 4 and 7 with
+minimum 9. D_0 = 241, which is -15 as a signed byte, so LLR_0 = -15. In the
+same way D_1 = 250 - 22 = 228, or -28, which clamps to LLR_1 = -16, and
+D_2 = 30 - 250 = 36 (mod 256), which clamps to LLR_2 = 15. The best level is 2
+(g = 011), and the signs agree with it. The tile sends {LLR_2, LLR_1, LLR_0}
+as 0x3E11 on llr_data.
+
+Tile
+----
+
+Tile units
+~~~~~~~~~~
+
+The tile contains the units below. The cell counts are our planning
+estimates at W = 16, not the result of a run. The trial synthesis counts each
+unit and replaces them (see Window length).
+
+=====================  ==========================================================  ==========
+Unit                   Contents                                                    Cells
+=====================  ==========================================================  ==========
+Sample buffer          4W corrected reads with their tags (first, last, pad),      2,300
+                       three read ports, one valid bit per window with reset
+Level table            local copy of the 64 x 8-bit table, written by broadcast    900
+Branch metrics         three units, one per recursion, each 64 registered          7,300
+                       metrics of the cell that its recursion takes next
+Recursions             forward, warm-up and backward, each one trellis step per    17,600
+                       cycle (64 adds and eight 8-way compare-selects)
+Window buffer          W x 64 bits of forward metrics in flops, one write and      2,000
+                       one read per cycle
+LLR combiner           eight adds, six 4-way minima, three subtracts and clamps,   600
+                       in two stages
+Reorder buffer         W x 15 bits of LLRs                                         500
+Control                slot and step counters, segment and pad handling, advance   600
+Total                                                                              about 32,000
+=====================  ==========================================================  ==========
+
+Each recursion closes one trellis step per cycle, and no look-ahead is allowed,
+so this loop sets the clock. A tree of two-way compares does not fit in the
+period. Each recursion instead forms the eight candidate sums of a next state,
+the 28 pairwise signs of their modulo differences, a one-hot winner, and an
+AND-OR select. The pairwise signs may be taken from the state and branch
+metrics in carry-save form instead of after the add, where the trial synthesis
+shows that this shortens the loop. The branch metrics are registered before
+the loop.
+
+Schedule
+~~~~~~~~
+
+Time in the tile is cut into slots of W advances. Window j enters in slot j.
+In slot s the units work on these windows:
+
+=============================  =============  ================================================
+Unit                           Window         Work
+=============================  =============  ================================================
+Sample buffer write            s              cells in bitline order
+Warm-up recursion              s - 1          backward from equal metrics, result kept for
+                                              the backward recursion of window s - 2
+Forward recursion              s - 2          forward, metrics written to the window buffer
+Backward recursion, combiner   s - 3          backward from the warm-up result, reading the
+                                              window buffer in reverse, LLRs in reverse order
+Reorder buffer read            s - 4          LLRs in bitline order to the output register
+=============================  =============  ================================================
+
+So window j is written in slot j, used for the warm-up of window j - 1 in slot
+j + 1, taken forward in slot j + 2, taken backward in slot j + 3 and sent out in
+slot j + 4. Every cell therefore waits 4W advances plus the fixed pipeline
+stages, whatever its position in the window.
+
+Buffers
+~~~~~~~
+
+The sample buffer holds the four windows that are live in one slot, so it has
+4W entries, each with y and its tags (at least 13 bits), and three read ports,
+one for each recursion. Each window has a valid bit that is set when the window is written
+and cleared by the tile reset. A window whose valid bit is clear produces no
+LLR, so nothing written before a reset produces an LLR after it.
+
+The window buffer holds W entries of 64 bits (eight 8-bit forward metrics),
+plus one entry for each cycle of offset between the forward write stage and the
+backward read stage in the RTL. In each cycle the backward recursion frees the
+entry that the forward recursion writes next, because the two run over
+neighbouring windows in opposite directions. The write direction therefore
+alternates from window to window. The reorder buffer works the same way with W
+entries of 15 bits. The combiner writes a window in reverse while the previous
+window is read in bitline order, and the address direction alternates.
+
+Storage in flops comes to at least 131 bits per unit of W (64 in the window
+buffer, 52 in the sample buffer and 15 in the reorder buffer), plus the 1,152 bits of
+branch-metric registers (3 x 64 x 6) and the 512 bits of the level table. At
+W = 16 that is about 3,760 bits, and about 4,100 flops with the pipeline and
+control registers.
+
+Advance inside the tile
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tile input passes one register at the pin, ctl_adv included. All stages
+of the tile use that registered advance and no other. The tile moves exactly
+one step in a cycle in which the registered advance is 1 and holds in every
+other cycle. llr_valid is high for exactly one cycle for each advance that
+completes the LLR of a non-pad cell, and low while the tile holds or is in
+reset. When every cycle advances, the LLR of a cell leaves the tile 4W + 7
+cycles after the cell was presented at the pin. The tile asserts that a cell tagged first falls on window step 0.
+The segment's last window is the one that holds the cell tagged last, and its
+backward recursion starts from equal metrics.
+
+A tile reset (ctl_rst, registered at the pin) clears the step and slot
+counters and the per-window valid bits and forces llr_valid low. The level
+table copy has no reset. It is written only while no cell is in flight, so a
+write may take effect in any cycle.
+
+Top
+---
+
+Top units
+~~~~~~~~~
+
+========================  ============================================================
+Unit                      Contents
+========================  ============================================================
+Input stage               sr port register and a two-entry skid buffer, so that
+                          sr_ready comes from a flop
+Translation               32 lookups per cycle into TRD and TNB
+Coupling multipliers      16 pipelined 8 x 6 multipliers and the subtraction
+Distribution              per-tile registers for reads, tags, advance, reset and the
+                          level-table broadcast
+Level table               master copy (readable), each write broadcast to all tiles
+LLR collection            240-bit collection register, which drives the llr port,
+                          and the output buffer
+Advance control           global advance, pads at segment ends, drain
+Register file             CTRL, STATUS, SEG_LEN, PARAM, COEF and the tables, in the
+                          clk_core domain
+Register port             clk_cfg side of the handshake, synchronisers both ways
+========================  ============================================================
+
+The level table reaches all sixteen tiles as a broadcast of single 8-bit
+writes, not as 512 wires, and every tile keeps its own copy next to its branch
+metrics. Our planning estimate for the top's own logic is about 14,000 cells
+with the output buffer, against 12,000 in the requirements. The first
+synthesis counts it and its run record gives the figure.
+
+Lockstep advance and output buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole core pipeline, top and tiles, moves on one global advance decided by
+the advance control. The advance is registered in the top and again at every
+tile pin, and each pipeline stage uses the advance delayed to its own
+position, so no stage moves while its source holds. The reset to the tiles
+(ctl_rst) passes the same distribution and pin registers as ctl_adv. The
+collection register and the output buffer capture on the tiles' llr_valid,
+which is the same in all sixteen tiles, and never on the top's own advance.
+
+The advance control asserts the advance when a cell or a pad is due and the
+output buffer has at least R free entries. R is the number of beats that can
+still arrive after the advance falls. It is derived from the RTL, see the
+Chiffchaff-ICD interface document. The output buffer holds R + 1 beats of 240
+bits. While llr_ready stays high the buffer holds at most one beat, so a
+full-rate stream never stops.
+
+Segments, pads and drain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside a segment the advance waits for input, and no pad is inserted. After a
+segment's last cell the advance control sends P pads to complete the window,
+with sr_ready low. If no wordline follows, it keeps sending pads while any
+accepted cell's LLR has not reached the collection register. A new segment
+starts only at window step 0. When the next wordline arrives in the middle of
+a drain window, the advance control pads to the window boundary with sr_ready
+low before it takes the first cell.
+
+Register port and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file lives in the clk_core domain. The clk_cfg side captures the
+address and data when an access starts and raises a request level, which
+crosses through a two-flop synchroniser. The core performs the access once and
+raises a done level, which crosses back the same way. The clk_cfg side latches
+completion, holds cfg_ack until cfg_req falls and drops its request as soon as
+completion is latched. It starts another access only after the synchronised
+done has stayed low for four clk_cfg cycles. A core reset during an access
+therefore cannot acknowledge a later access falsely. At worst it repeats the
+interrupted access, which is harmless because reads have no side effect and a
+repeated write writes the same value. While the core domain is in reset an
+access waits without acknowledge.
+
+SEG_LEN, COEF, TRD, TNB and LEVEL may be written only while the block is idle
+(STATUS.busy = 0). A write to them while busy is acknowledged, changes
+nothing and sets STATUS.refused. Clearing CTRL.run takes effect at the next
+wordline boundary.
+
+Latency and throughput
+----------------------
+
+A soft read accepted at edge e has its LLRs on llr_data with llr_valid high
+from edge e + 4W + 12 when nothing stalls, 76 cycles at W = 16. The slots take
+4W, and the registers take 12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Stage
+     - Cycles
+   * - Top: sr port register, translation, two multiplier stages
+     - 4
+   * - Tile: input register, branch-metric register, recursion and combiner
+       stages, reorder read, output register
+     - 7
+   * - Top: LLR collection register, which drives the llr port
+     - 1
+
+The latency is fixed. A stall delays the beats behind it but never changes the
+latency of a beat that does not meet one.
+
+Each tile takes one cell per cycle, so the block takes sixteen. A 16 KB
+wordline is 131,072 cells, or SEG_LEN = 8192 beats, and wordlines follow one
+another without a gap, so in steady state a wordline costs 8192 + P cycles.
+The limit is 8,270 cycles. The pads are the only way in which W changes the
+throughput:
+
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+W       12     13     14     15     16     17     18     19     20     21     22     23     24
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+P       4      11     12     13     0      2      16     16     8      19     14     19     16
+Cycles  8196   8203   8204   8205   8192   8194   8208   8208   8200   8211   8206   8211   8208
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The top testbench's workload run streams two full wordlines back to back and
+prints the measured figures wordline_cycles, latency_cycles and window_steps,
+which the sign-off goals hold to these limits.
+
+Window length
+-------------
+
+W is planned at 16 and may be set anywhere in 12 to 24. It is a single
+constant (WINDOW in the package ``icd_pkg``), and the RTL and model must work
+for every value in that range. The trial synthesis counts the tile's cells at
+each W tried, and W is set to the value whose tile comes nearest 25,000 cells.
+If the tile is still above 25,000 at the best W, the planned size is corrected
+and the outline follows from the real count. Logic is never added or removed to
+reach a size.
+
+Note that only the W-dependent storage moves with W, about 131 flops per unit
+of W and their read multiplexers. The recursions and branch metrics, about
+24,900 of the estimated 32,000 cells, do not depend on W. A smaller W also
+shortens the latency by 4 cycles per unit.
+
+.. note::
+
+   Trial synthesis. The cell count per unit at each W tried, and the W chosen,
+   are recorded in the run records (runs/). Until that record exists, W = 16.
+
+Clocking and reset
+------------------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+clk_core runs at 900 MHz (1.111 ns) and clocks the whole datapath, the tiles
+and the register file. clk_cfg runs at 250 MHz (4.0 ns) and clocks only the
+register port's own side. The two are asynchronous. The only crossings are the
+register handshake and the two reset pins, each through the two-flop
+synchroniser ``icd_sync``. The address, write data and read data that cross
+with the handshake are held stable while its request or done level passes the
+synchroniser, so those paths are bounded at one clk_core period instead of
+being timed between the clocks.
+
+There are two modes. In ``func`` clk_core and clk_cfg run at their own rates
+and scan_en is 0. In ``shift`` both clocks run at 100 MHz and scan_en is 1.
+Setup and hold are checked in both modes at the SS corner (0.63 V, 100 C) and
+the FF corner (0.77 V, 0 C), with 30 ps of setup and 8 ps of hold uncertainty
+and 5% on-chip variation.
+
+Clock gating is inferred by synthesis from register enables, using the kit's
+ICG, whose test enable the scan step ties to scan_en. The enables are the
+advance of each pipeline stage and the write enable of each buffer entry.
+Every gated register is written as "reset, else if enable, load", so the gate
+opens during reset and the synchronous reset reaches every flop.
+
+Reset
+~~~~~
+
+Every flop resets synchronously, because the kit's scan flops have no
+asynchronous reset. Each reset pin is active low, asynchronous at the pin and
+synchronised in its own domain. A reset of one domain alone resets only that
+domain.
+
+The core reset passes a two-flop synchroniser and a stretch counter. Counting
+the clk_core edge that first samples rst_core_n low as the first, the core
+domain is in reset from the second edge until the eighth rising edge after
+rst_core_n is first sampled high again. Any pulse that is sampled low at all
+therefore holds the core in reset for at least eight cycles. The stretch is
+longer than the reset's path to the tile pins, so every tile is reset before
+the top leaves reset, and no LLR of a cell accepted before the reset can leave
+after it. In reset sr_ready and llr_valid are 0, and every cell in flight and
+every beat in the output buffer is discarded. CTRL, STATUS, SEG_LEN and COEF
+return to their reset values. TRD, TNB and LEVEL and the tiles' level-table
+copies have no reset and keep their contents.
+
+The cfg reset passes a two-flop synchroniser without a stretch. The cfg domain
+is in reset from the second clk_cfg edge that samples rst_cfg_n low until the
+second edge after it is sampled high, and cfg_ack is 0 meanwhile.
+
+The exact edges at the ports are defined in the Chiffchaff-ICD interface
+document.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile runs at 62% utilisation. Its outline is a square of side S, found
+from the cell area A after clock tree and repair::
+
+    S = sqrt(A / 0.62), rounded up to the row height of 0.27 um
+
+For our planning estimate we take scan flops at about 0.36 um2 and other cells
+at about 0.09 um2. With 4,100 flops among 32,000 cells this gives 1,476 +
+2,511 = 3,987 um2, and about 4,400 um2 with the clock tree and repair
+buffers. Then S = sqrt(4,400 / 0.62) = 84.2 um, or about 85 um.
+The first synthesis replaces this estimate, and the outline is fixed at RTL
+freeze from its count.
+
+Inputs are on the west edge and outputs on the east edge, on M4 and M6, with
+the clock pin at mid-height on the west edge. The west edge carries 79 input
+pins (ctl_rst, ctl_adv, cr_data, three tags, the level-table write, scan_en
+and 48 scan inputs) besides the clock, and the east edge 64 outputs (llr_data,
+llr_valid and 48 scan outputs). Units are placed in data-flow order from west
+to east: sample buffer and branch metrics, then the three recursions with the
+level table in the middle and the window buffer between the forward and
+backward recursions, then the combiner and reorder buffer at the east edge.
+Tiles route M1 to M6, and their supply pins are M6 straps.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a rectangle. The tile array sits in the middle, four rows of four
+identical tiles in one orientation, with plain channels of 10 um between
+tiles that hold only routing and repeaters. With the estimated tile the array
+is 4 x 85 + 3 x 10 = 370 um on a side. Three strips surround it:
+
+* The west strip holds the input stage, translation and multipliers, with each
+  row's logic beside its row.
+* The east strip holds LLR collection and the output buffer.
+* The south strip holds the register port, the register file, the level-table
+  master, the reset synchronisers and the clock entry.
+
+The strip widths follow from the top's first synthesis, and the outline is
+fixed at RTL freeze. Soft reads and scan inputs are on the west edge (338
+pins), LLRs and scan outputs on the east edge (450 pins), and the register
+port, clocks, resets and scan_en on the south edge (88 pins).
+
+The top routes M1 to M7, and M7 crosses the tiles north to south. M8 and M9
+carry only the power mesh, which reaches the tiles' M6 supply pins through M7
+straps. Every tile port is a flop at the pin, so each top path to a tile is a
+flop, buffered wire of up to about 300 um, and a flop.
+
+The top's clock tree drives the sixteen tile clock pins and the strip flops,
+balanced against the tile's insertion delay taken from its timing views.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR drop may be at most 3% of the supply on each rail. The drops of
+the two levels add, so the limit is split: 1.0% inside a tile and 2.0% in the
+top. The tile gets the smaller share because its straps cost tracks in the
+congested recursions, and its current travels only a short way from its M6
+pins. The top gets the larger share because its current crosses the whole
+array from the bumps, and M8 and M9 are free for power. At the typical
+corner's 0.70 V these shares are 7 mV and 14 mV.
+
+The top's drop is computed with each rail fed only at a flip-chip bump pattern
+of 50 um pitch on that rail's M9 straps, not with every strap fed. The pattern
+is a 50 um square grid for each rail, with the VSS grid shifted from the VDD
+grid by 25 um in x and in y, and the integration notes state it for the chip
+team. The sum of the two levels' drops is checked by a script of our own after
+sign-off.
+
+Scan
+----
+
+The block has full scan with the kit's scan flops. Each tile has 48 chains of
+at most 125 flops, so a tile holds at most 6,000 scan flops (about 86 per chain
+at the estimated 4,100 flops). The chains run west to east through a row of
+four tiles, which gives 192 chains of at most 500 flops through the array. The
+top's own flops form 15 chains on clk_core and 1 chain on clk_cfg, each of at
+most 500 flops and each within one clock domain. That makes 208 chains in all.
+The chain order at the ports is given in the Chiffchaff-ICD interface
+document.
+
+Threshold-voltage mix
+---------------------
+
+At each level, tile and top, at most 25% of the cells may be SLVT and at least
+35% must be RVT. Synthesis maps to RVT and LVT only. The recursion loops are
+budgeted in LVT from synthesis (see Timing budgets). Flops, clock gates,
+branch metrics, buffers and control stay RVT, so with the planning estimate
+the RVT share is about 14,400 of 32,000 cells, or 45%, even though the loops
+are over half the tile. SLVT is kept for the paths that placement shows.
+After closure a slack-driven swap moves cells with spare slack from LVT to RVT
+and sets the final mix, with setup and hold still met at both corners. The
+Vt-mix report and the leakage of each level at the TT corner are recorded in
+the run records after closure.
+
+Timing budgets
+--------------
+
+Recursion loop
+~~~~~~~~~~~~~~
+
+The loop of each recursion is one register to register path through the add
+and the eight-way compare-select:
+
+===================================================  ========
+Item                                                 ps
+===================================================  ========
+clk_core period                                      1,111
+setup uncertainty                                    -30
+setup time of the capturing flop at SS (estimate)    -30
+available, before the derate                         1,051
+available clock to D with the 5% derate (/ 1.05)     1,001
+===================================================  ========
+
+Our planning estimates for the loop at SS with real fanout, from the kit's
+tables and not from a run, are about 1,030 ps in RVT, 750 ps in LVT and 610 ps
+in SLVT. RVT misses by 29 ps, LVT leaves about 250 ps, so the loops are
+budgeted in LVT. The trial synthesis record gives the placed figure.
+
+Tile ports
+~~~~~~~~~~
+
+Every tile input and output is a flop at the pin. The top's wiring between its
+registers and the tile's pins gets 60% of the period on both sides, 0.6 x
+1,111 = 667 ps. So the tile's input and output delays are 667 ps, counted from
+the mean clock arrival at the tile's registers, and the tile keeps
+1,111 - 667 - 30 = 414 ps between each pin and its pin flop. Counting from the mean arrival
+keeps the tile's own insertion delay out of the top's share. The top's 667 ps
+must cover a flop's clock to Q and up to about 300 um of buffered wire.
+
+The budgets at the macro boundary are those of the sign-off limits and are
+listed in the integration notes.
