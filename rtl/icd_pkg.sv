@@ -2,7 +2,7 @@
 package icd_pkg;
 
   // Window length W in trellis steps (12 to 24)
-  localparam int WINDOW = 16;
+  localparam int WINDOW = 12;
 
   // Array
   localparam int TILES = 16;
@@ -25,5 +25,24 @@ package icd_pkg;
   localparam int CORRECTED_BITS = 10;
   localparam int LEVEL_ADDR_BITS = 6;
   localparam int LEVEL_DATA_BITS = 8;
+
+  // Tile
+  localparam int BRANCHES = LEVELS * LEVELS;
+  localparam int CELL_BITS = 3;
+  localparam int WINDOW_BANKS = 4;
+  localparam int BANK_BITS = 2;
+  localparam int STEP_BITS = 5;
+  localparam int READ_PORTS = 3;
+  localparam int PORT_FORWARD = 0;
+  localparam int PORT_WARMUP = 1;
+  localparam int PORT_BACKWARD = 2;
+
+  // Tile cell tags
+  localparam int TAG_BITS = 5;
+  localparam int TAG_FIRST = 0;
+  localparam int TAG_LAST = 1;
+  localparam int TAG_PAD = 2;
+  localparam int TAG_LIVE = 3;
+  localparam int TAG_START = 4;
 
 endpackage
