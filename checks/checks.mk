@@ -1,0 +1,102 @@
+# The project's own checks beside sign-off: scan shift, reset, flat timing, leakage and IR sum
+
+include tools/checks_tools.mk
+
+# These targets never become the default goal of the including Makefile.
+checks_default_goal := $(.DEFAULT_GOAL)
+
+CHECKS_OUT := build/checks
+CHECKS_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+CHECK_MODELS = $(CHECKS_PLATFORM)/verilog/stdcell
+CHECK_LIBRARIES = $(CHECKS_PLATFORM)/lib/NLDM
+CHECK_TILE := build/icd_tile
+CHECK_TOP := build/icd_top
+
+# Scan shift
+# Chains are stitched after the first global placement, so the final netlist is taken once
+# it exists and the global-placement one before that.
+stitched_netlist = $(firstword $(wildcard $(1)/final.v) $(1)/global_place.v)
+
+check-scan-tile:
+	python3 checks/scan_shift.py --netlist $(call stitched_netlist,$(CHECK_TILE)) --top icd_tile \
+	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/scan_tile --clock clk_core
+
+check-scan-top:
+	python3 checks/scan_shift.py --netlist $(call stitched_netlist,$(CHECK_TOP)) --netlist $(call stitched_netlist,$(CHECK_TILE)) --top icd_top \
+	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/scan_top --clock clk_core --clock clk_cfg
+
+# Reset from all-X
+# The tile's reset is held for four cycles and registered at the pin. The top's resets are
+# held for the two cycles that the interface asks after power-up. Each output is watched
+# from the edge at which its domain leaves reset, which is the eighth clk_core edge after
+# rst_core_n is sampled high and the second clk_cfg edge after rst_cfg_n is.
+check-reset-tile:
+	python3 checks/reset_unknown.py --netlist $(CHECK_TILE)/synth.v --top icd_tile \
+	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/reset_tile \
+	  --clock clk_core:1.111 --reset ctl_rst:1:clk_core:4:1 --watch llr_valid:clk_core:ctl_rst
+
+check-reset-top:
+	python3 checks/reset_unknown.py --netlist $(CHECK_TOP)/synth.v --netlist $(CHECK_TILE)/synth.v --top icd_top \
+	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/reset_top \
+	  --clock clk_core:1.111 --clock clk_cfg:4.0 \
+	  --reset rst_core_n:0:clk_core:2:8 --reset rst_cfg_n:0:clk_cfg:2:2 \
+	  --watch sr_ready:clk_core:rst_core_n --watch llr_valid:clk_core:rst_core_n --watch cfg_ack:clk_cfg:rst_cfg_n \
+	  --hold llr_ready=1
+
+# Timer runs
+# show_findings prints a run's findings from its log, and fails when the log has no
+# closing count, as after a crash.
+show_findings = grep -E '^(pass|FAIL) ' $(1); grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(1) || { tail -5 $(1); false; }
+
+# Flat timing, one session a mode
+FLAT_MODES := func shift
+
+check-flat:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; for mode in $(FLAT_MODES); do \
+	  echo "Flat timing, $$mode mode"; \
+	  FLAT_MODE=$$mode FLAT_SDC=constraints/icd_top_$$mode.sdc FLAT_LIBRARIES=$(CHECK_LIBRARIES) \
+	  FLAT_TOP_NETLIST=$(CHECK_TOP)/final.v FLAT_TOP_SPEF=$(CHECK_TOP)/final.spef \
+	  FLAT_TILE_NETLIST=$(CHECK_TILE)/final.v FLAT_TILE_SPEF=$(CHECK_TILE)/final.spef \
+	  FLAT_TOP_REPORT=build/signoff/icd_top/report.json FLAT_REPORT=$(CHECKS_OUT)/flat_$$mode.rpt \
+	  $(CHECK_TIMER) checks/flat_timing.tcl > $(CHECKS_OUT)/flat_$$mode.log 2>&1 || status=1; \
+	  $(call show_findings,$(CHECKS_OUT)/flat_$$mode.log) || status=1; \
+	done; exit $$status
+
+# Leakage at TT
+# The top's report counts its sixteen tiles by the tile's own figure.
+check-leakage:
+	@mkdir -p $(CHECKS_OUT)
+	@echo "Leakage, icd_tile"
+	@LEAKAGE_LEVEL=icd_tile LEAKAGE_NETLISTS=$(CHECK_TILE)/final.v LEAKAGE_LIBRARIES=$(CHECK_LIBRARIES) \
+	  LEAKAGE_REPORT=$(CHECKS_OUT)/leakage_icd_tile.rpt \
+	  $(CHECK_TIMER) checks/leakage.tcl > $(CHECKS_OUT)/leakage_icd_tile.log 2>&1; status=$$?; \
+	  $(call show_findings,$(CHECKS_OUT)/leakage_icd_tile.log) || status=1; exit $$status
+	@echo "Leakage, icd_top"
+	@LEAKAGE_LEVEL=icd_top LEAKAGE_NETLISTS="$(CHECK_TILE)/final.v $(CHECK_TOP)/final.v" LEAKAGE_LIBRARIES=$(CHECK_LIBRARIES) \
+	  LEAKAGE_BLOCK_REPORTS=$(CHECKS_OUT)/leakage_icd_tile.rpt LEAKAGE_REPORT=$(CHECKS_OUT)/leakage_icd_top.rpt \
+	  $(CHECK_TIMER) checks/leakage.tcl > $(CHECKS_OUT)/leakage_icd_top.log 2>&1; status=$$?; \
+	  $(call show_findings,$(CHECKS_OUT)/leakage_icd_top.log) || status=1; exit $$status
+	@cat $(CHECKS_OUT)/leakage_icd_tile.rpt $(CHECKS_OUT)/leakage_icd_top.rpt
+
+# Static IR drop of both levels
+# The specification shares 3 % per rail between the levels, whose drops add.
+IR_LIMIT_PCT := 3.0
+
+check-ir:
+	python3 checks/ir_sum.py --tile build/signoff/icd_tile/report.json --top build/signoff/icd_top/report.json \
+	  --limit $(IR_LIMIT_PCT)
+
+# All of them, and the tool commands for the tests
+own-checks: check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir
+
+check-simulator:
+	@echo '$(CHECK_SIMULATOR)'
+
+check-timer:
+	@echo '$(CHECK_TIMER)'
+
+.PHONY: check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir own-checks \
+  check-simulator check-timer
+
+.DEFAULT_GOAL := $(checks_default_goal)

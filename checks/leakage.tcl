@@ -1,0 +1,132 @@
+# Leakage of one level at the typical corner
+
+set passed 0
+set failed 0
+
+proc finding {ok name detail} {
+  global passed failed
+  puts [format "%-4s  %s: %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
+  if {$ok} { incr passed } else { incr failed }
+}
+
+proc close_run {} {
+  global passed failed
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0}]
+}
+
+proc cannot_run {detail} {
+  finding 0 run $detail
+  close_run
+}
+
+proc captured {args} {
+  sta::redirect_string_begin
+  set stopped [catch {uplevel 1 $args} message]
+  set text [sta::redirect_string_end]
+  if {$stopped} {
+    error $message
+  }
+  return $text
+}
+
+# A crash of the script fails the check like any other missing result.
+if {[catch {
+  # Inputs
+  # LEAKAGE_NETLISTS lists the final netlists of the level's blocks ahead of its own. A level
+  # with blocks also names the blocks' own leakage reports, so that its own cells can be
+  # told apart.
+  foreach name {LEAKAGE_LEVEL LEAKAGE_NETLISTS LEAKAGE_LIBRARIES LEAKAGE_REPORT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      cannot_run "$name is not set"
+    }
+  }
+  set level $::env(LEAKAGE_LEVEL)
+  set netlists $::env(LEAKAGE_NETLISTS)
+  set block_reports [expr {[info exists ::env(LEAKAGE_BLOCK_REPORTS)] ? $::env(LEAKAGE_BLOCK_REPORTS) : ""}]
+  foreach file [concat $netlists $block_reports] {
+    if {![file readable $file]} {
+      cannot_run "$file is missing"
+    }
+  }
+
+  # Libraries
+  set corner TT
+  foreach flavour {RVT LVT SLVT} {
+    foreach {part date} {SIMPLE 211120.lib.gz INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SEQ 220123.lib} {
+      set file $::env(LEAKAGE_LIBRARIES)/asap7sc7p5t_${part}_${flavour}_${corner}_nldm_$date
+      if {![file readable $file]} {
+        cannot_run "$file is missing"
+      }
+      read_liberty $file
+    }
+  }
+
+  # Netlists
+  if {[catch {
+    foreach file $netlists {
+      read_verilog $file
+    }
+    link_design $level
+  } message]} {
+    cannot_run "the netlists do not link: $message"
+  }
+
+  # Every cell must have a Liberty model. Physical cells have none and draw no leakage in
+  # the kit's libraries, so they are only counted.
+  set cells 0
+  set physical 0
+  set unmodelled {}
+  foreach instance [get_cells -hierarchical *] {
+    if {![$instance is_leaf]} continue
+    if {[$instance liberty_cell] ne "NULL"} {
+      incr cells
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [get_property $instance ref_name]]} {
+      incr physical
+    } else {
+      lappend unmodelled [get_full_name $instance]
+    }
+  }
+  finding [expr {[llength $unmodelled] == 0}] "cell models" \
+    "$cells cells with Liberty, $physical physical cells, [llength $unmodelled] without a model [lrange $unmodelled 0 2]"
+
+  # Leakage
+  set power [captured report_power -digits 5]
+  if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power -> internal switching leakage total]} {
+    cannot_run "no total in the power report"
+  }
+  set leakage_uw [expr {$leakage * 1e6}]
+  finding [expr {$leakage_uw > 0}] leakage [format "%.3f uW at %s over %d cells" $leakage_uw $corner $cells]
+
+  # Blocks
+  # A block's own report gives its leakage, which each of its instances adds to this level.
+  set own_uw $leakage_uw
+  set lines {}
+  foreach file $block_reports {
+    set fp [open $file]
+    set text [read $fp]
+    close $fp
+    if {![regexp -line {^level (\S+)$} $text -> block] || ![regexp -line {^leakage_uw (\S+)$} $text -> block_uw]} {
+      cannot_run "$file has no level or leakage figure"
+    }
+    set copies [llength [get_cells -hierarchical -filter "ref_name == $block" *]]
+    finding [expr {$copies > 0}] "block $block" [format "%d instances of %.3f uW" $copies $block_uw]
+    set own_uw [expr {$own_uw - $copies * $block_uw}]
+    lappend lines [format "block %s %d %.3f" $block $copies $block_uw]
+  }
+
+  set fp [open $::env(LEAKAGE_REPORT) w]
+  puts $fp "level $level"
+  puts $fp "corner $corner"
+  puts $fp "cells $cells"
+  puts $fp [format "leakage_uw %.3f" $leakage_uw]
+  foreach line $lines {
+    puts $fp $line
+  }
+  puts $fp [format "own_leakage_uw %.3f" $own_uw]
+  close $fp
+
+} message]} {
+  cannot_run "the script stopped: $message"
+}
+close_run

@@ -1,0 +1,204 @@
+"""The project's own scan, reset, flat-timing, leakage and IR checks, each on good and bad inputs."""
+
+import os
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests/cases"
+
+
+def tool_command(name, target):
+    """A tool command as the checks' make include gives it, unless the environment does."""
+    if os.environ.get(name):
+        return os.environ[name]
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "checks/checks.mk", target],
+                            cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0 and result.stdout.strip(), result.stderr
+    return result.stdout.strip()
+
+
+def platform():
+    assert os.environ.get("FLOW_HOME"), "FLOW_HOME is not set, so the kit's cell models cannot be found"
+    return Path(os.environ["FLOW_HOME"]) / "platforms/asap7"
+
+
+def run_python(script, arguments, simulator=True):
+    environment = dict(os.environ)
+    if simulator:
+        environment["CHECK_SIMULATOR"] = tool_command("CHECK_SIMULATOR", "check-simulator")
+    result = subprocess.run([sys.executable, str(ROOT / "checks" / script)] + [str(word) for word in arguments],
+                            capture_output=True, text=True, env=environment, timeout=600)
+    return result.returncode, result.stdout + result.stderr
+
+
+def run_timer(script, settings):
+    command = shlex.split(tool_command("CHECK_TIMER", "check-timer"))
+    environment = {key: value for key, value in os.environ.items() if not key.startswith(("FLAT_", "LEAKAGE_"))}
+    environment.update({key: str(value) for key, value in settings.items()})
+    result = subprocess.run(command + [str(ROOT / "checks" / script)], capture_output=True, text=True,
+                            env=environment, timeout=600)
+    return result.returncode, result.stdout + result.stderr
+
+
+# Scan shift
+def scan(tmp_path, top, *netlists):
+    arguments = [item for netlist in netlists for item in ("--netlist", netlist)]
+    arguments += ["--top", top, "--models", platform() / "verilog/stdcell", "--work", tmp_path / "work", "--clock", "clk"]
+    return run_python("scan_shift.py", arguments)
+
+
+def tile_copy(tmp_path, old, new):
+    text = (CASES / "scan/small_tile.v").read_text()
+    assert old in text
+    copy = tmp_path / "small_tile.v"
+    copy.write_text(text.replace(old, new, 1))
+    return copy
+
+
+def test_scan_chains_through_two_tiles_pass(tmp_path):
+    code, out = scan(tmp_path, "small_top", CASES / "scan/small_top.v", CASES / "scan/small_tile.v")
+    assert code == 0, out
+    assert "3 chains of 2 to 6 flops" in out and "5 passed, 0 failed" in out
+
+
+def test_scan_inverting_chain_passes(tmp_path):
+    code, out = scan(tmp_path, "small_tile", CASES / "scan/small_tile.v")
+    assert code == 0, out
+    assert "1 inverting" in out
+
+
+def test_scan_cut_chain_fails(tmp_path):
+    cut = tile_copy(tmp_path, ".SI(\\a.n0 ));", ".SI(d_in[1]));")
+    code, out = scan(tmp_path, "small_top", CASES / "scan/small_top.v", cut)
+    assert code == 1
+    assert "FAIL  chains traced" in out and "FAIL  shift simulation" in out
+
+
+def test_scan_clock_gate_closed_in_shift_fails(tmp_path):
+    closed = tile_copy(tmp_path, ".GCLK(gclk),\n    .SE(se),", ".GCLK(gclk),\n    .SE(enable),")
+    code, out = scan(tmp_path, "small_top", CASES / "scan/small_top.v", closed)
+    assert code == 1
+    assert "FAIL  clock gates" in out and "bits wrong" in out
+
+
+def test_scan_flop_on_the_falling_edge_fails_in_simulation(tmp_path):
+    # The chain's structure is intact, so only the shift itself can show that one link
+    # moves half a cycle early.
+    falling = tile_copy(tmp_path, " wire gclk;\n", " wire gclk;\n wire clk_n;\n INVx1_ASAP7_75t_R \\a._0_  (.A(clk),\n    .Y(clk_n));\n")
+    falling.write_text(falling.read_text().replace("\\a.q[1]$_DFF_P_  (.CLK(clk),", "\\a.q[1]$_DFF_P_  (.CLK(clk_n),"))
+    code, out = scan(tmp_path, "small_tile", falling)
+    assert code == 1
+    assert "pass  chains traced" in out and "FAIL  shift simulation" in out and "known before cycle 3" in out
+
+
+def test_scan_without_simulator_or_netlist_fails(tmp_path):
+    arguments = ["--netlist", CASES / "scan/small_tile.v", "--top", "small_tile", "--models",
+                 platform() / "verilog/stdcell", "--work", tmp_path, "--clock", "clk"]
+    environment = {key: value for key, value in os.environ.items() if key != "CHECK_SIMULATOR"}
+    result = subprocess.run([sys.executable, str(ROOT / "checks/scan_shift.py")] + [str(word) for word in arguments],
+                            capture_output=True, text=True, env=environment)
+    assert result.returncode == 1 and "FAIL  run: no simulator command" in result.stdout
+    code, out = scan(tmp_path, "small_tile", tmp_path / "absent.v")
+    assert code == 1 and "FAIL  run:" in out and "absent.v is missing" in out
+
+
+# Reset from all-X
+def reset(tmp_path, netlist):
+    return run_python("reset_unknown.py", [
+        "--netlist", netlist, "--top", "small_control", "--models", platform() / "verilog/stdcell",
+        "--work", tmp_path / "work", "--clock", "clk:1.111", "--clock", "clk_slow:4.0",
+        "--reset", "rst:1:clk:4:1", "--reset", "rst_slow_n:0:clk_slow:2:2",
+        "--watch", "busy:clk:rst", "--watch", "done:clk:rst", "--watch", "ack:clk_slow:rst_slow_n"])
+
+
+def test_reset_all_outputs_known(tmp_path):
+    code, out = reset(tmp_path, CASES / "reset/small_control.v")
+    assert code == 0, out
+    assert "3 passed, 0 failed" in out
+
+
+def test_reset_flop_without_reset_fails(tmp_path):
+    text = (CASES / "reset/small_control.v").read_text()
+    assert ".D(done_next)" in text
+    copy = tmp_path / "small_control.v"
+    copy.write_text(text.replace(".D(done_next)", ".D(done_hold)"))
+    code, out = reset(tmp_path, copy)
+    assert code == 1
+    assert "FAIL  done known: 300 of 300" in out and "pass  busy known" in out and "pass  ack known" in out
+
+
+def test_reset_unknown_output_name_fails(tmp_path):
+    code, out = run_python("reset_unknown.py", [
+        "--netlist", CASES / "reset/small_control.v", "--top", "small_control",
+        "--models", platform() / "verilog/stdcell", "--work", tmp_path, "--clock", "clk:1.111",
+        "--reset", "rst:1:clk:4:1", "--watch", "valid:clk:rst"])
+    assert code == 1 and "FAIL  run: small_control has no output valid" in out
+
+
+# Flat timing
+def test_flat_timing_without_settings_fails():
+    code, out = run_timer("flat_timing.tcl", {})
+    assert code != 0 and "FAIL  run: FLAT_MODE is not set" in out
+
+
+def test_flat_timing_with_missing_inputs_fails(tmp_path):
+    settings = {name: tmp_path / f"{name.lower()}.absent" for name in (
+        "FLAT_SDC", "FLAT_TOP_NETLIST", "FLAT_TOP_SPEF", "FLAT_TILE_NETLIST", "FLAT_TILE_SPEF", "FLAT_TOP_REPORT")}
+    settings.update(FLAT_MODE="func", FLAT_LIBRARIES=platform() / "lib/NLDM", FLAT_REPORT=tmp_path / "flat.rpt")
+    settings["FLAT_SDC"] = ROOT / "constraints/icd_top_func.sdc"
+    code, out = run_timer("flat_timing.tcl", settings)
+    assert code != 0 and "flat_top_netlist.absent is missing" in out and "0 passed, 1 failed" in out
+
+
+# Leakage
+def leakage(tmp_path, netlist):
+    return run_timer("leakage.tcl", {
+        "LEAKAGE_LEVEL": "small_tile", "LEAKAGE_NETLISTS": netlist, "LEAKAGE_LIBRARIES": platform() / "lib/NLDM",
+        "LEAKAGE_REPORT": tmp_path / "leakage.rpt"})
+
+
+def test_leakage_of_a_small_netlist(tmp_path):
+    code, out = leakage(tmp_path, CASES / "scan/small_tile.v")
+    assert code == 0, out
+    report = (tmp_path / "leakage.rpt").read_text()
+    assert "level small_tile" in report and "cells 12" in report
+    assert float(report.split("leakage_uw ")[1].split()[0]) > 0
+
+
+def test_leakage_with_unknown_cell_or_missing_netlist_fails(tmp_path):
+    unknown = tile_copy(tmp_path, "INVx1_ASAP7_75t_R \\a._1_", "INVx9_ASAP7_75t_R \\a._1_")
+    code, out = leakage(tmp_path, unknown)
+    assert code != 0 and "FAIL  cell models" in out and "1 without a model" in out
+    code, out = leakage(tmp_path, tmp_path / "absent.v")
+    assert code != 0 and "absent.v is missing" in out
+
+
+# IR sum
+def ir(top, tile="tile.json"):
+    return run_python("ir_sum.py", ["--tile", CASES / "ir" / tile, "--top", CASES / "ir" / top, "--limit", "3"],
+                      simulator=False)
+
+
+def test_ir_sum_within_limit_passes():
+    code, out = ir("top_good.json")
+    assert code == 0, out
+    assert "VSS: tile 0.480 % + top 1.950 % = 2.430 %" in out
+
+
+def test_ir_sum_over_limit_fails():
+    code, out = ir("top_high.json")
+    assert code == 1 and "FAIL  VSS: tile 0.480 % + top 2.600 % = 3.080 %" in out and "pass  VDD" in out
+
+
+def test_ir_sum_missing_rail_or_figure_fails():
+    for top, says in (("top_one_rail.json", "FAIL  VSS: measured only in the tile"),
+                      ("top_not_judged.json", "did not judge the IR drop"),
+                      ("top_unmeasured.json", "no drop measured on VSS"),
+                      ("absent.json", "absent.json: No such file")):
+        code, out = ir(top)
+        assert code == 1 and says in out, (top, out)
+    code, out = ir("top_good.json", tile="top_good.json")
+    assert code == 1 and "not of icd_tile" in out
