@@ -1,0 +1,180 @@
+# Chiffchaff-ICD build
+
+# Layout runs repeat exactly at a fixed thread count. Use 4 beside other runs.
+THREADS ?= 8
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/flow.mk
+
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+LEVELS := tile
+
+# Levels
+# Each level names its design, RTL, constraints, settings and its own floorplan scripts.
+# A level with hardened blocks lists their views in NAME_MACRO_VIEWS (every file that its
+# stages read) and their slow-corner Liberty, for synthesis, in NAME_MACRO_LIBS.
+tile_DESIGN := icd_tile
+tile_RTL = rtl/icd_pkg.sv $(sort $(wildcard rtl/icd_tile*.sv))
+tile_MODES := func shift
+tile_SETTINGS := flow/icd_tile.tcl
+tile_FLOOR := $(wildcard flow/tile/*.tcl)
+tile_SCAN_OUTPUTS := scan_out
+tile_VTS := R L
+
+-include flow/top.mk
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs' content changes, so a stage is
+# redone on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+LAYOUT_COMMON := flow/common.tcl $(PNR_HOOK)
+
+# Level rules
+# $(1) is the level's short name, as in tile-place.
+define level_rules
+$(1)_BUILD := build/$$($(1)_DESIGN)
+$(1)_SDC := $$(foreach mode,$$($(1)_MODES),constraints/$$($(1)_DESIGN)_$$(mode).sdc)
+$(1)_SDC_FUNC := constraints/$$($(1)_DESIGN)_func.sdc
+$(1)_LAYOUT_INPUTS := $$(LAYOUT_COMMON) $$($(1)_SETTINGS) $$($(1)_FLOOR) $$($(1)_SDC) $$($(1)_MACRO_VIEWS)
+$(1)_ENV := RESULTS=$$($(1)_BUILD) PLATFORM_DIR=$$(PLATFORM_DIR) SETTINGS=$$($(1)_SETTINGS) THREADS=$$(THREADS)
+$(1)_LAYOUT_TEXT := $$(PNR) $$(THREADS) $$(PNR_VERSION)
+
+# Synthesis
+$$($(1)_BUILD)/synth.stamp: $$($(1)_MACRO_LIBS) FORCE
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC_FUNC) $$(SYNTH_SCRIPT) $$($(1)_MACRO_LIBS),$$(SYNTH) $$(SYNTH_EFFORT) $$(SYNTH_VERSION))
+
+$$($(1)_BUILD)/synth.v: $$($(1)_BUILD)/synth.stamp
+	@mkdir -p $$(dir $$@)
+	SYNTH_TOP=$$($(1)_DESIGN) SYNTH_OUT=$$($(1)_BUILD)/synth SYNTH_NETLIST=$$@ SYNTH_RTL="$$($(1)_RTL)" \
+	SYNTH_SDC=$$($(1)_SDC_FUNC) SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" SYNTH_EFFORT=$$(SYNTH_EFFORT) \
+	PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(THREADS) \
+	$$(call run_synth,$$($(1)_BUILD)/synth.log)
+	@grep -E '^(cells|registers|area|worst slack)' $$($(1)_BUILD)/synth/results.rpt
+
+# Floorplan
+$$($(1)_BUILD)/floorplan.stamp: $$($(1)_BUILD)/synth.v $$($(1)_MACRO_VIEWS) FORCE
+	$$(call stamp,$$< flow/floorplan.tcl flow/scan.tcl $$($(1)_LAYOUT_INPUTS),$$($(1)_LAYOUT_TEXT))
+
+$$($(1)_BUILD)/floorplan.odb: $$($(1)_BUILD)/floorplan.stamp
+	$$($(1)_ENV) NETLIST=$$($(1)_BUILD)/synth.v $$(call run_pnr,flow/floorplan.tcl,$$($(1)_BUILD)/floorplan.log)
+
+# Global placement and scan chains
+$$($(1)_BUILD)/global_place.stamp: $$($(1)_BUILD)/floorplan.odb $$($(1)_MACRO_VIEWS) FORCE
+	$$(call stamp,$$< flow/global_place.tcl flow/scan.tcl $$($(1)_LAYOUT_INPUTS),$$($(1)_LAYOUT_TEXT))
+
+$$($(1)_BUILD)/global_place.odb: $$($(1)_BUILD)/global_place.stamp
+	$$($(1)_ENV) $$(call run_pnr,flow/global_place.tcl,$$($(1)_BUILD)/global_place.log)
+
+# Placement gate, one mode at a time
+$$($(1)_BUILD)/check.stamp: $$($(1)_BUILD)/global_place.odb $$($(1)_MACRO_VIEWS) FORCE
+	$$(call stamp,$$< flow/check.tcl $$($(1)_LAYOUT_INPUTS),$$($(1)_LAYOUT_TEXT))
+
+$$($(1)_BUILD)/reports/check_%.rpt: $$($(1)_BUILD)/check.stamp
+	$$($(1)_ENV) CHECK_MODE=$$* CHECK_STAGE=global_place $$(call run_pnr,flow/check.tcl,$$($(1)_BUILD)/check_$$*.log) \
+	  || { tail -20 $$($(1)_BUILD)/check_$$*.log; exit 1; }
+	@tail -1 $$($(1)_BUILD)/check_$$*.log
+
+# Stages after global placement
+$$(eval $$(call stage_rules,$(1),place,global_place))
+$$(eval $$(call stage_rules,$(1),cts,place))
+$$(eval $$(call stage_rules,$(1),route,cts))
+$$(eval $$(call stage_rules,$(1),finish,route,final))
+
+# Views, one session a corner
+$$($(1)_BUILD)/views.stamp: $$($(1)_BUILD)/final.odb $$($(1)_MACRO_VIEWS) FORCE
+	$$(call stamp,$$< $$($(1)_BUILD)/final.spef flow/views.tcl $$($(1)_LAYOUT_INPUTS),$$($(1)_LAYOUT_TEXT))
+
+$$($(1)_BUILD)/views/$$($(1)_DESIGN)_ss.lib: $$($(1)_BUILD)/views.stamp
+	$$(foreach corner,SS TT FF,$$($(1)_ENV) VIEW_CORNER=$$(corner) $$(call run_pnr,flow/views.tcl,$$($(1)_BUILD)/views_$$(corner).log) && ) true
+
+# GDS and picture
+$$($(1)_BUILD)/gds.stamp: $$($(1)_BUILD)/final.odb FORCE
+	$$(call stamp,$$($(1)_BUILD)/final.def flow/gds.py,$$($(1)_VTS))
+
+$$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/gds.stamp
+	$$(KLAYOUT_PYTHON) flow/gds.py --def $$($(1)_BUILD)/final.def --top $$($(1)_DESIGN) --output $$@ \
+	  --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt --lef $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $$(foreach vt,$$($(1)_VTS),--lef $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef \
+	  --cells $$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds)
+
+$$($(1)_BUILD)/picture.stamp: $$($(1)_BUILD)/final.odb FORCE
+	$$(call stamp,$$($(1)_BUILD)/final.def flow/picture.tcl,$$($(1)_VTS))
+
+$$($(1)_BUILD)/final.png: $$($(1)_BUILD)/picture.stamp
+	PLATFORM_DIR=$$(PLATFORM_DIR) PICTURE_VTS="$$($(1)_VTS)" PICTURE_DEF=$$($(1)_BUILD)/final.def PICTURE_FILE=$$@ \
+	  $$(call run_picture,flow/picture.tcl,$$($(1)_BUILD)/picture.log)
+
+# Equivalence of the last netlist of the placement gate
+$$($(1)_BUILD)/equivalence.stamp: $$($(1)_BUILD)/global_place.odb FORCE
+	$$(call stamp,$$($(1)_BUILD)/global_place.v $$($(1)_RTL) $$(EQUIVALENCE_INPUTS),$$(EQUIVALENCE_VERSION))
+
+$$($(1)_BUILD)/equivalence.pass: $$($(1)_BUILD)/equivalence.stamp
+	$$(call run_equivalence,$$($(1)_DESIGN),$$($(1)_RTL),$$($(1)_BUILD)/global_place.v,$$($(1)_BUILD)/equivalence,$$($(1)_SCAN_OUTPUTS),$$($(1)_BUILD)/synth/stages)
+	touch $$@
+
+# Early sign-off run on the global placement
+$(1)-early: $$($(1)_BUILD)/global_place.odb
+	signoff run signoff/$$($(1)_DESIGN).toml --early $$($(1)_BUILD)/global_place.def
+
+# Hand-off views
+$$($(1)_BUILD)/handoff.stamp: $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/views/$$($(1)_DESIGN)_ss.lib
+	rm -rf $$($(1)_BUILD)/handoff && mkdir -p $$($(1)_BUILD)/handoff
+	cp $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/handoff/$$($(1)_DESIGN).gds
+	cp $$($(1)_BUILD)/views/$$($(1)_DESIGN).lef \
+	  $$($(1)_BUILD)/views/$$($(1)_DESIGN)_ss.lib $$($(1)_BUILD)/views/$$($(1)_DESIGN)_tt.lib \
+	  $$($(1)_BUILD)/views/$$($(1)_DESIGN)_ff.lib $$($(1)_SDC) $$($(1)_BUILD)/handoff/
+	cp $$($(1)_BUILD)/final.v $$($(1)_BUILD)/handoff/$$($(1)_DESIGN).v
+	cp $$($(1)_BUILD)/final.spef $$($(1)_BUILD)/handoff/$$($(1)_DESIGN).spef
+	touch $$@
+
+# Targets
+$(1)-synth: $$($(1)_BUILD)/synth.v
+$(1)-floorplan: $$($(1)_BUILD)/floorplan.odb
+$(1)-gpl: $$($(1)_BUILD)/global_place.odb $$(foreach mode,$$($(1)_MODES),$$($(1)_BUILD)/reports/check_$$(mode).rpt)
+$(1)-place: $$($(1)_BUILD)/place.odb
+$(1)-cts: $$($(1)_BUILD)/cts.odb
+$(1)-route: $$($(1)_BUILD)/route.odb
+$(1)-finish: $$($(1)_BUILD)/final.odb
+$(1)-views: $$($(1)_BUILD)/views/$$($(1)_DESIGN)_ss.lib
+$(1)-gds: $$($(1)_BUILD)/final.gds
+$(1)-picture: $$($(1)_BUILD)/final.png
+$(1)-equivalence: $$($(1)_BUILD)/equivalence.pass
+$(1)-handoff: $$($(1)_BUILD)/handoff.stamp
+$(1)-clean:
+	rm -rf $$($(1)_BUILD)
+.PHONY: $(addprefix $(1)-,synth floorplan gpl place cts route finish views gds picture equivalence early handoff clean)
+endef
+
+# Stage rules
+# $(1) level, $(2) stage script, $(3) stage read, $(4) database written (default: the stage)
+define stage_rules
+$$($(1)_BUILD)/$(2).stamp: $$($(1)_BUILD)/$(3).odb $$($(1)_MACRO_VIEWS) FORCE
+	$$(call stamp,$$< flow/$(2).tcl $$($(1)_LAYOUT_INPUTS),$$($(1)_LAYOUT_TEXT))
+
+$$($(1)_BUILD)/$(or $(4),$(2)).odb: $$($(1)_BUILD)/$(2).stamp
+	$$($(1)_ENV) $$(call run_pnr,flow/$(2).tcl,$$($(1)_BUILD)/$(2).log) || { tail -20 $$($(1)_BUILD)/$(2).log; exit 1; }
+	@cat $$($(1)_BUILD)/reports/$(or $(4),$(2)).rpt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Whole builds
+handoff: $(addsuffix -handoff,$(LEVELS))
+
+# Continuous integration
+# The tile through global placement with its gate, its equivalence and the early
+# sign-off run on that placement.
+CI_TARGETS += tile-gpl tile-equivalence tile-early
+ci: $(CI_TARGETS)
+
+.PHONY: handoff ci

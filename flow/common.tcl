@@ -1,0 +1,147 @@
+# Set-up shared by the layout stages
+
+set results $::env(RESULTS)
+set kit $::env(PLATFORM_DIR)
+set reports $results/reports
+file mkdir $reports
+source $::env(SETTINGS)
+set_thread_count $::env(THREADS)
+
+# Tool hook
+if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+  source $::env(FLOW_HOOK)
+}
+
+proc flow_hook {point args} {
+  if {[info commands ::hook_$point] ne ""} {
+    ::hook_$point {*}$args
+  }
+}
+
+# Libraries
+# One session can hold several corners. Views are written with one corner loaded.
+proc liberty_files {corner} {
+  global kit layout_vts
+  set files {}
+  foreach vt $layout_vts {
+    lappend files \
+      $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# Hardened blocks come from the settings: macro_lefs, and macro_libs by corner (SS, TT, FF).
+proc read_libraries {corners} {
+  global kit layout_vts
+  read_lef $kit/lef/asap7_tech_1x_201209.lef
+  foreach vt $layout_vts {
+    read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  define_corners {*}[string tolower $corners]
+  foreach corner $corners {
+    set files [liberty_files $corner]
+    if {[dict exists $::macro_libs $corner]} {
+      lappend files {*}[dict get $::macro_libs $corner]
+    }
+    foreach file $files {
+      read_liberty -corner [string tolower $corner] $file
+    }
+  }
+  set_dont_use $::dont_use_cells
+}
+
+# Constraints
+# The flow times the functional constraints with the ports of flow_free_ports released
+# from case analysis, so that scan shift paths get hold repair too.
+proc read_constraints {} {
+  global kit
+  read_sdc $::sdc_func
+  foreach port $::flow_free_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  source $kit/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  flow_hook constraints
+}
+
+# Physical-only cells, by the settings' patterns, for netlists without them
+proc physical_masters {} {
+  set names {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach pattern $::physical_cells {
+        if {[string match $pattern [$master getName]]} {
+          lappend names [$master getName]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# Area of the placed instances in um2, physical-only cells left out
+proc instance_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  return $area
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+}
+
+# Stage report
+# Setup at the slow corner, hold at both, the cell area over the core and the worst
+# paths, in the stage's own report.
+proc report_stage {name} {
+  global reports
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]] && ![string match DECAP* [[$inst getMaster] getName]]} {
+      incr cells
+    }
+  }
+  set area [instance_area]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+  set fp [open $reports/$name.rpt w]
+  puts $fp "stage $name"
+  puts $fp [format "cells %d" $cells]
+  puts $fp [format "cell_area_um2 %.2f" $area]
+  puts $fp [format "core_area_um2 %.2f" $core_area]
+  puts $fp [format "utilisation_pct %.2f" [expr {100.0 * $area / $core_area}]]
+  puts $fp [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts $fp [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $fp [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $fp [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $fp
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/${name}_setup_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${name}_hold_paths.rpt
+  flow_hook report $name
+}
+
+# Tool options
+# Options that only the place-and-route tool of tools/ takes come from its hook.
+proc tool_options {step} {
+  if {[info commands ::hook_options] ne ""} {
+    return [::hook_options $step]
+  }
+  return {}
+}

@@ -1,0 +1,29 @@
+# Clock tree and timing repair
+
+source flow/common.tcl
+
+read_libraries {SS FF}
+read_db $results/place.odb
+read_constraints
+
+# Clock tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] {*}[tool_options cts]
+set_propagated_clock [all_clocks]
+
+# Constraints behind the tree
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Timing repair
+# Hold is repaired at both corners with a margin for the top's flat timing.
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_stage cts
+save_stage cts
