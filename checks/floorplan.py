@@ -63,7 +63,7 @@ def read_def(path):
         if len(words) < 3 or words[0] != "-":
             continue
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
-        design["components"][words[1]] = {
+        design["components"][words[1].replace("\\", "")] = {
             "master": words[2],
             "status": place.group(1) if place else "UNPLACED",
             "x": int(place.group(2)) / units if place else None,

@@ -1,0 +1,66 @@
+# icd_top scan shift mode (ps, fF)
+
+# Clocks
+# Both clocks come from the tester at 100 MHz while the chains shift.
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_cfg}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cfg}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+# Every scan mux passes its scan input while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# Boundary drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {sr_ready cfg_ack cfg_rdata[*] scan_out[*]}]
+set_load 8 [get_ports {llr_valid llr_data[*]}]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set cfg_edge [at_mean_arrival clk_cfg]
+
+# Core ports and scan chains 0 to 206 (clk_core)
+set cfg_chain 207
+set core_in [get_ports {sr_valid sr_data[*] llr_ready scan_en}]
+set core_out [get_ports {sr_ready llr_valid llr_data[*]}]
+for {set chain 0} {$chain < $cfg_chain} {incr chain} {
+    lappend core_in [get_ports "scan_in\[$chain\]"]
+    lappend core_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_edge -max 4000 $core_in
+set_input_delay {*}$core_edge -min 0 $core_in
+set_output_delay {*}$core_edge -max 4000 $core_out
+set_output_delay {*}$core_edge -min 0 $core_out
+
+# Register port and scan chain 207 (clk_cfg)
+set cfg_in [get_ports [list cfg_req cfg_we cfg_addr[*] cfg_wdata[*] "scan_in\[$cfg_chain\]"]]
+set cfg_out [get_ports [list cfg_ack cfg_rdata[*] "scan_out\[$cfg_chain\]"]]
+set_input_delay {*}$cfg_edge -max 4000 $cfg_in
+set_input_delay {*}$cfg_edge -min 0 $cfg_in
+set_output_delay {*}$cfg_edge -max 4000 $cfg_out
+set_output_delay {*}$cfg_edge -min 0 $cfg_out
+
+# Resets
+# Each reset pin is asynchronous and enters its domain through a two-flop synchroniser, so its path
+# keeps only a bound on its length, counted from the pin, and no hold check. The delay of 0 at the
+# pin, with no reference pin, starts that count at the pin itself.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+
+# Crossings between clk_core and clk_cfg
+# The clocks stay asynchronous in this mode and no chain crosses between them. Functional crossing
+# paths keep the same bound of one clk_core period as in functional mode and no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]

@@ -1,0 +1,35 @@
+# Top clock tree and timing repair
+
+source flow/common.tcl
+source flow/top/common.tcl
+source flow/top/report.tcl
+
+read_libraries {SS FF}
+read_db $results/place.odb
+read_top_constraints
+set_routing_layers -signal $routing_signal -clock $routing_clock
+
+# Clock tree
+# The sixteen tile clock pins are sinks of the same tree as the strip flops. Each counts
+# the insertion delay that the tile's timing view gives, so the tree reaches the tile pins
+# that much earlier and the tiles' own registers line up with the strips' registers.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] {*}[tool_options cts]
+set_propagated_clock [all_clocks]
+
+# Constraints behind the tree
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_top_constraints
+estimate_parasitics -placement
+
+# Timing repair
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_tile_clocks $reports/cts_tile_clocks.rpt
+report_stage cts
+save_stage cts
