@@ -102,6 +102,15 @@ set max_routing_layer M7
 set routing_signal M2-$max_routing_layer
 set routing_clock M4-$max_routing_layer
 
+# Long wires
+# The strips' wires to the tiles run 100 to 400 um. On M4 to M7, with BUFx8 to BUFx16
+# repeaters, they cost about 0.35 ns/mm, against 1.6 on the lower layers with small
+# buffers. M5 to M7 alone left M6 as the only layer across the south strip, where it
+# shorted. Estimates read M6 across and M5 upward.
+set long_net_layers M4-M7
+set long_net_span 120
+set signal_wire_layers {M6 M5}
+
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set hold_margin 10

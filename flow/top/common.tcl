@@ -5,5 +5,35 @@
 # for hold repair on the shift paths, does not time its own setup either.
 proc read_top_constraints {} {
   read_constraints
+  set_wire_rc -signal -layers $::signal_wire_layers
   set_false_path -setup -from [get_ports scan_en]
+}
+
+# Long wires
+# Nets whose pins span more than long_net_span keep to the upper layers, where a repeated
+# wire costs about a third of what it does on M2 and M3. The estimates take the same
+# layers' values, so repair spaces its buffers for them. Clock nets are left to the tree.
+proc route_long_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    if {[string match clk* [$net getName]] || [string match clknet* [$net getName]]} continue
+    set box [$net getTermBBox]
+    if {([$box dx] + [$box dy]) / double($dbu) <= $::long_net_span} continue
+    set gated 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {!$gated} {
+      lappend names [$net getName]
+    }
+  }
+  if {[llength $names]} {
+    set_net_routing -layers $::long_net_layers [get_nets $names]
+  }
+  puts "Long nets on $::long_net_layers: [llength $names]"
 }

@@ -8,6 +8,8 @@ read_libraries {SS FF}
 read_db $results/place.odb
 read_top_constraints
 set_routing_layers -signal $routing_signal -clock $routing_clock
+route_long_nets
+set_opt_config -disable_buffer_pruning 1
 
 # Clock tree
 # The sixteen tile clock pins are sinks of the same tree as the strip flops. Each counts

@@ -14,7 +14,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Electrical repair
 # Every net's buffers are planned anew, not only those that break a limit: the top's
-# wires to the far tiles were otherwise left with chains of small slew buffers.
+# wires to the far tiles were otherwise left with chains of small slew buffers. Repair
+# chooses among all buffers, so that long wires get strong repeaters.
+route_long_nets
+set_opt_config -disable_buffer_pruning 1
 estimate_parasitics -placement
 repair_design -pre_placement
 

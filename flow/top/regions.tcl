@@ -104,6 +104,32 @@ proc build_unit_regions {} {
     }
   }
 
+  # Glue cells
+  # Cells of no unit, such as the inverters behind the scan flops' QN outputs, join the
+  # strip of the cell that drives them. Left free, the placer put them in the die's far
+  # corners, and wires to the tiles ran 4 to 10 times their distance.
+  set glue 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $strip_of $name] || [[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach source [[$iterm getNet] getITerms] {
+          if {![$source isOutputSignal]} continue
+          set driver [[$source getInst] getName]
+          if {[dict exists $strip_of $driver]} {
+            dict set strip_of $name [dict get $strip_of $driver]
+            incr glue
+          }
+          break
+        }
+        if {[dict exists $strip_of $name]} break
+      }
+    }
+  }
+  puts "Glue cells joined to strips: $glue"
+
   # Logic that feeds one row only joins that row.
   set rows_found $rows_of
   foreach inst [$block getInsts] {

@@ -12,6 +12,8 @@ read_top_constraints
 # Signals use M2 to M7. Over the tiles only M7 is free, so every east-west wire of the
 # top runs in a channel or a strip.
 set_routing_layers -signal $routing_signal -clock $routing_clock
+route_long_nets
+set_opt_config -disable_buffer_pruning 1
 set_global_routing_layer_adjustment $routing_signal $global_route_adjustment
 global_route -congestion_report_file $reports/congestion.rpt
 
@@ -27,4 +29,13 @@ global_route -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/route_drc.rpt {*}[tool_options route]
 
 report_stage route
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set fp [open $reports/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $fp]]
+  close $fp
+}
+set fp [open $reports/route.rpt a]
+puts $fp "drc_violations $markers"
+close $fp
 save_stage route
