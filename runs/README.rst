@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each layout run that reached a stage worth recording. Slack and hold
+are the worst at the slow (setup) and fast (hold) corners as the flow's own
+timer reported them at that stage, in ps; "ideal" marks a stage before the
+clock tree. Area is the placed cell area (at the top, with the sixteen tiles). Runs that decided something have a
+record of their own beside this file.
+
+=====  ========  ========================================  =========  =======  =======  ======  ========  =====  ============
+Run    Level     Change                                    Stage      WNS      TNS      Hold    Overflow  DRC    Area (um2)
+=====  ========  ========================================  =========  =======  =======  ======  ========  =====  ============
+T1     tile      W = 16, first outline 320 x 1599 sites    place      -92.4    -1,359   ideal   --        --     4,781
+T2     tile      W = 16, outline 326 x 1623 sites          final      +41.1    0        +10.8   0         0      5,063
+T3     tile      W = 12, outline 326 x 1623 sites          final      +49.8    0        +10.7   0         0      4,796
+T4     tile      W = 12, outline 322 x 1611 sites (fixed)  place      -197.4   -1,456   ideal   --        --     4,681
+T4     tile                                                cts        +36.3    0        +6.8    --        --     --
+T4     tile                                                route      +32.5    0        +10.2   0         0      --
+T4     tile                                                final      +41.9    0        +9.8    0         0      4,819
+P1     top       real tile views, regions on               global     -18,700  -22.6e6  --      --        --     --
+P2     top       port buffers, repair, legalised           place      -1,784   -2.0e6   -0.6    --        --     --
+P2     top                                                 cts        -652     -788e3   met     0         --     --
+P3     top       scratch tile abstract, first route        route      -723     -555e3   -0.5    --        2,017  131,947
+P4     top       0.8 um tile pins, open abstract edges     route      -510     -356e3   +1.5    2 edges   128e3  131,435
+P5     top       loose cells into strips, long nets M4-M7  final      -266     -102e3   +6.9    0         0      131,752
+P6     top       P5 without the two smallest buffers       route      -379     -217e3   -10.8   --        0      131,292
+=====  ========  ========================================  =========  =======  =======  ======  ========  =====  ============
+
+The overflow column is 0 where global routing finished without being allowed
+to leave congestion. The router prints no overflow figure of its own.
