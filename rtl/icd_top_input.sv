@@ -1,9 +1,9 @@
 // Soft-read input stage.
 // Accepted beats wait in a two-entry buffer, so sr_ready is a register computed from the next
 // state, and the head beat moves into the port register when the advance control takes a cell.
-// A count of the cells still to come tags the first and last cell of each wordline. Once a last cell that needs
-// pads is accepted, sr_ready stays low while the top pads to the window boundary, and rises in
-// the last step of the window, so the next wordline's first cell enters exactly at step 0.
+// A count of the cells still to come tags the first and last cell of each wordline. Once a last
+// cell that needs pads is accepted, sr_ready stays low while the top pads to the window boundary,
+// and rises in the last step of the window, so the next wordline's first cell enters at step 0.
 module icd_top_input
   import icd_pkg::*;
 (
