@@ -58,7 +58,10 @@
       "tests/cases/top_aligned",
       "tests/cases/top_extreme",
       "tests/cases/top_short",
-      "tests/cases/top_workload"
+      "tests/cases/top_workload",
+      "tests/cases/top_reconfigure_1",
+      "tests/cases/top_reconfigure_2",
+      "tests/cases/top_reconfigure_3"
     ],
     "seconds": 40,
     "plusargs": [
@@ -72,7 +75,8 @@
       "+test=registers",
       "+test=reset_during_access",
       "+test=extreme",
-      "+test=aligned"
+      "+test=aligned",
+      "+test=reconfigure"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,7 +33,9 @@
     "inc": [],
     "data": [
       "tests/cases/tile_stream",
-      "tests/cases/tile_typical"
+      "tests/cases/tile_typical",
+      "tests/cases/tile_narrow",
+      "tests/cases/tile_narrow_complement"
     ],
     "seconds": 40,
     "plusargs": [
@@ -44,7 +46,8 @@
       "+test=reload",
       "+test=drain",
       "+test=reset +seed=1",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=narrow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -121,6 +121,36 @@ def extreme_configuration(rng, segment_length):
         level_table=level_table)
 
 
+def narrow_configuration(rng, segment_length, level_table=None):
+    # Levels, reads and coupling terms within a few tens of units keep every branch metric below
+    # saturation and the state metrics of competing paths close, so one unit in any metric moves an LLR
+    if level_table is None:
+        level_table = [rng.randint(-12, 12) for _ in range(64)]
+    return model.Configuration(
+        segment_length=segment_length,
+        coefficients=[rng.randint(-32, 31) for _ in range(model.TILES)],
+        read_table=[rng.randint(-12, 12) for _ in range(16)],
+        neighbour_table=[rng.randint(-16, 15) for _ in range(16)],
+        level_table=level_table)
+
+
+def complement_table(table):
+    # ~v is -v - 1, so a narrow table stays narrow and every stored bit takes its other value
+    return [-value - 1 for value in table]
+
+
+def coupling_configuration(rng, segment_length):
+    # Full-range neighbour levels against small coefficients sweep the product's bits while the term
+    # stays inside the level table's reach
+    return model.Configuration(
+        segment_length=segment_length,
+        coefficients=[(tile - 8) if tile % 2 else rng.randint(-8, 7) for tile in range(model.TILES)],
+        read_table=[rng.randint(-40, 40) for _ in range(16)],
+        neighbour_table=([-128, 127, -1, 0, 1, -64, 63, 85, -86, 42, -43]
+                         + [rng.randint(-128, 127) for _ in range(5)]),
+        level_table=[rng.randint(-40, 40) for _ in range(64)])
+
+
 # Writers
 
 def parallel_map(function, *arguments):
@@ -191,6 +221,19 @@ def top_extreme(output, window):
     return write_top_case(output / "top_extreme", configuration, random_beats(rng, 20 * 6), window)
 
 
+def top_reconfigure(output, window):
+    # Three configurations streamed in turn without a reset, each written while the block is idle
+    rng = random.Random(1007)
+    first = narrow_configuration(rng, 29)
+    second = narrow_configuration(rng, 2 * window, complement_table(first.level_table))
+    third = coupling_configuration(rng, 41)
+    results = []
+    for number, (configuration, wordlines) in enumerate(((first, 12), (second, 16), (third, 3)), start=1):
+        beats = random_beats(rng, configuration.segment_length * wordlines)
+        results += write_top_case(output / f"top_reconfigure_{number}", configuration, beats, window)
+    return results
+
+
 def stream_read(rng):
     # Mostly near the level table's range, with a quarter over all of the 10-bit range and its ends
     choice = rng.random()
@@ -218,6 +261,16 @@ def tile_typical(output, window):
     return write_tile_case(output / "tile_typical", configuration.level_table, segments, window)
 
 
+def tile_narrow(output, window):
+    # The same reads against a narrow level table and against its complement
+    rng = random.Random(1008)
+    level_table = [rng.randint(-12, 12) for _ in range(64)]
+    segments = [[rng.randint(-24, 24) for _ in range(length)] for length in (191, 120, 61, 7)]
+    first = write_tile_case(output / "tile_narrow", level_table, segments, window)
+    second = write_tile_case(output / "tile_narrow_complement", complement_table(level_table), segments, window)
+    return first + second
+
+
 CASES = {
     "top_workload": top_workload,
     "top_short": top_short,
@@ -225,6 +278,8 @@ CASES = {
     "top_extreme": top_extreme,
     "tile_stream": tile_stream,
     "tile_typical": tile_typical,
+    "top_reconfigure": top_reconfigure,
+    "tile_narrow": tile_narrow,
 }
 
 

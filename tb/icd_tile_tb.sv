@@ -276,6 +276,8 @@ module icd_tile_tb;
     @(negedge clk_core);
     ctl_adv = 1'b1;
     lt_we = 1'b0;
+    lt_addr = 6'(random_word());
+    lt_data = 8'(random_word());
     cr_data = word[9:0];
     cr_first = word[10];
     cr_last = word[11];
@@ -341,6 +343,8 @@ module icd_tile_tb;
       ctl_rst = 1'b1;
       ctl_adv = 1'(chance(50));
       lt_we = 1'b0;
+      lt_addr = 6'(random_word());
+      lt_data = 8'(random_word());
       idle_inputs();
     end
     @(negedge clk_core);
@@ -408,6 +412,23 @@ module icd_tile_tb;
     load_levels();
     stream_cells(0, cell_count);
     finish_test();
+  endtask
+
+  // A narrow level table and then its complement, with the same reads
+  task automatic test_narrow();
+    load_case("tile_narrow");
+    power_up();
+    load_levels();
+    gap_percent = 20;
+    stream_cells(0, cell_count);
+    drain();
+    load_case("tile_narrow_complement");
+    load_levels();
+    stream_cells(0, cell_count);
+    finish_test();
+    if (checked != 2 * llr_count) begin
+      fail($sformatf("%0d LLRs checked, %0d expected", checked, 2 * llr_count));
+    end
   endtask
 
   // Whole windows of pads between segments
@@ -501,6 +522,7 @@ module icd_tile_tb;
       "typical": test_case("tile_typical", 20);
       "reload": test_reload();
       "drain": test_drain();
+      "narrow": test_narrow();
       "reset": test_reset();
       default: fail({"unknown test ", test_name});
     endcase

@@ -23,6 +23,11 @@ module icd_top_tb;
   localparam int CORE_RESET_EXIT = 8;
   localparam int CFG_RESET_EXIT = 2;
 
+  // After the register reset ends at edge R, done must be seen low at R+1 to R+4, the request rises at
+  // R+5, done needs two edges through its synchroniser and cfg_ack one more, so the first edge that
+  // can sample cfg_ack high is R+9.
+  localparam int CFG_FIRST_ACK = 9;
+
   // Source and sink modes
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
@@ -697,6 +702,10 @@ module icd_top_tb;
       if (cfg_ack === 1'b1 && ack_previous !== 1'b1 && req_previous !== 1'b1) begin
         fail($sformatf("cfg_ack rose at cfg edge %0d without a request", cfg_cycle));
       end
+      if (cfg_ack === 1'b1 && cfg_reset_exits > 0 && cfg_cycle < cfg_reset_exit + CFG_FIRST_ACK) begin
+        fail($sformatf("cfg_ack high at cfg edge %0d, %0d edges after the register reset ended at edge %0d",
+                       cfg_cycle, cfg_cycle - cfg_reset_exit, cfg_reset_exit));
+      end
       if (cfg_ack !== 1'b1 && ack_previous === 1'b1 && req_previous === 1'b1) begin
         fail($sformatf("cfg_ack fell at cfg edge %0d while cfg_req was still high", cfg_cycle));
       end
@@ -1291,6 +1300,43 @@ module icd_top_tb;
     finish_test();
   endtask
 
+  // New coefficients and tables between wordlines, each set written while the block is idle
+  task automatic test_reconfigure();
+    int expected;
+    expected = 0;
+    for (int number = 1; number <= 3; number++) begin
+      load_case($sformatf("top_reconfigure_%0d", number));
+      expected += beat_count;
+      if (number == 1) begin
+        power_up();
+        read_window();
+      end
+      configure(1'b1);
+      source_done = 0;
+      source_limit = 0;
+      source_wordline = 0;
+      if (number == 2) begin
+        source_gap_mode = GAP_RANDOM;
+        source_wordline_gap_max = 2 * window;
+        source_mid_percent = 20;
+        sink_mode = SINK_RANDOM;
+        sink_percent = 20;
+      end
+      start_run();
+      stream(wordline_count);
+      wait_stream_done();
+      stop_run();
+      source_gap_mode = GAP_NONE;
+      source_mid_percent = 0;
+      sink_mode = SINK_ALWAYS;
+    end
+    finish_test();
+    if (delivered_total != expected) begin
+      fail($sformatf("%0d LLR beats checked over the three configurations, expected %0d", delivered_total,
+                     expected));
+    end
+  endtask
+
   task automatic test_random_case(input string name);
     load_case(name);
     power_up();
@@ -1351,6 +1397,7 @@ module icd_top_tb;
       "reset_during_access": test_reset_during_access();
       "extreme": test_random_case("top_extreme");
       "aligned": test_random_case("top_aligned");
+      "reconfigure": test_reconfigure();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
