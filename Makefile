@@ -171,10 +171,44 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Whole builds
 handoff: $(addsuffix -handoff,$(LEVELS))
 
+# The project's own checks
+include checks/checks.mk
+
+# Function and lock
+# Each sign-off run gets its own folder, since a run empties the folder it writes.
+SIGNOFF_OUT := build/signoff-runs
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+%-function:
+	signoff run signoff/$(call level_design,$*).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$*-function
+
+level_design = $(if $(filter tile,$(1)),icd_tile,icd_top)
+
+unit-tests:
+	python3 -m pytest -q tests
+
+# Placement gate against the floorplan and scan targets
+tile-floorplan-check: tile-gpl
+	python3 checks/floorplan.py --level icd_tile --def build/icd_tile/global_place.def --settings flow/icd_tile.tcl \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
 # Continuous integration
-# The tile through global placement with its gate, its equivalence and the early
-# sign-off run on that placement.
-CI_TARGETS += tile-gpl tile-equivalence tile-early
+# Lock, design and bench of both levels with mutants, the tile through global placement
+# with its gate, floorplan check, equivalence and early sign-off run, and the top's early
+# run on its synthesized netlist.
+CI_TARGETS += unit-tests tile-function top-function tile-gpl tile-floorplan-check tile-equivalence tile-early top-early
 ci: $(CI_TARGETS)
 
-.PHONY: handoff ci
+# Sign-off of every level from a clean build, then the project's own checks
+signoff-tile: tile-handoff tile-picture
+	signoff run signoff/icd_tile.toml
+
+signoff-top: signoff-tile
+	$(MAKE) top-handoff top-picture
+	signoff run signoff/icd_top.toml
+
+signoff: signoff-top
+	$(MAKE) own-checks
+
+.PHONY: handoff ci unit-tests signoff signoff-tile signoff-top tile-floorplan-check

@@ -173,6 +173,27 @@ def check_placed(design, findings):
                    f"{len(design['components'])} instances, {len(unplaced)} unplaced")
 
 
+REPEATER = re.compile(r"^(BUF|INV|HB\dx)")
+
+
+def follow_repeaters(design, loads, output_net, net, prefix_out, depth=12):
+    """The next scan flop (by its SI pin) or scan output behind a net, through buffers and inverters."""
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            outs = [name for inst, name in design["nets"].get(current, []) if inst == "PIN" and name.startswith(prefix_out)]
+            if outs:
+                return ("port", outs[0])
+            step = [inst for inst, pin in loads.get(current, []) if pin == "SI"]
+            if step:
+                return ("flop", step[0])
+            following += [output_net.get(inst) for inst, pin in loads.get(current, [])
+                          if REPEATER.match(design["components"].get(inst, {}).get("master", ""))]
+        frontier = [item for item in following if item]
+    return None
+
+
 def trace_chains(design, cells, prefix_in="scan_in", prefix_out="scan_out"):
     loads = {}
     drivers = {}
@@ -203,17 +224,12 @@ def trace_chains(design, cells, prefix_in="scan_in", prefix_out="scan_out"):
         end = None
         while net and net not in seen:
             seen.add(net)
-            outs = [name for inst, name in design["nets"].get(net, []) if inst == "PIN" and name.startswith(prefix_out)]
-            step = [(inst, pin) for inst, pin in loads.get(net, []) if pin == "SI"]
-            through = [(inst, pin) for inst, pin in loads.get(net, [])
-                       if re.match(r"(BUF|HB\dx)", design["components"].get(inst, {}).get("master", ""))]
-            if step:
-                flops.append(step[0][0])
-                net = output_net.get(step[0][0])
-            elif through and not outs:
-                net = output_net.get(through[0][0])
+            found = follow_repeaters(design, loads, output_net, net, prefix_out)
+            if found and found[0] == "flop":
+                flops.append(found[1])
+                net = output_net.get(found[1])
             else:
-                end = outs[0] if outs else None
+                end = found[1] if found else None
                 break
         chains[port] = (flops, end)
     return chains
@@ -241,9 +257,10 @@ def check_chains(design, cells, level, findings):
 
 
 def check_layers(settings_text, design, top_layer, findings):
+    maximum = re.search(r"set\s+max_routing_layer\s+(M\d)", settings_text)
+    settings_text = settings_text.replace("$max_routing_layer", maximum.group(1) if maximum else "$max_routing_layer")
     match = re.search(r"set_routing_layers\s+.*-signal\s+\S+-(M\d)", settings_text) or \
-        re.search(r"MAX_ROUTING_LAYER\D*(M\d)", settings_text) or \
-        re.search(r"max_routing_layer\s+(M\d)", settings_text)
+        re.search(r"set\s+routing_signal\s+\S+-(M\d)", settings_text)
     declared = match.group(1) if match else None
     findings.check("routing layers (settings)", declared == top_layer,
                    f"settings route signals up to {declared}, the level's top layer is {top_layer}")
