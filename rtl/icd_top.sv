@@ -35,7 +35,7 @@ module icd_top
   localparam int TILE_LLR_BITS = CELL_BITS * LLR_BITS;
 
   // Resets
-  logic core_reset;
+  logic core_reset_next;
   logic core_live;
   logic cfg_reset;
   logic cfg_live;
@@ -45,9 +45,9 @@ module icd_top
     .clk_cfg    (clk_cfg),
     .rst_core_n (rst_core_n),
     .rst_cfg_n  (rst_cfg_n),
-    .core_reset (core_reset),
-    .core_live  (core_live),
-    .cfg_reset  (cfg_reset),
+    .core_reset_next (core_reset_next),
+    .core_live       (core_live),
+    .cfg_reset       (cfg_reset),
     .cfg_live   (cfg_live)
   );
 
@@ -91,7 +91,8 @@ module icd_top
 
   icd_top_regfile u_regfile (
     .clk_core        (clk_core),
-    .core_reset      (core_reset),
+    .core_reset_next (core_reset_next),
+    .core_live       (core_live),
     .request         (request),
     .access_write    (access_write),
     .access_address  (access_address),
@@ -121,13 +122,12 @@ module icd_top
   logic                             head_first;
   logic                             head_last;
   logic [TILES-1:0][1:0][CODE_BITS-1:0] cell_codes;
-  logic                             accepted;
 
   icd_top_input u_input (
-    .clk_core       (clk_core),
-    .core_reset     (core_reset),
-    .core_live      (core_live),
-    .sr_valid       (sr_valid),
+    .clk_core        (clk_core),
+    .core_reset_next (core_reset_next),
+    .core_live       (core_live),
+    .sr_valid        (sr_valid),
     .sr_data        (sr_data),
     .sr_ready       (sr_ready),
     .run            (run),
@@ -141,14 +141,13 @@ module icd_top
     .head_first     (head_first),
     .head_last      (head_last),
     .cell_codes     (cell_codes),
-    .accepted       (accepted),
     .mid_wordline   (mid_wordline)
   );
 
   // Advance control
   logic                                       room;
   logic                                       collected;
-  logic                                       delivered;
+  logic                                       holding;
   logic                                       stage_valid;
   logic                                       stage_first;
   logic                                       stage_last;
@@ -156,14 +155,13 @@ module icd_top
 
   icd_top_advance u_advance (
     .clk_core        (clk_core),
-    .core_reset      (core_reset),
+    .core_reset_next (core_reset_next),
     .room            (room),
     .head_valid      (head_valid),
     .head_first      (head_first),
     .head_last       (head_last),
     .collected       (collected),
-    .accepted        (accepted),
-    .delivered       (delivered),
+    .holding         (holding),
     .advance         (advance),
     .take            (take),
     .between_next    (between_next),
@@ -216,9 +214,9 @@ module icd_top
   logic [TILES-1:0][LEVEL_DATA_BITS-1:0] lt_data;
 
   icd_top_distribute u_distribute (
-    .clk_core      (clk_core),
-    .core_reset    (core_reset),
-    .advance       (advance),
+    .clk_core        (clk_core),
+    .core_reset_next (core_reset_next),
+    .advance         (advance),
     .stage_valid   (stage_valid),
     .stage_first   (stage_first),
     .stage_last    (stage_last),
@@ -549,20 +547,20 @@ module icd_top
   assign collected = tile_valid[7];
 
   icd_top_collect u_collect (
-    .clk_core   (clk_core),
-    .core_reset (core_reset),
-    .core_live  (core_live),
-    .beat_valid (collected),
+    .clk_core        (clk_core),
+    .core_reset_next (core_reset_next),
+    .core_live       (core_live),
+    .beat_valid      (collected),
     .beat_data  (tile_llr),
     .llr_ready  (llr_ready),
     .llr_valid  (llr_valid),
     .llr_data   (llr_data),
-    .delivered  (delivered),
+    .holding    (holding),
     .room       (room)
   );
 
   always_ff @(posedge clk_core) begin
-    if (!core_reset) begin
+    if (!core_reset_next) begin
       assert (tile_valid == '0 || tile_valid == '1);
     end
   end

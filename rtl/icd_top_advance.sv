@@ -8,15 +8,14 @@ module icd_top_advance
   import icd_pkg::*;
 (
   input  logic clk_core,
-  input  logic core_reset,
+  input  logic core_reset_next,
 
   input  logic room,
   input  logic head_valid,
   input  logic head_first,
   input  logic head_last,
   input  logic collected,
-  input  logic accepted,
-  input  logic delivered,
+  input  logic holding,
 
   output logic advance,
   output logic take,
@@ -44,9 +43,15 @@ module icd_top_advance
   logic                  in_segment_next;
   logic [PIPE_WIDTH-1:0] pipe_count;
   logic [PIPE_WIDTH-1:0] pipe_count_next;
-  logic [PIPE_WIDTH-1:0] flight_count;
   logic                  pad;
   logic                  want;
+
+  // Local copy of the core reset
+  logic core_reset;
+
+  always_ff @(posedge clk_core) begin
+    core_reset <= core_reset_next;
+  end
 
   // Advance decision
   always_comb begin
@@ -120,15 +125,9 @@ module icd_top_advance
   end
 
   // Cells whose LLR has not left the llr port
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      flight_count <= '0;
-    end else if (accepted != delivered) begin
-      flight_count <= accepted ? flight_count + 1'b1 : flight_count - 1'b1;
-    end
-  end
-
-  assign cells_in_flight = flight_count != '0;
+  // A cell is in the input buffer, between its take and the collection register, or in the
+  // output buffer, and moves between them at one edge, so no late port input is needed here.
+  assign cells_in_flight = head_valid || pipe_count != '0 || holding;
 
   // Tags of the port, translation and first multiplier stages
   logic [3:1] tag_valid;
@@ -160,7 +159,6 @@ module icd_top_advance
       assert (!(take && in_segment && head_first));
       assert (!(take && !in_segment && !head_first));
       assert (!(collected && pipe_count == '0));
-      assert (!(delivered && flight_count == '0));
     end
   end
 

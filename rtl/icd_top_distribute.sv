@@ -3,7 +3,7 @@ module icd_top_distribute
   import icd_pkg::*;
 (
   input  logic                                  clk_core,
-  input  logic                                  core_reset,
+  input  logic                                  core_reset_next,
   input  logic                                  advance,
   input  logic                                  stage_valid,
   input  logic                                  stage_first,
@@ -22,6 +22,13 @@ module icd_top_distribute
   output logic [TILES-1:0][LEVEL_ADDR_BITS-1:0] lt_addr,
   output logic [TILES-1:0][LEVEL_DATA_BITS-1:0] lt_data
 );
+
+  // Local copy of the core reset
+  logic core_reset;
+
+  always_ff @(posedge clk_core) begin
+    core_reset <= core_reset_next;
+  end
 
   // Reset
   always_ff @(posedge clk_core) begin

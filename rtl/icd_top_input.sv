@@ -8,7 +8,7 @@ module icd_top_input
   import icd_pkg::*;
 (
   input  logic                                clk_core,
-  input  logic                                core_reset,
+  input  logic                                core_reset_next,
   input  logic                                core_live,
 
   input  logic                                sr_valid,
@@ -28,11 +28,11 @@ module icd_top_input
   output logic                                head_first,
   output logic                                head_last,
   output logic [TILES*2*CODE_BITS-1:0]        cell_codes,
-  output logic                                accepted,
   output logic                                mid_wordline
 );
 
   localparam int BEAT_BITS = TILES * 2 * CODE_BITS;
+  localparam logic [STEP_BITS-1:0] LAST_STEP = STEP_BITS'(WINDOW - 1);
 
   logic [1:0][BEAT_BITS-1:0] entry_codes;
   logic [1:0]                entry_first;
@@ -40,44 +40,68 @@ module icd_top_input
   logic                      write_pointer;
   logic                      read_pointer;
   logic [1:0]                count;
-  logic [1:0]                count_next;
+  logic                      accepted;
+  logic                      arrived;
   logic [15:0]               remaining;
+  logic                      counted_mid;
+  logic [STEP_BITS-1:0]      counted_phase;
+  logic                      counted_last;
   logic [STEP_BITS-1:0]      phase;
   logic                      at_last;
   logic                      closing;
-  logic                      closing_next;
-  logic                      allowed_next;
   logic                      ready_q;
-  logic                      mid_next;
-  logic                      blocked_next;
-  logic                      ready_next;
+
+  // Local copy of the core reset
+  logic core_reset;
+
+  always_ff @(posedge clk_core) begin
+    core_reset <= core_reset_next;
+  end
 
   assign accepted = sr_valid && ready_q;
   assign sr_ready = ready_q && core_live;
 
   // Wordline position
-  assign at_last = mid_wordline ? remaining == 16'd0 : segment_length == 16'd1;
+  // sr_valid arrives late, so the counted position takes in each beat one cycle after it is
+  // accepted. The position after every accepted beat is the counted one, moved on by one beat
+  // while arrived is high.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      arrived <= 1'b0;
+    end else begin
+      arrived <= accepted;
+    end
+  end
+
+  assign counted_last = counted_mid ? remaining == 16'd0 : segment_length == 16'd1;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       remaining <= '0;
-      mid_wordline <= 1'b0;
-      phase <= '0;
-    end else if (accepted) begin
-      remaining <= mid_wordline ? remaining - 16'd1 : segment_length - 16'd2;
-      mid_wordline <= !at_last;
-      phase <= at_last || phase == STEP_BITS'(WINDOW - 1) ? '0 : phase + 1'b1;
+      counted_mid <= 1'b0;
+      counted_phase <= '0;
+    end else if (arrived) begin
+      remaining <= counted_mid ? remaining - 16'd1 : segment_length - 16'd2;
+      counted_mid <= !counted_last;
+      counted_phase <= counted_last || counted_phase == LAST_STEP ? '0 : counted_phase + 1'b1;
     end
   end
 
-  // A last cell that does not end a window is followed by pads.
-  assign closing_next = accepted && at_last && phase != STEP_BITS'(WINDOW - 1) || closing && !(take && head_last);
-
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      closing <= 1'b0;
+  always_comb begin
+    if (!arrived) begin
+      mid_wordline = counted_mid;
+      phase = counted_phase;
+      at_last = counted_last;
     end else begin
-      closing <= closing_next;
+      mid_wordline = !counted_last;
+      phase = counted_last || counted_phase == LAST_STEP ? '0 : counted_phase + 1'b1;
+      if (counted_last) begin
+        at_last = segment_length == 16'd1;
+      end else if (counted_mid) begin
+        at_last = remaining == 16'd1;
+      end else begin
+        at_last = segment_length == 16'd2;
+      end
     end
   end
 
@@ -100,39 +124,62 @@ module icd_top_input
     end
   end
 
-  assign count_next = count + {1'b0, accepted} - {1'b0, take};
+  // Next state for both outcomes of sr_valid
+  // Between segments a beat is taken only where its cell will not wait for the boundary: in the
+  // last step of a window, at step 0 when a segment starts, or when the pipeline is idle. A last
+  // cell that does not end a window is followed by pads.
+  logic [1:0] count_accepted;
+  logic [1:0] count_idle;
+  logic       closing_accepted;
+  logic       closing_idle;
+  logic       allowed_accepted;
+  logic       allowed_idle;
+  logic       ready_accepted;
+  logic       ready_idle;
+
+  assign count_accepted = count + 2'd1 - {1'b0, take};
+  assign count_idle = count - {1'b0, take};
+
+  assign closing_idle = closing && !(take && head_last);
+  assign closing_accepted = at_last && phase != LAST_STEP || closing_idle;
+
+  // A beat just accepted still waits in the buffer, so only step 0 lets in another.
+  assign allowed_accepted = step_zero_next;
+  assign allowed_idle = step_zero_next && (count_idle != 2'd0 || !draining)
+                     || step_last_next && count_idle == 2'd0;
+
+  assign ready_accepted = count_accepted != 2'd2 && !(closing_accepted || between_next && !allowed_accepted)
+                       && (run || !at_last);
+  assign ready_idle = count_idle != 2'd2 && !(closing_idle || between_next && !allowed_idle)
+                   && (run || mid_wordline);
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= '0;
+      closing <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ accepted;
       read_pointer <= read_pointer ^ take;
-      count <= count_next;
+      count <= accepted ? count_accepted : count_idle;
+      closing <= accepted ? closing_accepted : closing_idle;
+    end
+  end
+
+  // sr_ready also clears on the synchroniser output, one edge ahead of the reset copy, so that it
+  // stays low after a one-cycle pulse, when the synchroniser is high again before the copy acts.
+  always_ff @(posedge clk_core) begin
+    if (core_reset || !core_live) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= accepted ? ready_accepted : ready_idle;
     end
   end
 
   assign head_valid = count != 2'd0;
   assign head_first = entry_first[read_pointer];
   assign head_last = entry_last[read_pointer];
-
-  // Ready for the next cycle
-  assign mid_next = accepted ? !at_last : mid_wordline;
-  // Between segments a beat is taken only where its cell will not wait for the boundary: in the
-  // last step of a window, at step 0 when a segment starts, or when the pipeline is idle.
-  assign allowed_next = step_zero_next && (count_next != 2'd0 || !draining) || step_last_next && count_next == 2'd0;
-  assign blocked_next = closing_next || between_next && !allowed_next;
-  assign ready_next = count_next != 2'd2 && !blocked_next && (run || mid_next);
-
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= ready_next;
-    end
-  end
 
   // Port register
   always_ff @(posedge clk_core) begin

@@ -7,7 +7,8 @@ module icd_top_regfile
   import icd_pkg::*;
 (
   input  logic                                          clk_core,
-  input  logic                                          core_reset,
+  input  logic                                          core_reset_next,
+  input  logic                                          core_live,
 
   input  logic                                          request,
   input  logic                                          access_write,
@@ -37,6 +38,19 @@ module icd_top_regfile
   logic                                         busy;
   logic                                         refused;
   logic [LEVEL_ENTRIES-1:0][LEVEL_DATA_BITS-1:0] level_table;
+
+  // Local copy of the core reset
+  // The copy rises one edge after the synchroniser output falls. The register file also takes
+  // the synchroniser output, so it enters reset at the same edge as the ports and performs no
+  // access in the cycle between.
+  logic core_reset_copy;
+  logic core_reset;
+
+  always_ff @(posedge clk_core) begin
+    core_reset_copy <= core_reset_next;
+  end
+
+  assign core_reset = core_reset_copy || !core_live;
 
   // Request crossing
   icd_sync u_request_sync (

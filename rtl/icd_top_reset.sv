@@ -1,14 +1,16 @@
 // Reset synchronisers and the core reset stretch.
 // Each reset pin passes a two-flop synchroniser in its own clock domain. The core reset is
-// then held for seven more cycles after the synchroniser releases, and the cfg reset for one,
-// so every domain stays in reset for the edges that the interface gives. The ports that must
-// be quiet from the first reset cycle are gated with the synchroniser output itself.
+// held for seven cycles after the synchroniser releases, and the cfg reset for one, so every
+// domain leaves reset at the edge that the interface gives. Each core unit registers its own
+// copy of the core reset from core_reset_next, which keeps the reset tree inside one strip.
+// The copies rise one edge after the synchroniser, so the ports that must be quiet from the
+// first reset cycle are gated with the synchroniser output itself.
 module icd_top_reset (
   input  logic clk_core,
   input  logic clk_cfg,
   input  logic rst_core_n,
   input  logic rst_cfg_n,
-  output logic core_reset,
+  output logic core_reset_next,
   output logic core_live,
   output logic cfg_reset,
   output logic cfg_live
@@ -36,7 +38,9 @@ module icd_top_reset (
     end
   end
 
-  assign core_reset = !core_sync_n || core_hold != 3'd0;
+  // A copy is high after an edge where the synchroniser was low before it, or where the stretch
+  // is still running after it.
+  assign core_reset_next = !core_sync_n || core_hold > 3'd1;
   assign core_live = core_sync_n;
 
   // Cfg domain
