@@ -7,4 +7,5 @@ foreach vt $::env(PICTURE_VTS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1200 $::env(PICTURE_FILE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width $::env(PICTURE_FILE)
