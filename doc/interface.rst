@@ -33,9 +33,11 @@ scan_in        in    208    Scan chain inputs
 scan_out       out   208    Scan chain outputs
 =============  ====  =====  ===========================================================
 
-Every output is driven from a flop. Both valid/ready ports follow the usual
-rule: a beat moves at an edge where valid and ready are both high, and an
-offered beat (valid high) is held unchanged until it moves.
+Every output is driven from a flop. sr_ready, llr_valid and cfg_ack are
+each a flop ANDed with the last flop of their domain's reset synchroniser,
+so that they fall at the stated reset edge. Both valid/ready ports follow the
+usual rule: a beat moves at an edge where valid and ready are both high, and
+an offered beat (valid high) is held unchanged until it moves.
 
 Soft reads and LLRs
 -------------------
@@ -59,9 +61,29 @@ cells of a beat leave together. The latency is fixed. A stall on either port
 delays the beats behind it but never reorders or drops one.
 
 Between wordlines the block pads the last window of each segment and then
-drains. While it pads to a window boundary sr_ready is low, so a gap between
-two wordlines costs up to W - 1 cycles more than the gap itself. Inside a
-wordline the block waits for input and adds nothing.
+drains. Inside a wordline the block waits for input and adds nothing.
+sr_ready is low in these cases:
+
+* while the two-entry input buffer would be full,
+* at a wordline boundary while CTRL.run is 0,
+* from the edge after the last cell of a segment that needs pads is accepted
+  until the cycle in which the last pad is decided. With wordlines back to
+  back that is P = W - (SEG_LEN mod W) cycles (P = 0 when W divides
+  SEG_LEN), so a wordline costs SEG_LEN + P cycles: 8,196 at SEG_LEN = 8192
+  and W = 12,
+* during a drain (no input after a segment), except at window step W - 1,
+  and at step 0 once the pipeline is empty, so that a new wordline always
+  starts at step 0.
+
+Output buffer
+-------------
+
+The advance that moves the pipeline is decided in cycle d, and the LLR beat it
+produces is captured at edge d + 4, so R = 4 beats can still arrive after the
+advance falls. The block holds five beats: the port register that drives
+llr_data and a four-entry side buffer. The advance is given only while at
+most one beat is held. The block therefore never drops a beat under any
+llr_ready pattern, and it runs at full rate while llr_ready stays high.
 
 Register port
 -------------
@@ -114,6 +136,18 @@ written only while busy is 0. A write to one of them while busy is
 acknowledged, changes nothing, and sets STATUS.refused. Writing 1 to
 STATUS.refused clears it. Reads are always performed.
 
+STATUS.busy is set while CTRL.run is 1, while a wordline is partly accepted,
+and while a beat is still held in the output buffer. A write is refused when
+busy is set in the core cycle in which it is performed, and STATUS.refused
+is set at that edge. Only one access is in progress at a time and refused is
+set only by an access, so no register has two writers in one cycle.
+
+Clearing CTRL.run lets a wordline that has already begun in completely. A
+first cell accepted up to two clk_core edges after the write is performed is
+also let in, with its whole wordline. The core performs an access two to
+three clk_core edges after the synchronised request rises, before cfg_ack
+rises.
+
 A LEVEL write also reaches the tiles' own copies of the table. CTRL, STATUS,
 SEG_LEN and COEF are reset by the core reset. TRD, TNB and LEVEL have no reset
 and keep their contents through a core reset, so they must be written after
@@ -132,13 +166,19 @@ core in reset for at least eight cycles. The stretch outlasts the reset's path
 through the distribution registers to the tiles, so no LLR of a cell accepted
 before the reset leaves the block after it. While the core is in reset
 sr_ready and llr_valid are 0, every cell in flight and every buffered LLR beat
-is discarded, and a register access waits without acknowledge.
+is discarded, and a register access waits without acknowledge. An access
+held through a core reset is performed in the first core cycle after it.
+Inside the block each unit registers its own copy of the core reset, so its
+flops clear one edge after the ports fall, and every unit leaves reset at the
+same edge as the ports.
 
 The register domain is in reset from the second clk_cfg edge at which
 rst_cfg_n has been sampled low until the second clk_cfg edge after it is
 sampled high. While it is in reset cfg_ack is 0. An access that was under way
 is dropped, and a write may or may not have been performed. The controller
-starts it again after the reset.
+starts it again after the reset. The block then waits until its synchronised
+completion flag has been low for four clk_cfg cycles, so cfg_ack rises at the
+earliest at the ninth clk_cfg edge after the register domain leaves reset.
 
 After power-up both resets must be asserted for at least two cycles of their
 own clock while the clock runs.
