@@ -105,7 +105,7 @@ $(top_BUILD)/final.gds: $(top_BUILD)/gds.stamp
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,$(top_VTS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
 	  --cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --lef $(TILE_VIEWS)/icd_tile.lef --cells $(TILE_GDS)
+	  --lef $(abspath $(TILE_VIEWS)/icd_tile.lef) --cells $(abspath $(TILE_GDS))
 
 $(top_BUILD)/picture.stamp: $(top_BUILD)/final.odb FORCE
 	$(call stamp,$(top_BUILD)/final.def flow/top/picture.tcl $(TILE_VIEWS)/icd_tile.lef,$(top_VTS))
