@@ -12,14 +12,11 @@ specification states the result.
 
 Each row names the test or run that covers it. The bench runs belong to the
 top-level testbench (``icd_top_tb``) or to the tile testbench
-(``icd_tile_tb``). At the time of writing none of these runs, the trial
-synthesis or sign-off has been made, so no row is closed yet. Each result will
-be recorded in runs/.
-
-DR-5 also depends on W. At W = 12 the model's own tests cover the padding and
-window alignment (random streams at W from 12 to 24, and test cases written at
-W = 12, 16 and 24), and they pass at the time of writing. They do not exercise
-the top's padding in the RTL. The RTL's ``gaps`` run with W = 12: not yet run.
+(``icd_tile_tb``). Every bench run named below passes in the sign-off bench
+check of both levels at W = 12, and the same runs were also simulated at
+W = 16 with only the window length changed and vectors written for it. The
+trial synthesis is recorded in runs/ as "Tile trial synthesis and the choice
+of W", and the tile's sign-off run as "Tile sign-off".
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +79,9 @@ the top's padding in the RTL. The RTL's ``gaps`` run with W = 12: not yet run.
      - A segment starts only on a window boundary. The top pads to the
        boundary with sr_ready low, and the tile asserts that cr_first falls
        on step 0.
-     - ``gaps`` (gaps of 1 to 2W cycles between wordlines) and ``aligned``
-       at W = 16. At W = 12 the model's tests, and the run with W = 12: not
-       yet run.
+     - ``gaps`` (gaps of 0 to 2W cycles between wordlines) and ``aligned``
+       at W = 12, and the same runs at W = 16 with vectors written for it.
+       The model's tests cover W = 12 to 24.
    * - DR-6
      - Counted at the fewest kit cells, the tile's units need about 32,000
        cells and 4,400 um2, which is 73% of the first 78 um outline instead
@@ -124,8 +121,10 @@ the top's padding in the RTL. The RTL's ``gaps`` run with W = 12: not yet run.
      - The loops are budgeted in LVT from synthesis and the rest stays RVT,
        with a Vt count per unit that shows RVT at least 35% and SLVT at most
        25%.
-     - Trial synthesis record in runs/ (placed timing at SS and the Vt count
-       per unit).
+     - Trial synthesis record in runs/, and the tile's sign-off run: the
+       loops met 1,111 ps at SS with +53 ps of setup slack. The routed tile
+       has 94.7 % RVT and 5.3 % LVT cells and no SLVT (checks/vt_mix.py on
+       the signed-off layout).
    * - DR-10
      - With the top fed from bumps 50 um apart, a top grid up to M9 was
        estimated to drop 1.3 to 2.7%, far more than a block's own grid. An
