@@ -358,7 +358,7 @@ Latency and throughput
 ----------------------
 
 A soft read accepted at edge e has its LLRs on llr_data with llr_valid high
-from edge e + 4W + 12 when nothing stalls, 76 cycles at W = 16. The slots take
+from edge e + 4W + 12 when nothing stalls, 60 cycles at W = 12. The slots take
 4W, and the registers take 12:
 
 .. list-table::
@@ -411,10 +411,12 @@ of W and their read multiplexers. The recursions and branch metrics, about
 24,900 of the estimated 32,000 cells, do not depend on W. A smaller W also
 shortens the latency by 4 cycles per unit.
 
-.. note::
-
-   Trial synthesis. The cell count per unit at each W tried, and the W chosen,
-   are recorded in the run records (runs/). Until that record exists, W = 16.
+The trial synthesis gave 29,586 tile cells at W = 12, 31,511 at W = 16 and
+34,996 at W = 24 (run record "Tile trial synthesis and the choice of W"), so
+W = 12. The tile stays about 4,600 cells above the requirements' estimate,
+close to the plan's unit estimate, and the planned size is corrected to the
+synthesized count. At W = 12 the latency is 60 cycles, and a 16 KB wordline
+takes 8,196 cycles with its four pads per segment.
 
 Clocking and reset
 ------------------
@@ -486,7 +488,11 @@ at about 0.09 um2. With 4,100 flops among 32,000 cells this gives 1,476 +
 2,511 = 3,987 um2, and about 4,400 um2 with the clock tree and repair
 buffers. Then S = sqrt(4,400 / 0.62) = 84.2 um, or about 85 um.
 The first synthesis replaces this estimate, and the outline is fixed at RTL
-freeze from its count.
+freeze from its count. At W = 12 the flow's synthesis gave 28,392 cells of
+4,157 um2, which placed as about 4,688 um2 with scan flops, taps and port and
+scan-enable buffers. The outline is therefore 322 rows of 1,611 sites, a core
+of 86.994 x 86.940 um in a die of 89.154 x 89.100 um, where the placed cells
+fill 62 % of the core. The routed tile fills 63 %.
 
 Inputs are on the west edge and outputs on the east edge, on M4 and M6, with
 the clock pin at mid-height on the west edge. The west edge carries 79 input
@@ -504,7 +510,9 @@ Top outline
 The top is a rectangle. The tile array sits in the middle, four rows of four
 identical tiles in one orientation, with plain channels of 10 um between
 tiles that hold only routing and repeaters. With the estimated tile the array
-is 4 x 85 + 3 x 10 = 370 um on a side. Three strips surround it:
+is 4 x 85 + 3 x 10 = 370 um on a side. With the real tile and channels of
+9.99 um (the widest on the placement grid under 10 um) it is 386.586 x 386.370
+um, and the die is 418.716 x 413.640 um. Three strips surround it:
 
 * The west strip holds the input stage, translation and multipliers, with each
   row's logic beside its row.
