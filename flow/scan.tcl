@@ -224,9 +224,10 @@ proc scan_enable_tree {} {
     set next {}
     set index 0
     foreach cluster [scan_split $loads] {
-      set name "scan_en_tree_${level}_$index"
+      # Buffers and nets get names of their own, since a netlist shares one namespace.
+      set name "scan_en_buffer_${level}_$index"
       set inst [odb::dbInst_create $block $buffer $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
       set xs [lmap load $cluster {lindex $load 1}]
       set ys [lmap load $cluster {lindex $load 2}]
       set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) - [$buffer getWidth] / 2}]
