@@ -24,10 +24,11 @@ for {set row 0} {$row < 4} {incr row} {
 }
 
 # Handshakes
-# Valid and ready fan out to every row, so they enter at mid-height.
-set middle [expr {$array_y0 + 2 * $pitch_y - ($pitch_y - $tile_height) / 2}]
-pin_span left {sr_valid sr_ready} [expr {$middle - 4}] [expr {$middle + 4}]
-pin_span right {llr_valid llr_ready} [expr {$middle - 4}] [expr {$middle + 4}]
+# Valid and ready enter beside the control registers of the input stage and of the
+# collection, which sit at the south end of their strips next to the register file and
+# the advance logic.
+pin_span left {sr_valid sr_ready} [expr {$array_y0 - 8}] $array_y0
+pin_span right {llr_valid llr_ready} [expr {$array_y0 - 8}] $array_y0
 
 # Top chains
 # The top's own flops lie in the strips, and their chains begin and end beside the
