@@ -95,11 +95,21 @@ module icd_tile_control
   assign window_address = address_delay[2];
   assign reorder_address = address_delay[ADDRESS_DELAY];
 
-  // Segments start on a window boundary
+  // Segments start on a window boundary. The check is judged only once the reset has
+  // acted: from an arbitrary power-up state the counters mean nothing before it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk_core) begin
-    if (!reset && advance && first) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_seen && !reset && advance && first) begin
       assert (step == '0);
     end
   end
+`endif
 
 endmodule

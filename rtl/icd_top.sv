@@ -559,10 +559,21 @@ module icd_top
     .room       (room)
   );
 
+  // The checks are judged only once the core reset has acted: from an arbitrary
+  // power-up state the counters mean nothing before it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk_core) begin
-    if (!core_reset_next) begin
+    if (core_reset_next) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_seen && !core_reset_next) begin
       assert (tile_valid == '0 || tile_valid == '1);
     end
   end
+`endif
 
 endmodule

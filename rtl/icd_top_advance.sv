@@ -154,12 +154,23 @@ module icd_top_advance
   assign stage_last = tag_last[3];
   assign stage_pad = tag_pad[3];
 
+  // The checks are judged only once the core reset has acted: from an arbitrary
+  // power-up state the counters mean nothing before it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk_core) begin
-    if (!core_reset) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_seen && !core_reset) begin
       assert (!(take && in_segment && head_first));
       assert (!(take && !in_segment && !head_first));
       assert (!(collected && pipe_count == '0));
     end
   end
+`endif
 
 endmodule

@@ -136,12 +136,23 @@ module icd_top_collect
     end
   end
 
+  // The checks are judged only once the core reset has acted: from an arbitrary
+  // power-up state the counters mean nothing before it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk_core) begin
-    if (!core_reset) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_seen && !core_reset) begin
       assert (!(beat_valid && side_count == 3'(SIDE_ENTRIES)));
       assert (!(side_filled && !port_valid));
       assert (held == side_count + {2'b0, port_valid});
     end
   end
+`endif
 
 endmodule

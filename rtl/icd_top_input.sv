@@ -188,11 +188,22 @@ module icd_top_input
     end
   end
 
+  // The checks are judged only once the core reset has acted: from an arbitrary
+  // power-up state the counters mean nothing before it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk_core) begin
-    if (!core_reset) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_seen && !core_reset) begin
       assert (!(take && !head_valid));
       assert (!(accepted && count == 2'd2));
     end
   end
+`endif
 
 endmodule
