@@ -27,3 +27,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, clock-gate test enables and the top's own chains are added after synthesis"
+
+# Register port: the unused upper half of every register reads 0 and ignores writes, and
+# the port addresses words, so the byte-address bits are not read (interface, register map).
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[31:16]"]
+reason = "register bits 31 to 16 are unused and read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[1:0]", "cfg_wdata[31:16]"]
+reason = "registers are 32-bit words, so address bits 1 and 0 are ignored; written bits 31 to 16 have no register"
+
+# Clock-domain crossings (interface, resets and register port)
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "in shift mode the reset synchronisers are scan flops whose data comes from the chain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchroniser in its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request", "u_regfile.done"]
+reason = "level-based request and done of the register handshake, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.access_address", "u_cfg_port.access_data", "u_cfg_port.access_write", "u_regfile.read_data"]
+reason = "held from before the request rises until done is seen, and sampled only on the synchronised request or done"
