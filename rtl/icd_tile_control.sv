@@ -95,12 +95,16 @@ module icd_tile_control
   assign window_address = address_delay[2];
   assign reorder_address = address_delay[ADDRESS_DELAY];
 
-  // Segments start on a window boundary. The check is judged only once the reset has
-  // acted: from an arbitrary power-up state the counters mean nothing before it.
+  // Segments start on a window boundary. The check is judged only once a reset of four
+  // cycles or more has acted: from an arbitrary power-up state the pin registers can
+  // give a short false reset while the top, not yet reset, still drives old segment
+  // marks. The top's core reset reaches the tile for at least eight cycles.
 `ifndef SYNTHESIS
+  logic [2:0] reset_run = '0;
   logic reset_seen = 1'b0;
   always_ff @(posedge clk_core) begin
-    if (reset) begin
+    reset_run <= !reset ? 3'd0 : (reset_run == 3'd4) ? reset_run : reset_run + 3'd1;
+    if (reset && reset_run == 3'd3) begin
       reset_seen <= 1'b1;
     end
   end

@@ -32,21 +32,15 @@ reason = "scan flops, clock-gate test enables and the top's own chains are added
 # the port addresses words, so the byte-address bits are not read (interface, register map).
 [[allow]]
 what = "constant_output"
-names = ["cfg_rdata[31:16]"]
+names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
 reason = "register bits 31 to 16 are unused and read 0"
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_addr[1:0]", "cfg_wdata[31:16]"]
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "registers are 32-bit words, so address bits 1 and 0 are ignored; written bits 31 to 16 have no register"
 
 # Clock-domain crossings (interface, resets and register port)
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_core_n", "rst_cfg_n"]
-reason = "in shift mode the reset synchronisers are scan flops whose data comes from the chain"
-
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
