@@ -35,9 +35,35 @@ proc liberty_files {corner} {
 }
 
 # Hardened blocks come from the settings: macro_lefs, and macro_libs by corner (SS, TT, FF).
+# The kit's technology LEF gives 34 nm between V6 cuts, where its design-rule deck wants
+# 45 (V6.S.1-2-3), so the router can place two cuts of one net too close. A level that
+# routes on M7 names the cut layers to widen in cut_spacing (layer and um), and reads a
+# copy of the LEF, written into its build folder, with that default spacing.
+proc technology_lef {} {
+  global kit results
+  set lef $kit/lef/asap7_tech_1x_201209.lef
+  if {![info exists ::cut_spacing] || [dict size $::cut_spacing] == 0} {
+    return $lef
+  }
+  set source [open $lef]
+  set text [read $source]
+  close $source
+  dict for {layer spacing} $::cut_spacing {
+    set pattern "(\nLAYER $layer\n.*?DEFAULT )\[0-9.\]+(.*?\nEND $layer\n)"
+    if {![regsub $pattern $text "\\1$spacing\\2" text]} {
+      error "no default cut spacing found for $layer in $lef"
+    }
+  }
+  set copy $results/technology.lef
+  set out [open $copy w]
+  puts -nonewline $out $text
+  close $out
+  return $copy
+}
+
 proc read_libraries {corners} {
   global kit layout_vts
-  read_lef $kit/lef/asap7_tech_1x_201209.lef
+  read_lef [technology_lef]
   foreach vt $layout_vts {
     read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }

@@ -124,3 +124,7 @@ set fill_cells {}
 foreach vt $layout_vts {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
 }
+
+# Routing
+# Signal vias between M6 and M7 keep the deck's 45 nm cut spacing (see technology_lef).
+set cut_spacing {V6 0.045}
