@@ -28,3 +28,20 @@ P6     top       P5 without the two smallest buffers       route      -379     -
 
 The overflow column is 0 where global routing finished without being allowed
 to leave congestion. The router prints no overflow figure of its own.
+
+Sign-off runs
+-------------
+
+=====  ========  =======  ===========================================  ==================================================
+Run    Level     Commit   Command                                      Result
+=====  ========  =======  ===========================================  ==================================================
+S1     tile      f4dae1e  ``signoff run signoff/icd_tile.toml``        PASS, setup +53 ps, hold +10 ps
+S2     tile      bbea2ab  ``signoff run signoff/icd_tile.toml -r``     PASS, same figures as S1 (runs/signoff.csv)
+S3     top       314ce35  ``signoff run signoff/icd_top.toml``         FAIL: gatesim, structure, crossings, drc (28 V6),
+                                                                       levels, record; slack +43.8 / +11.9 ps passes
+S3a    top       bbea2ab  ``--only structure,crossings,gatesim``       PASS on the S3 layout (3 of 3 groups)
+S4     top       bdab167  ``signoff run signoff/icd_top.toml -r``      see 04-top-signoff.rst
+=====  ========  =======  ===========================================  ==================================================
+
+``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``
+at the commit named; S4's layout has the V6 cut spacing of the router raised to 45 nm.
