@@ -614,3 +614,11 @@ must cover a flop's clock to Q and up to about 300 um of buffered wire.
 
 The budgets at the macro boundary are those of the sign-off limits and are
 listed in the integration notes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bbea2ab, with the outlines fixed: the tile at
+89.154 x 89.100 um and the top at 418.716 x 413.640 um. Both levels passed
+sign-off on this RTL (runs S2 and S4 in runs/README.rst). A later RTL change needs
+a reason from a report, the review table or a failing test, named in its commit.

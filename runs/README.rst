@@ -40,7 +40,7 @@ S2     tile      bbea2ab  ``signoff run signoff/icd_tile.toml -r``     PASS, sam
 S3     top       314ce35  ``signoff run signoff/icd_top.toml``         FAIL: gatesim, structure, crossings, drc (28 V6),
                                                                        levels, record; slack +43.8 / +11.9 ps passes
 S3a    top       bbea2ab  ``--only structure,crossings,gatesim``       PASS on the S3 layout (3 of 3 groups)
-S4     top       bdab167  ``signoff run signoff/icd_top.toml -r``      see 04-top-signoff.rst
+S4     top       bdab167  ``signoff run signoff/icd_top.toml -r``      PASS, setup +41.2 ps, hold +11.9 ps, DRC clean
 =====  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``
