@@ -77,6 +77,11 @@ leakage on the S3 and S2 layouts; the Vt mix on S4).
 | Router DRC and sign-off DRC | 0 | 0 / pass (S2) | 0 / pass (S4) |
 | Placed cells | about 412,000 with the tiles | 31,369 | 28,332 top cells |
 
+Trial synthesis of the tile (runs/01-tile-trial-synthesis.rst) gave 29,586 cells at
+W = 12, 31,511 at W = 16 and 34,996 at W = 24; W = 12 comes nearest the planned
+25,000. The flow's synthesis of the tile at commit `bbea2ab` gives 28,392 cells and the
+top's 15,116 (S2, S4).
+
 ## Layout of the repository
 
 | Folder | Contents |
