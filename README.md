@@ -41,8 +41,6 @@ since no sign-off check fails):
   design have no parasitics, and the flat slack (-553 ps setup, -511 ps hold at SS in
   `func`, on the S3 layout) disagrees with the top's own figures by more than 0.5 ns.
   The cause is not found yet; until then the flat figures are not trusted either way.
-- The IR-sum check was not run on the S2 and S4 reports by `make own-checks`; the sum
-  below is added from the two reports' figures.
 - Mutants: four of thirty survive at the top (3, 5, 6 and 11, the last in the carry
   vector of one coupling multiplier) and two control mutants in the tile; the check
   passes, but each survivor still wants a better test.
@@ -64,7 +62,7 @@ leakage on the S3 and S2 layouts; the Vt mix on S4).
 | Line and branch coverage | at least 90 % | 100 % / 100 % (S2) | 100 % / 100 % (S4) |
 | Mutants | check passes | pass (S2) | pass, 26 of 30 (S4) |
 | Static IR drop | at most 1 % a level | 0.22 % (S2) | 0.97 % (S4) |
-| Sum of the levels' IR drop | at most 3 % | 1.19 % (S2 + S4) | |
+| Sum of the levels' IR drop (own check) | at most 3 % | VDD 1.03 %, VSS 1.18 % (S2 + S4, `make check-ir`) | |
 | Power (TT, workload) | -- | 9.98 mW (S2) | 171.2 mW with the tiles (S4) |
 | Leakage at TT (own check) | reported | 4.618 uW | 83.2 uW with the 16 tiles |
 | Tile utilisation | 62 % | 63.0 % (S2) | -- |
