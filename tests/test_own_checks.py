@@ -21,8 +21,10 @@ def tool_command(name, target):
 
 
 def platform():
-    assert os.environ.get("FLOW_HOME"), "FLOW_HOME is not set, so the kit's cell models cannot be found"
-    return Path(os.environ["FLOW_HOME"]) / "platforms/asap7"
+    # The same default as the Makefile's PLATFORM_DIR
+    path = Path(os.environ.get("FLOW_HOME") or "/opt/orfs/flow") / "platforms/asap7"
+    assert path.is_dir(), f"{path} does not exist, so the kit's cell models cannot be found"
+    return path
 
 
 def run_python(script, arguments, simulator=True):
