@@ -115,14 +115,51 @@ if {[catch {
   } message]} {
     cannot_run "the parasitics were not read: $message"
   }
-  set annotation [captured report_parasitic_annotation]
+  set annotation [captured report_parasitic_annotation -report_unannotated]
+  set fp [open [file rootname $::env(FLAT_REPORT)]_unannotated.rpt w]
+  puts $fp $annotation
+  close $fp
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     cannot_run "no parasitic annotation summary: $annotation"
   }
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  finding [expr {$unannotated == 0}] parasitics "$unannotated nets without parasitics, [expr {[info exists partial] ? $partial : 0}] partly annotated"
+  # A driver whose net reaches no input has nothing to extract (the spare outputs of adder
+  # cells); every other unannotated driver fails.
+  set unloaded 0
+  set loaded {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      cannot_run "unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if {$net ne ""} {
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] eq "input"} { lappend loads $other }
+      }
+      foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] eq "output"} { lappend loads $port }
+      }
+    }
+    if {[llength $loads] == 0} {
+      incr unloaded
+    } else {
+      lappend loaded $name
+    }
+  }
+  if {$unloaded + [llength $loaded] != $unannotated} {
+    cannot_run "read [expr {$unloaded + [llength $loaded]}] unannotated drivers of $unannotated"
+  }
+  finding [expr {[llength $loaded] == 0 && [expr {[info exists partial] ? $partial : 0}] == 0}] parasitics \
+    "[llength $loaded] loaded nets without parasitics [lrange $loaded 0 2], $unloaded drivers without loads, [expr {[info exists partial] ? $partial : 0}] partly annotated"
 
   # Constraints
+  # The port budgets count from the mean clock arrival of the built tree, as in the
+  # layout stages after the tree and in sign-off.
+  set ::clock_tree_built 1
   if {[catch {
     read_sdc $::env(FLAT_SDC)
     set_propagated_clock [all_clocks]
