@@ -34,18 +34,15 @@ Closed:
 - The review findings DR-1 to DR-11 and the second review's cases R2-1 to R2-3 each
   have a test or run in doc/design_review.rst.
 
-Open (the project's own checks and known weaknesses; signoff/pending has no rows,
-since no sign-off check fails):
+Open (known weaknesses; signoff/pending has no rows, since no sign-off check fails):
 
-- The project's flat timing check across the hierarchy fails: 807 nets of the flat
-  design have no parasitics, and the flat slack (-553 ps setup, -511 ps hold at SS in
-  `func`, on the S3 layout) disagrees with the top's own figures by more than 0.5 ns.
-  The cause is not found yet; until then the flat figures are not trusted either way.
 - Mutants: four of thirty survive at the top (3, 5, 6 and 11, the last in the carry
   vector of one coupling multiplier) and two control mutants in the tile; the check
   passes, but each survivor still wants a better test.
 - The top's LEF abstract opens only its west and east pin bands.
-- `.ci/run` was not run in a fresh clone on this machine after the last changes.
+- `.ci/run` passed in a fresh clone with an empty HOME at commit `7838f37`. The later
+  commits change the flat-timing script and one test's kit lookup; `make unit-tests`
+  passed on them, the whole `.ci/run` was not repeated.
 
 ## Targets and results
 
@@ -71,7 +68,7 @@ leakage on the S3 and S2 layouts; the Vt mix on S4).
 | Scan chains | tile 48, at most 125 flops; top at most 500 | 48 of 80 to 81 flops | 208 of 57 to 324 flops |
 | Scan shift simulation (own check) | every chain | 48 of 48 | 208 of 208 |
 | No unknown control output after reset (own check) | -- | pass | pass |
-| Flat timing across the hierarchy (own check) | agrees with the top | -- | **fails** (see Open) |
+| Flat timing across the hierarchy (own check, S4 layout) | met in both modes | -- | `func` setup +46.1 ps at SS, hold +10.2 ps at FF (top alone +41.2 / +11.9) |
 | Router DRC and sign-off DRC | 0 | 0 / pass (S2) | 0 / pass (S4) |
 | Placed cells | about 412,000 with the tiles | 31,369 | 28,332 top cells |
 
