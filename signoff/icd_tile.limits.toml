@@ -21,3 +21,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 89.154 x 89.100 um, sized for 62 % utilisation
+[[goal]]
+figure = "die_area_um2"
+min = 7943.0
+max = 7944.3

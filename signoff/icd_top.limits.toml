@@ -79,3 +79,9 @@ max = 8270
 figure = "latency_margin"          # 4W + 12 less the soft-read-to-LLR latency
 value = "4 * bench_window_steps + 12 - bench_latency_cycles"
 min = 0
+
+# Outline fixed at RTL freeze: 418.716 x 413.640 um, the 4 x 4 tile array with 10 um channels and its strips
+[[goal]]
+figure = "die_area_um2"
+min = 173197.0
+max = 173198.4
