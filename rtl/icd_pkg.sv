@@ -31,7 +31,8 @@ package icd_pkg;
   localparam int CELL_BITS = 3;
   localparam int WINDOW_BANKS = 4;
   localparam int BANK_BITS = 2;
-  localparam int STEP_BITS = 5;
+  // Step counters count 0 to W - 1: no wider, or their top flops never change
+  localparam int STEP_BITS = $clog2(WINDOW);
   localparam int READ_PORTS = 3;
   localparam int PORT_FORWARD = 0;
   localparam int PORT_WARMUP = 1;
