@@ -87,8 +87,27 @@ check-ir:
 	python3 checks/ir_sum.py --tile build/signoff/icd_tile/report.json --top build/signoff/icd_top/report.json \
 	  --limit $(IR_LIMIT_PCT)
 
+# Floorplan, scan and abstract targets of the final layouts
+CHECK_CELL_LEFS = $(foreach vt,R L SL,--lef $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+check-floorplan-tile:
+	python3 checks/floorplan.py --level icd_tile --def $(CHECK_TILE)/final.def --settings flow/icd_tile.tcl \
+	  $(CHECK_CELL_LEFS) --abstract $(CHECK_TILE)/views/icd_tile.lef
+
+check-floorplan-top:
+	python3 checks/floorplan.py --level icd_top --def $(CHECK_TOP)/final.def --settings flow/icd_top.tcl \
+	  $(CHECK_CELL_LEFS) --lef $(CHECK_TILE)/views/icd_tile.lef --abstract $(CHECK_TOP)/views/icd_top.lef
+
+# Vt mix of the placed cells
+check-vt-tile:
+	python3 checks/vt_mix.py --def $(CHECK_TILE)/final.def
+
+check-vt-top:
+	python3 checks/vt_mix.py --def $(CHECK_TOP)/final.def
+
 # All of them, and the tool commands for the tests
-own-checks: check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir
+own-checks: check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top \
+  check-reset-tile check-reset-top check-flat check-leakage check-ir
 
 check-simulator:
 	@echo '$(CHECK_SIMULATOR)'
@@ -96,7 +115,7 @@ check-simulator:
 check-timer:
 	@echo '$(CHECK_TIMER)'
 
-.PHONY: check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir own-checks \
+.PHONY: check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir own-checks \
   check-simulator check-timer
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -129,6 +129,12 @@ class Findings:
             self.failures.append(name)
 
 
+def required_side(name, level):
+    if level == "icd_tile":
+        return "W" if name.startswith(TILE_INPUTS) else "E" if name.startswith(TILE_OUTPUTS) else None
+    return next((side for prefix, side in TOP_SIDES if name.startswith(prefix)), None)
+
+
 def check_pins(design, level, findings):
     wrong = []
     for name, pin in design["pins"].items():
@@ -138,10 +144,7 @@ def check_pins(design, level, findings):
             wrong.append(f"{name} unplaced")
             continue
         edge = edge_of(pin["x"], pin["y"], design["die"])
-        if level == "icd_tile":
-            want = "W" if name.startswith(TILE_INPUTS) else "E" if name.startswith(TILE_OUTPUTS) else None
-        else:
-            want = next((side for prefix, side in TOP_SIDES if name.startswith(prefix)), None)
+        want = required_side(name, level)
         if want is None:
             wrong.append(f"{name} has no rule")
         elif edge != want:
@@ -271,6 +274,95 @@ def check_layers(settings_text, design, top_layer, findings):
                    f"signal wires above {top_layer}: {sorted(above) or 'none'}, pins above: {len(pins_above)}")
 
 
+def read_abstract(path):
+    """Size, pins (use and shapes) and obstructions of a level's LEF abstract."""
+    abstract = {"size": None, "pins": {}, "obstructions": {}}
+    section = None
+    pin = None
+    layer = None
+    for number, line in enumerate(open(path, errors="replace"), 1):
+        words = line.replace(";", " ; ").split()
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword == "SIZE":
+            abstract["size"] = (float(words[1]), float(words[3]))
+        elif keyword == "PIN":
+            section, pin = "pin", words[1]
+            abstract["pins"][pin] = {"use": "SIGNAL", "rects": []}
+        elif keyword == "OBS":
+            section, pin = "obs", None
+        elif keyword == "USE" and section == "pin":
+            abstract["pins"][pin]["use"] = words[1]
+        elif keyword == "LAYER" and section in ("pin", "obs"):
+            layer = words[1]
+        elif keyword == "RECT" and section in ("pin", "obs"):
+            try:
+                rect = tuple(float(value) for value in words[1:5])
+            except ValueError:
+                raise SystemExit(f"{path}:{number}: unparsed RECT line")
+            if section == "pin":
+                abstract["pins"][pin]["rects"].append((layer, rect))
+            else:
+                abstract["obstructions"].setdefault(layer, []).append(rect)
+        elif keyword == "END" and section == "pin" and len(words) > 1 and words[1] == pin:
+            section, pin = None, None
+        elif keyword == "END" and section == "obs" and len(words) == 1:
+            section = None
+    if abstract["size"] is None:
+        raise SystemExit(f"{path}: no SIZE")
+    return abstract
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+
+
+def touches_edge(rect, edge, size, tolerance=1e-3):
+    width, height = size
+    return {"W": rect[0] <= tolerance, "E": rect[2] >= width - tolerance,
+            "S": rect[1] <= tolerance, "N": rect[3] >= height - tolerance}[edge]
+
+
+def check_abstract(abstract, level, top_layer, findings, band=1.0):
+    """Every signal pin reachable on its edge and layer, the rest of each layer closed."""
+    size = abstract["size"]
+    obstructions = abstract["obstructions"]
+    unreachable = []
+    count = 0
+    for name, pin in abstract["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        count += 1
+        want = required_side(name, level)
+        if want is None:
+            unreachable.append(f"{name} has no rule")
+            continue
+        open_shapes = [(layer, rect) for layer, rect in pin["rects"] if touches_edge(rect, want, size)
+                       and not any(overlap(rect, block) for block in obstructions.get(layer, []))]
+        if not open_shapes:
+            unreachable.append(f"{name} not reachable on edge {want}")
+    findings.check("abstract pins", count > 0 and not unreachable,
+                   f"{count} signal pins, {len(unreachable)} not reachable on their edge and layer"
+                   + ("; " + "; ".join(unreachable[:5]) if unreachable else ""))
+
+    width, height = size
+    interior = (band, band, width - band, height - band)
+    layers = LAYER_ORDER[:LAYER_ORDER.index(top_layer) + 1]
+    open_layers = [layer for layer in layers
+                   if not any(block[0] <= interior[0] and block[1] <= interior[1] and block[2] >= interior[2]
+                              and block[3] >= interior[3] for block in obstructions.get(layer, []))]
+    findings.check("abstract obstructions", not open_layers,
+                   f"M1 to {top_layer} closed inside the {band:g} um edge band"
+                   + (f"; open: {', '.join(open_layers)}" if open_layers else ""))
+
+    above = [layer for layer in ("M8", "M9") if obstructions.get(layer)]
+    signal_above = [name for name, pin in abstract["pins"].items() if pin["use"] not in ("POWER", "GROUND")
+                    and any(layer in ("M8", "M9") for layer, _ in pin["rects"])]
+    findings.check("abstract M8 and M9", not above and not signal_above,
+                   f"obstructions on {', '.join(above) or 'neither'}, signal pins there: {len(signal_above)}")
+
+
 def check_tile_array(design, cells, findings):
     tiles = {name: comp for name, comp in design["components"].items() if comp["master"] == "icd_tile"}
     findings.check("tile count", len(tiles) == 16, f"{len(tiles)} tiles placed")
@@ -299,9 +391,10 @@ def main():
     parser.add_argument("--utilisation", type=float, default=62.0)
     parser.add_argument("--tolerance", type=float, default=2.0)
     parser.add_argument("--no-chains", action="store_true", help="for a layout from before stitching")
+    parser.add_argument("--abstract", help="the level's LEF abstract, held to its pin edges and layers")
     arguments = parser.parse_args()
 
-    for path in [arguments.def_file, arguments.settings] + arguments.lef:
+    for path in [arguments.def_file, arguments.settings] + arguments.lef + ([arguments.abstract] if arguments.abstract else []):
         if not os.path.isfile(path):
             print(f"FAIL  input: {path} is missing")
             return 1
@@ -318,6 +411,9 @@ def main():
     else:
         check_layers(settings, design, "M7", findings)
         check_tile_array(design, cells, findings)
+    if arguments.abstract:
+        check_abstract(read_abstract(arguments.abstract), arguments.level,
+                       "M6" if arguments.level == "icd_tile" else "M7", findings)
     if arguments.no_chains:
         findings.lines.append("skip  scan chains: not stitched at this stage (--no-chains)")
     else:

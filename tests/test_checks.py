@@ -118,3 +118,78 @@ def test_vt_mix(tmp_path):
     assert subprocess.run(check + [str(good)], capture_output=True).returncode == 0
     result = subprocess.run(check + [str(bad)], capture_output=True, text=True)
     assert result.returncode == 1 and "FAIL  SLVT" in result.stdout
+
+
+def tile_abstract(obstruction_m4, supply_above=False):
+    """A 10 x 10 um abstract with one input on the west and one output on the east edge."""
+    supply = "      LAYER M8 ;\n        RECT  1 1 2 9 ;\n" if supply_above else ""
+    return f"""MACRO icd_tile
+  SIZE 10 BY 10 ;
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 1 0.8 1.024 ;
+    END
+  END scan_in[0]
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  9.2 1 10 1.024 ;
+    END
+  END scan_out[0]
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M6 ;
+        RECT  4 0 4.5 10 ;
+{supply}    END
+  END VDD
+  OBS
+    LAYER M1 ;
+     RECT  0 0 10 10 ;
+    LAYER M2 ;
+     RECT  0 0 10 10 ;
+    LAYER M3 ;
+     RECT  0 0 10 10 ;
+    LAYER M4 ;
+     RECT  {obstruction_m4} ;
+    LAYER M5 ;
+     RECT  1 0 9 10 ;
+    LAYER M6 ;
+     RECT  1 0 9 10 ;
+  END
+END icd_tile
+"""
+
+
+def test_open_abstract_passes(tmp_path):
+    abstract = tmp_path / "icd_tile.lef"
+    abstract.write_text(tile_abstract("1 0 9 10"))
+    code, out = run(tmp_path, "good", tile_def(229), "--abstract", str(abstract))
+    assert code == 0 and "pass  abstract pins" in out, out
+
+
+def test_pin_under_obstruction_fails(tmp_path):
+    abstract = tmp_path / "icd_tile.lef"
+    abstract.write_text(tile_abstract("0 0 9 10"))
+    code, out = run(tmp_path, "good", tile_def(229), "--abstract", str(abstract))
+    assert code == 1 and "scan_in[0] not reachable on edge W" in out, out
+
+
+def test_open_interior_fails(tmp_path):
+    abstract = tmp_path / "icd_tile.lef"
+    abstract.write_text(tile_abstract("1 0 9 5"))
+    code, out = run(tmp_path, "good", tile_def(229), "--abstract", str(abstract))
+    assert code == 1 and "open: M4" in out, out
+
+
+def test_signal_pin_above_m7_fails(tmp_path):
+    abstract = tmp_path / "icd_tile.lef"
+    abstract.write_text(tile_abstract("1 0 9 10").replace("LAYER M4 ;\n        RECT  9.2", "LAYER M8 ;\n        RECT  9.2"))
+    code, out = run(tmp_path, "good", tile_def(229), "--abstract", str(abstract))
+    assert code == 1 and "signal pins there: 1" in out, out
