@@ -177,7 +177,7 @@ include checks/checks.mk
 # Function and lock
 # Each sign-off run gets its own folder, since a run empties the folder it writes.
 SIGNOFF_OUT := build/signoff-runs
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 %-function:
 	signoff run signoff/$(call level_design,$*).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$*-function
@@ -194,7 +194,7 @@ tile-floorplan-check: tile-gpl
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # Continuous integration
-# Lock, design and bench of both levels with mutants, the tile through global placement
+# Lock, design and bench of both levels with coverage and mutants, the tile through global placement
 # with its gate, floorplan check, equivalence and early sign-off run, and the top's early
 # run on its synthesized netlist.
 CI_TARGETS += unit-tests tile-function top-function tile-gpl tile-floorplan-check tile-equivalence tile-early top-early

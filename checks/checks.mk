@@ -11,6 +11,7 @@ CHECK_MODELS = $(CHECKS_PLATFORM)/verilog/stdcell
 CHECK_LIBRARIES = $(CHECKS_PLATFORM)/lib/NLDM
 CHECK_TILE := build/icd_tile
 CHECK_TOP := build/icd_top
+CHECK_SIGNOFF := build/signoff
 
 # Scan shift
 # Chains are stitched after the first global placement, so the final netlist is taken once
@@ -58,7 +59,7 @@ check-flat:
 	  FLAT_MODE=$$mode FLAT_SDC=constraints/icd_top_$$mode.sdc FLAT_LIBRARIES=$(CHECK_LIBRARIES) \
 	  FLAT_TOP_NETLIST=$(CHECK_TOP)/final.v FLAT_TOP_SPEF=$(CHECK_TOP)/final.spef \
 	  FLAT_TILE_NETLIST=$(CHECK_TILE)/final.v FLAT_TILE_SPEF=$(CHECK_TILE)/final.spef \
-	  FLAT_TOP_REPORT=build/signoff/icd_top/report.json FLAT_REPORT=$(CHECKS_OUT)/flat_$$mode.rpt \
+	  FLAT_TOP_REPORT=$(CHECK_SIGNOFF)/icd_top/report.json FLAT_REPORT=$(CHECKS_OUT)/flat_$$mode.rpt \
 	  $(CHECK_TIMER) checks/flat_timing.tcl > $(CHECKS_OUT)/flat_$$mode.log 2>&1 || status=1; \
 	  $(call show_findings,$(CHECKS_OUT)/flat_$$mode.log) || status=1; \
 	done; exit $$status
@@ -84,7 +85,7 @@ check-leakage:
 IR_LIMIT_PCT := 3.0
 
 check-ir:
-	python3 checks/ir_sum.py --tile build/signoff/icd_tile/report.json --top build/signoff/icd_top/report.json \
+	python3 checks/ir_sum.py --tile $(CHECK_SIGNOFF)/icd_tile/report.json --top $(CHECK_SIGNOFF)/icd_top/report.json \
 	  --limit $(IR_LIMIT_PCT)
 
 # Floorplan, scan and abstract targets of the final layouts

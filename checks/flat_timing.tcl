@@ -192,6 +192,28 @@ if {[catch {
   }
   close $fp
 
+  # Clock tree
+  # Insertion delay of every clock at every register's clock pin, the tiles' own trees
+  # included, from the rising edge at the port. Skew is the spread of those arrivals.
+  set fp [open [file rootname $::env(FLAT_REPORT)]_clocks.rpt w]
+  puts $fp "mode corner clock registers min_ps max_ps skew_ps min_pin max_pin"
+  foreach corner $corners {
+    foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
+      set registers [llength [all_registers -clock [get_clocks $clock] -clock_pins]]
+      set text [captured report_clock_latency -clock [get_clocks $clock] -corner $corner -digits 1]
+      if {![regexp {rise -> rise\n(.*?)\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\n\s*(-?[0-9.]+) skew} $text -> block low high skew]
+          || ![regexp {\n\s*-?[0-9.]+\s+network latency (\S+)} $block -> low_pin]
+          || ![regexp {\n\s+-?[0-9.]+ network latency (\S+)} $block -> high_pin]} {
+        close $fp
+        cannot_run "clock latency of $clock at $corner not parsed: $text"
+      }
+      puts $fp [format "%s %s %s %d %.1f %.1f %.1f %s %s" $mode $corner $clock $registers $low $high $skew $low_pin $high_pin]
+      finding [expr {$registers > 0}] "clock tree $clock $mode $corner" \
+        "$registers registers, insertion $low to $high ps, skew $skew ps"
+    }
+  }
+  close $fp
+
   # Worst paths
   set paths [file rootname $::env(FLAT_REPORT)]_paths.rpt
   set fp [open $paths w]
