@@ -47,7 +47,8 @@
       "+test=drain",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=narrow"
+      "+test=narrow",
+      "+test=memoryless"
     ]
   },
   "spec": "doc/specification.rst",

@@ -154,6 +154,84 @@ module icd_tile_tb;
              WINDOW);
   endtask
 
+  // Cases built here, with a level table whose rows are all equal (E[p][c] = levels[c]). Every state
+  // metric of a step, forward or backward, then differs from the others only by that cell's own branch
+  // metric, so each cell's LLRs follow from its read alone.
+  int levels [0:7];
+
+  function automatic logic [15:0] independent_llrs(input int read);
+    int metric [0:7];
+    int ones;
+    int zeros;
+    int llr;
+    logic [15:0] word;
+    for (int c = 0; c < 8; c++) begin
+      metric[c] = read > levels[c] ? read - levels[c] : levels[c] - read;
+      if (metric[c] > 63) begin
+        metric[c] = 63;
+      end
+    end
+    word = '0;
+    for (int k = 0; k < 3; k++) begin
+      ones = 64;
+      zeros = 64;
+      for (int c = 0; c < 8; c++) begin
+        if (((c ^ (c >> 1)) >> k) & 1) begin
+          ones = metric[c] < ones ? metric[c] : ones;
+        end else begin
+          zeros = metric[c] < zeros ? metric[c] : zeros;
+        end
+      end
+      llr = ones - zeros;
+      llr = llr > 15 ? 15 : llr < -16 ? -16 : llr;
+      word[5 * k +: 5] = 5'(llr);
+    end
+    return word;
+  endfunction
+
+  task automatic add_independent_cell(input int read, input bit first, input bit last);
+    case_cells[cell_count] = {4'h0, last, first, 10'(read)};
+    llr_of_cell[cell_count] = llr_count;
+    case_llrs[llr_count] = independent_llrs(read);
+    cell_count++;
+    llr_count++;
+  endtask
+
+  // Directed pairs for the first table: a read at level 5 with level 4 close behind, then a read nearest
+  // level 3 with level 6 second and the rest far off. The backward step over the second cell must pick
+  // candidate 3 over candidate 6 for state 5, and a wrong pick moves the first cell's bit 0 LLR off -5.
+  task automatic build_independent_case(input int segments, input int pair_percent, input int read_low,
+                                        input int read_high);
+    int length;
+    cell_count = 0;
+    llr_count = 0;
+    for (int a = 0; a < 64; a++) begin
+      case_levels[a] = 8'(levels[a % 8]);
+    end
+    for (int s = 0; s < segments; s++) begin
+      length = random_range(1, 5 * WINDOW);
+      for (int i = 0; i < length; i++) begin
+        if (i + 1 < length && chance(pair_percent)) begin
+          add_independent_cell(100, i == 0, 1'b0);
+          i++;
+          add_independent_cell(2, 1'b0, i + 1 == length);
+        end else if (chance(3)) begin
+          add_independent_cell(chance(50) ? -512 : 511, i == 0, i + 1 == length);
+        end else begin
+          add_independent_cell(random_range(read_low, read_high), i == 0, i + 1 == length);
+        end
+      end
+      while (cell_count % WINDOW != 0) begin
+        case_cells[cell_count] = 16'h1000;
+        cell_count++;
+      end
+    end
+    case_info[3] = segments;
+    $display("case built here: %0d advances, %0d LLRs, %0d segments, levels %0d %0d %0d %0d %0d %0d %0d %0d",
+             cell_count, llr_count, segments, levels[0], levels[1], levels[2], levels[3], levels[4], levels[5],
+             levels[6], levels[7]);
+  endtask
+
   // Scoreboard of advanced real cells whose LLR is due
   int queue_llr [0:QUEUE_DEPTH-1];
   longint queue_advance [0:QUEUE_DEPTH-1];
@@ -453,6 +531,32 @@ module icd_tile_tb;
     finish_test();
   endtask
 
+  // Level tables that ignore the previous level: a directed one, then random ones
+  task automatic test_memoryless();
+    int expected;
+    levels = '{-60, -30, -45, 0, 105, 100, 10, 40};
+    build_independent_case(6, 25, -80, 120);
+    power_up();
+    load_levels();
+    gap_percent = 10;
+    stream_cells(0, cell_count);
+    expected = llr_count;
+    for (int number = 0; number < 3; number++) begin
+      drain();
+      foreach (levels[c]) begin
+        levels[c] = random_range(-64, 63);
+      end
+      build_independent_case(4, 0, -100, 100);
+      load_levels();
+      stream_cells(0, cell_count);
+      expected += llr_count;
+    end
+    finish_test();
+    if (checked != expected) begin
+      fail($sformatf("%0d LLRs checked, %0d expected", checked, expected));
+    end
+  endtask
+
   // Tile resets in mid-stream, each followed by a fresh segment
   task automatic test_reset();
     int lengths [0:7];
@@ -523,6 +627,7 @@ module icd_tile_tb;
       "reload": test_reload();
       "drain": test_drain();
       "narrow": test_narrow();
+      "memoryless": test_memoryless();
       "reset": test_reset();
       default: fail({"unknown test ", test_name});
     endcase
