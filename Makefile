@@ -169,7 +169,16 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Whole builds
-handoff: $(addsuffix -handoff,$(LEVELS))
+# The block's hand-off folder takes the insertion delays of the closure's clock report,
+# so the flat timing check runs first where its report is missing.
+HANDOFF := build/handoff
+
+handoff: $(addsuffix -handoff,$(LEVELS)) top-handoff
+	$(foreach mode,$(top_MODES),$(top_ENV) SDC_MODE=$(mode) SDC_OUTPUT=$(top_BUILD)/sdc/$(top_DESIGN)_$(mode).sdc \
+	  $(call run_pnr,flow/constraints_out.tcl,$(top_BUILD)/sdc_$(mode).log) && ) true
+	test -f $(CHECKS_OUT)/flat_func_clocks.rpt || $(MAKE) check-flat
+	python3 flow/handoff.py --output $(HANDOFF) --top $(top_BUILD) --tile $(tile_BUILD) --sdc $(top_BUILD)/sdc \
+	  --clocks $(CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF)
 
 # The project's own checks
 include checks/checks.mk
@@ -210,5 +219,6 @@ signoff-top: signoff-tile
 
 signoff: signoff-top
 	$(MAKE) own-checks
+	$(MAKE) handoff
 
 .PHONY: handoff ci unit-tests signoff signoff-tile signoff-top tile-floorplan-check
