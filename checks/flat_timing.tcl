@@ -56,10 +56,12 @@ if {[catch {
   }
   set tile icd_tile
   set top icd_top
-  set corners {SS FF}
+  set corners {SS TT FF}
+  set slack_corners {SS FF}
 
   # Libraries
-  # Every flavour is read, since the Vt swap after closure may use any of them.
+  # Every flavour is read, since the Vt swap after closure may use any of them. Slack is
+  # judged at SS and FF; the typical corner serves the clock tree's figures.
   define_corners {*}$corners
   foreach corner $corners {
     foreach flavour {RVT LVT SLVT} {
@@ -176,7 +178,7 @@ if {[catch {
   # Worst slack
   set fp [open $::env(FLAT_REPORT) w]
   puts $fp "mode corner check flat_ps top_alone_ps difference_ps"
-  foreach corner $corners {
+  foreach corner $slack_corners {
     foreach {check side} {setup max hold min} {
       set flat [worst_slack -$side -corner $corner]
       set alone [top_figure $top_report ${check}_slack_${mode}_${corner}_ns]
@@ -196,7 +198,7 @@ if {[catch {
   # Insertion delay of every clock at every register's clock pin, the tiles' own trees
   # included, from the rising edge at the port. Skew is the spread of those arrivals.
   set fp [open [file rootname $::env(FLAT_REPORT)]_clocks.rpt w]
-  puts $fp "mode corner clock registers min_ps max_ps skew_ps min_pin max_pin"
+  puts $fp "mode corner clock registers port_slew_ps min_ps max_ps skew_ps min_pin max_pin"
   foreach corner $corners {
     foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
       set registers [llength [all_registers -clock [get_clocks $clock] -clock_pins]]
@@ -207,9 +209,15 @@ if {[catch {
         close $fp
         cannot_run "clock latency of $clock at $corner not parsed: $text"
       }
-      puts $fp [format "%s %s %s %d %.1f %.1f %.1f %s %s" $mode $corner $clock $registers $low $high $skew $low_pin $high_pin]
+      set text [captured report_slews -corner $corner [get_ports $clock]]
+      if {![regexp {\^ *-?[0-9.]+:(-?[0-9.]+)} $text -> slew]} {
+        close $fp
+        cannot_run "transition at the $clock port at $corner not parsed: $text"
+      }
+      puts $fp [format "%s %s %s %d %.1f %.1f %.1f %.1f %s %s" $mode $corner $clock $registers $slew $low $high $skew \
+        $low_pin $high_pin]
       finding [expr {$registers > 0}] "clock tree $clock $mode $corner" \
-        "$registers registers, insertion $low to $high ps, skew $skew ps"
+        "$registers registers, insertion $low to $high ps, skew $skew ps, port transition $slew ps"
     }
   }
   close $fp
@@ -217,7 +225,7 @@ if {[catch {
   # Worst paths
   set paths [file rootname $::env(FLAT_REPORT)]_paths.rpt
   set fp [open $paths w]
-  foreach corner $corners {
+  foreach corner $slack_corners {
     foreach side {max min} {
       puts $fp [captured report_checks -path_delay $side -corner $corner -group_path_count 3 -digits 1]
     }
