@@ -115,6 +115,30 @@ if {[catch {
     lappend lines [format "block %s %d %.3f" $block $copies $block_uw]
   }
 
+  # Own cells by threshold voltage
+  # The level's own cells stand at its top, the blocks' cells below their instances.
+  set flavours [dict create RVT {0 0.0} LVT {0 0.0} SLVT {0 0.0}]
+  foreach instance [get_cells *] {
+    if {![$instance is_leaf] || [$instance liberty_cell] eq "NULL"} continue
+    set master [get_property $instance ref_name]
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> suffix]} {
+      cannot_run "$master has no threshold-voltage suffix"
+    }
+    set flavour [dict get {SL SLVT L LVT R RVT} $suffix]
+    lassign [dict get $flavours $flavour] count watts
+    set watts [expr {$watts + [lindex [sta::instance_power $instance [sta::cmd_corner]] 2]}]
+    dict set flavours $flavour [list [incr count] $watts]
+  }
+  set flavour_uw 0.0
+  dict for {flavour figures} $flavours {
+    set flavour_uw [expr {$flavour_uw + [lindex $figures 1] * 1e6}]
+  }
+  # A block's cells see other input states in place than alone, and state-dependent
+  # leakage follows them, so the two own figures of a level with blocks differ a little.
+  finding [expr {abs($flavour_uw - $own_uw) <= 0.05 * $leakage_uw + 1e-6}] "own cells by Vt" \
+    [format "%.3f uW summed over the own cells, %.3f uW from the totals (within 5 %% of the level's)" \
+      $flavour_uw $own_uw]
+
   set fp [open $::env(LEAKAGE_REPORT) w]
   puts $fp "level $level"
   puts $fp "corner $corner"
@@ -124,6 +148,9 @@ if {[catch {
     puts $fp $line
   }
   puts $fp [format "own_leakage_uw %.3f" $own_uw]
+  dict for {flavour figures} $flavours {
+    puts $fp [format "own %s %d %.3f" $flavour [lindex $figures 0] [expr {[lindex $figures 1] * 1e6}]]
+  }
   close $fp
 
 } message]} {
