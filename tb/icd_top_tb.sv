@@ -35,6 +35,7 @@ module icd_top_tb;
   localparam int GAP_NONE = 0;
   localparam int GAP_RANDOM = 1;
   localparam int GAP_SWEEP = 2;
+  localparam int GAP_DRAIN_SWEEP = 3;
 
   // Clocks
   logic clk_core = 1'b0;
@@ -184,6 +185,81 @@ module icd_top_tb;
     end
     $display("case %s: %0d beats, SEG_LEN %0d, %0d wordlines, W %0d", name, beat_count, segment_length,
              wordline_count, case_window);
+  endtask
+
+  // Single-cell wordlines
+  // With SEG_LEN = 1 every cell starts and ends its segment, so the forward metrics are the smallest
+  // branch metric into each level, and the backward metrics are equal because only pads follow.
+  // The LLRs then follow from the specification's formulas alone, for the configuration in the model.
+  function automatic logic [14:0] single_cell_llrs(input int tile, input logic [7:0] codes);
+    int read;
+    int neighbour;
+    int coefficient;
+    int corrected;
+    int metric [0:7];
+    int distance;
+    int one;
+    int zero;
+    int difference;
+    logic [2:0] gray;
+    logic [14:0] llrs;
+    read = int'($signed(model_tables[codes[3:0]]));
+    neighbour = int'($signed(model_tables[16 + codes[7:4]]));
+    coefficient = int'($signed(model_coef[tile]));
+    corrected = read - ((coefficient * neighbour) >>> 5);
+    for (int level = 0; level < 8; level++) begin
+      metric[level] = 63;
+      for (int previous = 0; previous < 8; previous++) begin
+        distance = corrected - int'($signed(model_tables[32 + 8 * previous + level]));
+        if (distance < 0) begin
+          distance = -distance;
+        end
+        if (distance < metric[level]) begin
+          metric[level] = distance;
+        end
+      end
+    end
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      one = 256;
+      zero = 256;
+      for (int level = 0; level < 8; level++) begin
+        gray = 3'(level ^ (level >> 1));
+        if (gray[bit_index] && metric[level] < one) begin
+          one = metric[level];
+        end
+        if (!gray[bit_index] && metric[level] < zero) begin
+          zero = metric[level];
+        end
+      end
+      difference = one - zero;
+      if (difference > 15) begin
+        difference = 15;
+      end
+      if (difference < -16) begin
+        difference = -16;
+      end
+      llrs[5 * bit_index +: 5] = 5'(difference);
+    end
+    return llrs;
+  endfunction
+
+  task automatic make_single_cell_case(input int wordlines);
+    for (int i = 0; i < 96; i++) begin
+      if (!table_known[i]) begin
+        fail("single-cell case needs every table entry written");
+        finish_run();
+      end
+    end
+    segment_length = 1;
+    wordline_count = wordlines;
+    beat_count = wordlines;
+    for (int beat = 0; beat < wordlines; beat++) begin
+      case_reads[beat] = {random_word(), random_word(), random_word(), random_word()};
+      for (int tile = 0; tile < 16; tile++) begin
+        case_llrs[beat][15 * tile +: 15] = single_cell_llrs(tile, case_reads[beat][8 * tile +: 8]);
+      end
+    end
+    $display("single-cell case: %0d wordlines of one cell", wordlines);
   endtask
 
   // Register model
@@ -533,6 +609,11 @@ module icd_top_tb;
   function automatic int wordline_gap();
     if (source_gap_mode == GAP_SWEEP) begin
       return source_done % (2 * window + 1);
+    end
+
+    // Gaps from L - W to L + W: the next wordline arrives around the cycle in which the block drains
+    if (source_gap_mode == GAP_DRAIN_SWEEP) begin
+      return latency - window + source_done % (2 * window + 1);
     end
     if (source_gap_mode == GAP_RANDOM) begin
       if (chance(50)) begin
@@ -988,6 +1069,18 @@ module icd_top_tb;
     source_wordline = 0;
     start_run();
     stream(2 * window + 2);
+    wait_stream_done();
+    stop_run();
+
+    // The same sweep with single-cell wordlines, each followed by W - 1 pads
+    make_single_cell_case(2 * window + 2);
+    cfg_write(SEG_LEN, 32'd1);
+    cfg_check(SEG_LEN);
+    source_done = 0;
+    source_limit = 0;
+    source_wordline = 0;
+    start_run();
+    stream(wordline_count);
     finish_test();
     if (latency_checked != delivered_total) begin
       fail($sformatf("only %0d of %0d beats met no stall", latency_checked, delivered_total));
@@ -1338,6 +1431,8 @@ module icd_top_tb;
   endtask
 
   task automatic test_random_case(input string name);
+    int checked;
+    longint delivered;
     load_case(name);
     power_up();
     read_window();
@@ -1354,7 +1449,20 @@ module icd_top_tb;
     sink_mode = SINK_RANDOM;
     sink_percent = 25;
     stream(3 * wordline_count);
+    wait_stream_done();
+
+    // Each wordline arriving near the end of the drain must still see the fixed latency
+    source_gap_mode = GAP_DRAIN_SWEEP;
+    source_mid_percent = 0;
+    sink_mode = SINK_ALWAYS;
+    checked = latency_checked;
+    delivered = delivered_total;
+    stream(2 * window + 1);
     finish_test();
+    if (latency_checked - checked != delivered_total - delivered) begin
+      fail($sformatf("only %0d of %0d beats after a drain kept the fixed latency", latency_checked - checked,
+                     delivered_total - delivered));
+    end
   endtask
 
   // Watchdog
