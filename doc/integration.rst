@@ -11,56 +11,91 @@ and internal structure in the Chiffchaff-ICD specification.
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout and writes them
-to ``build/views/``:
+``make handoff`` builds the hand-off views into ``build/handoff/``, after the
+layouts of both levels. ``make signoff`` builds them from a clean checkout at
+the end of its run, after both levels are signed off. ``MANIFEST.rst`` in the
+folder names each file with its hash, the commit it came from and both levels'
+sign-off verdicts.
 
-============  =====================================  ============================================
-View          Files                                  Notes
-============  =====================================  ============================================
-GDS           ``icd_top.gds``                        Top with the tiles' layouts merged in
-LEF           ``icd_top.lef``                        Outline, pins, obstructions, supply pins
-Liberty, SS   ``icd_top_ss.lib``                     0.63 V, 100 C
-Liberty, TT   ``icd_top_tt.lib``                     0.70 V, 25 C
-Liberty, FF   ``icd_top_ff.lib``                     0.77 V, 0 C
-Netlist       ``icd_top.v``, ``icd_tile.v``          Routed netlists of both levels, with scan
-SPEF          ``icd_top.spef``, ``icd_tile.spef``    Extracted from the routed layouts
-SDC           ``icd_top_func.sdc``                   Functional mode
-SDC           ``icd_top_shift.sdc``                  Scan shift mode
-============  =====================================  ============================================
+=============  ======================================  ===================================================
+View           Files                                   Notes
+=============  ======================================  ===================================================
+GDS            ``icd_top.gds``                         Top with the tiles' layouts merged in
+LEF            ``icd_top.lef``                         Outline, pins, obstructions, supply pins
+Liberty, SS    ``icd_top_ss.lib``                      0.63 V, 100 C
+Liberty, TT    ``icd_top_tt.lib``                      0.70 V, 25 C
+Liberty, FF    ``icd_top_ff.lib``                      0.77 V, 0 C
+Netlist        ``icd_top.v``, ``icd_tile.v``           Routed netlists of both levels, with scan
+SPEF           ``icd_top.spef``, ``icd_tile.spef``     The kit's one RC corner, used at SS, TT and FF
+SDC            ``icd_top_func.sdc``                    Functional mode
+SDC            ``icd_top_shift.sdc``                   Scan shift mode
+=============  ======================================  ===================================================
 
-The Liberty views are written from the routed macro, one corner per file. The
-figures of the build that made a set of views (slack, cell counts, IR drop,
-leakage) are in its run record in runs/.
+The Liberty views are written by the timer from the routed macro, one corner
+per session and without the input driving cell, so that no arc counts the
+driver twice. The clock pins' ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables are then moved, by a constant per table, so
+that at the clock port's transition they give the smallest and largest
+insertion delay of the closure report (Clocks below). The SDC files are written
+by the timer from the finished layout. Their port budgets name the reference
+register that the constraints chose, and they source nothing, so they stand
+alone. The tile's SPEF is read once for each of the sixteen instances (the
+timer's ``read_spef -path``) to time the whole block flat.
 
 Pins and sides
 --------------
 
-The macro is a rectangle with the tile array in the middle. Pins are grouped by
-side, following the data flow from west to east:
+The macro is a rectangle of 418.716 x 413.640 um with the tile array in the
+middle. Pins are grouped by side, following the data flow from west to east:
 
-======  ==========================================================  ====
-Side    Ports                                                       Pins
-======  ==========================================================  ====
-West    sr_valid, sr_data, sr_ready, scan_in                        338
-East    llr_valid, llr_data, llr_ready, scan_out                    450
-South   cfg_*, clk_core, clk_cfg, rst_core_n, rst_cfg_n, scan_en    88
-North   none                                                        0
-======  ==========================================================  ====
+======  ======  ==========================================================  ====
+Side    Layer   Ports                                                       Pins
+======  ======  ==========================================================  ====
+West    M4      sr_valid, sr_data, sr_ready, scan_in                        338
+East    M4      llr_valid, llr_data, llr_ready, scan_out                    450
+South   M5      cfg_*, clk_core, clk_cfg, rst_core_n, rst_cfg_n, scan_en    88
+North   --      none                                                        0
+======  ======  ==========================================================  ====
 
-The pin layers and positions are in the LEF. The read buffer should abut the
-west edge, and the LDPC decoder's input should be placed toward the east edge.
+The LEF leaves a band of 1 um open along each side that carries pins, on that
+side's pin layer, and closes M1 to M7 everywhere else. Every pin can therefore
+be reached from outside on its own layer. M8 and M9 carry only the supply
+straps, which are the supply pins. The macro's core and cells sit 1.08 um
+inside the die edge, so the macro needs no placement halo of its own. The chip
+should keep its own cells and wires out of the open bands except to connect to
+the pins. The read buffer should abut the west edge, and the LDPC decoder's
+input should be placed toward the east edge.
 
 Clocks
 ------
 
 clk_core runs at 900 MHz and clk_cfg at 250 MHz. They are asynchronous to each
 other, so no phase relation is needed between them. All crossings are inside
-the macro, through two-flop synchronisers. The port budgets below count from
-the mean clock arrival at the macro's registers, so the chip's clock tree
-should be balanced against the macro's insertion delay, which the Liberty
-views give.
+the macro, through two-flop synchronisers. In shift mode both clocks run at
+100 MHz and may come from one tester clock.
 
-In shift mode both clocks run at 100 MHz and may come from one tester clock.
+The table gives the insertion delay from each clock pin to the clock pins of
+every register it drives, the tiles' own trees included, with the skew between
+the earliest and the latest register. It comes from the flat timing of the
+closure build (run S5), with the 5 % derate of the constraints, and holds in
+both modes. The Liberty views carry the same figures in their clock-tree-path
+tables.
+
+=========  ======  =========  ==================  ==================  =========
+Clock      Corner  Registers  Smallest (ps)       Largest (ps)        Skew (ps)
+=========  ======  =========  ==================  ==================  =========
+clk_core   SS      65,075     599.4               782.2               182.9
+clk_core   TT      65,075     423.5               562.7               139.2
+clk_core   FF      65,075     323.0               436.5               113.5
+clk_cfg    SS      57         85.3                113.3               28.0
+clk_cfg    TT      57         59.4                78.7                19.3
+clk_cfg    FF      57         44.8                59.0                14.2
+=========  ======  =========  ==================  ==================  =========
+
+The earliest clk_core registers are in the tiles and the latest in the top's
+register file, so the skew is between the two levels and not inside either.
+The chip's tree should be balanced against the mean insertion delay, from
+which the port budgets below count.
 
 Reset sequencing
 ----------------
@@ -68,10 +103,24 @@ Reset sequencing
 rst_core_n and rst_cfg_n are active low and asynchronous at the pins, and each
 is synchronised in its own domain. Every flop resets synchronously, so a reset
 takes effect only while its clock runs. At power-up, assert both resets for at
-least two cycles of their own clock with the clocks running. The core domain
-stays in reset for at least eight clk_core cycles after any sampled pulse, and
-sr_ready stays low until then. The exact edges are given in the
-Chiffchaff-ICD interface document.
+least two cycles of their own clock with the clocks running. Edge numbers
+below count the clock edges of the domain after its reset pin is first
+sampled high.
+
+========  =============  ============================  ===========================================
+Domain    Reset pin      Shortest reset in the domain  First transfer after reset
+========  =============  ============================  ===========================================
+Core      rst_core_n     8 clk_core cycles             sr_ready is high at the 8th clk_core edge at
+                                                       the earliest; llr_valid follows the first
+                                                       accepted beat by the latency (60 cycles)
+Register  rst_cfg_n      2 clk_cfg cycles              cfg_req is taken once the domain is out of
+                                                       reset; cfg_ack rises at the 9th clk_cfg edge
+                                                       at the earliest
+========  =============  ============================  ===========================================
+
+A pulse on rst_core_n that is sampled once holds the core in reset for eight
+cycles, long enough to clear the tiles behind their registered reset copies.
+The exact edges are given in the Chiffchaff-ICD interface document.
 
 The translation tables and the level table (TRD, TNB, LEVEL) have no reset. A
 bring-up sequence is:
@@ -91,18 +140,21 @@ progress, which the driver must repeat.
 Power
 -----
 
-The macro has one supply net and one ground net, with pins on M9 straps. The
-top's power mesh uses M8 and M9 only and reaches the tiles' M6 supply pins
-through M7 straps. The tiles route signals on M1 to M6 and the top on M1 to M7.
-The macro therefore uses every layer up to M9, and chip-level signals must not
-be routed over it.
+The macro has one supply net (VDD) and one ground net (VSS). Their pins are the
+M8 and M9 straps of the top's mesh, which reaches the tiles' M6 supply pins
+through M7. The tiles route signals on M1 to M6 and the top on M1 to M7. Chip
+signals may cross the macro on M8 and M9 between the straps, and on no lower
+layer.
 
-The static IR drop is held to 3% of the supply for each rail, 2.0% in the top
-and 1.0% in the tiles. The top's share assumes a flip-chip bump pattern of
-50 um pitch for each rail over the macro. Each rail is fed on a 50 um square
-grid, with the ground grid shifted from the supply grid by 25 um in x and in
-y, at the nearest M9 strap of that rail. A chip that places bumps more
-sparsely over the macro must recompute the drop.
+The static IR drop is held to 3 % of the supply for each rail, shared as 2.0 %
+in the top and 1.0 % in the tiles. The closure build (run S5) reads at most 0.95 % in
+the top and 0.21 % in the tile, and their sum is 1.01 % on VDD and 1.15 % on
+VSS. The macro therefore leaves about 1.9 % of the 3 % to the chip's grid and
+bumps on each rail. The top's figure
+assumes a flip-chip bump pattern of 50 um pitch for each rail over the macro.
+Each rail is fed on a 50 um square grid, with the ground grid shifted from the
+supply grid by 25 um in x and in y, at the nearest M9 strap of that rail. A
+chip that places bumps more sparsely over the macro must recompute the drop.
 
 Scan
 ----
@@ -115,15 +167,18 @@ scan_in   in   208    Chain inputs, on the west edge
 scan_out  out  208    Chain outputs, on the east edge
 ========  ===  =====  =========================================
 
-Chains 0 to 191 run west to east through a row of four tiles, and chains 192
-to 206 hold the top's own clk_core flops. All of these shift on clk_core.
-Chain 207 holds the top's clk_cfg flops and shifts on clk_cfg. No chain holds
-more than 500 flops. The mapping of chains to tiles is in the Chiffchaff-ICD
+Chains 0 to 191 run west to east through a row of four tiles, 79 or 80 flops
+in each tile and at most 320 in all, and chains 192 to 206 hold the top's own
+clk_core flops. All of these shift on clk_core. Chain 207 holds the top's
+clk_cfg flops and shifts on clk_cfg. The chains hold 57 to 320 flops (the limit
+is 500), and six of them end inverted, since the kit's scan flop has only an
+inverting output. The mapping of chains to tiles is in the Chiffchaff-ICD
 interface document.
 
 To shift, set scan_en to 1 and run both clocks at 100 MHz. Every clock gate is
-open while scan_en is 1. A full load or unload takes 500 cycles, the length of
-the longest chain allowed. scan_en must be 0 in functional mode.
+open while scan_en is 1. A full load or unload takes 320 cycles, the longest
+chain. scan_en must be 0 in functional mode. The project's scan shift
+simulation of the closure build passes every chain.
 
 Port budgets
 ------------

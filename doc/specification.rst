@@ -415,7 +415,9 @@ The trial synthesis gave 29,586 tile cells at W = 12, 31,511 at W = 16 and
 34,996 at W = 24 (run record "Tile trial synthesis and the choice of W"), so
 W = 12. The tile stays about 4,600 cells above the requirements' estimate,
 close to the plan's unit estimate, and the planned size is corrected to the
-synthesized count. At W = 12 the latency is 60 cycles, and a 16 KB wordline
+synthesized count. With the top's own logic at its estimate of about 14,000
+cells, the corrected planned size of the block is 16 x 29,586 + 14,000, or
+about 487,000 cells. At W = 12 the latency is 60 cycles, and a 16 KB wordline
 takes 8,196 cycles with its four pads per segment.
 
 Clocking and reset

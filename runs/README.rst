@@ -41,7 +41,17 @@ S3     top       314ce35  ``signoff run signoff/icd_top.toml``         FAIL: gat
                                                                        levels, record; slack +43.8 / +11.9 ps passes
 S3a    top       bbea2ab  ``--only structure,crossings,gatesim``       PASS on the S3 layout (3 of 3 groups)
 S4     top       bdab167  ``signoff run signoff/icd_top.toml -r``      PASS, setup +41.2 ps, hold +11.9 ps, DRC clean
+C1     both      7854f00  ``make signoff`` (clean build)               tile PASS; top FAIL on record only (cell area
+                                                                       +3.4 %, synthesized cells -2.3 % against S4)
+C1r    both      7854f00  ``signoff run signoff/NAME.toml -r``         PASS at both levels on C1's build; runs/signoff.csv
+S5     both      0b04d2f  ``make signoff`` (clean build)               PASS at both levels, every own check passes
+                                                                       (runs/05-closure.rst)
+M1-4   both      0b04d2f  ``--only mutants``, two draws each           tile 30/30 twice; top 27/30 and 28/30
+                                                                       (runs/06-mutants.rst)
+D1-4   both      7854f00  ``--only drc``, seeds 2 and 3                no judged marker (runs/07-drc-windows.rst)
 =====  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``
 at the commit named; S4's layout has the V6 cut spacing of the router raised to 45 nm.
+C1, C1r, D1 to D4 and S5 have the same layouts: the final DEF of each level has
+the same hash in the C1 and S5 builds.

@@ -10,72 +10,107 @@ along its own segment of the wordline, with a window of W = 12 steps.
 
 ![The tile's routed layout](doc/images/icd_tile.png)
 
-*The routed tile (89.154 x 89.100 um), drawn from the final layout of the tile's
-sign-off run.*
+*The routed tile (89.154 x 89.100 um), drawn from the final layout of run S5 by flow/picture.tcl and scaled down.*
 
 ![The top's routed layout with its sixteen tiles](doc/images/icd_top.png)
 
-*The routed top (418.716 x 413.640 um), drawn from the final layout of run S4.*
+*The routed top (418.716 x 413.640 um) with its sixteen tiles, drawn from the final layout of run S5.*
 
 ## Status
+
+All figures below come from run S5, one `make signoff` from a clean checkout at
+commit `0b04d2f` (runs/05-closure.rst), unless a row names another run.
 
 Closed:
 
 - RTL of both levels at full size (W = 12), reference model, both testbenches,
-  constraints of both modes, and the flow from synthesis to GDS, LEF and timing views.
-- **RTL freeze** is declared at commit `bbea2ab`. The tile outline (89.154 x 89.100 um)
-  and the top outline (418.716 x 413.640 um) are fixed. A later RTL change needs a
-  reason from a report, the review table or a failing test.
-- `icd_tile`: **SIGNOFF PASS**, run S2 (`signoff run signoff/icd_tile.toml --record`,
-  commit `bbea2ab`).
-- `icd_top`: **SIGNOFF PASS**, run S4 (`signoff run signoff/icd_top.toml --record`,
-  commit `bdab167`), with the tile's recorded GDS. Both levels' figures stand in
-  runs/signoff.csv.
+  constraints of both modes, and the flow from synthesis to GDS, LEF, timing views
+  and the hand-off folder (`make handoff`).
+- **RTL freeze** at commit `bbea2ab`, with one later change for a reason: the step
+  counters were a bit wider than W = 12 needs, so their top flops never changed
+  (commit `7854f00`). The outlines are fixed and stand in the locked limits as goals.
+- **Closure, run S5**: `icd_tile` **SIGNOFF PASS** and `icd_top` **SIGNOFF PASS** in
+  one `make signoff` from an empty build folder, followed by every own check (all
+  pass) and the hand-off folder.
+- Mutants: both draws of both levels pass (runs/06-mutants.rst). Every survivor at
+  the top is worked out there: new tests catch the killable ones, and the others
+  cannot reach a top output.
+- DRC windows: three draws of each level's windows (default, seeds 2 and 3) have no
+  judged marker (runs/07-drc-windows.rst).
+- The top's abstract opens every pin on its edge and layer, and the floorplan check
+  holds both abstracts to that.
 - The review findings DR-1 to DR-11 and the second review's cases R2-1 to R2-3 each
   have a test or run in doc/design_review.rst.
 
 Open (known weaknesses; signoff/pending has no rows, since no sign-off check fails):
 
-- Mutants: four of thirty survive at the top (3, 5, 6 and 11, the last in the carry
-  vector of one coupling multiplier) and two control mutants in the tile; the check
-  passes, but each survivor still wants a better test.
-- The top's LEF abstract opens only its west and east pin bands.
-- `.ci/run` passed in a fresh clone with an empty HOME at commit `7838f37`. The later
-  commits change the flat-timing script and one test's kit lookup; `make unit-tests`
-  passed on them, the whole `.ci/run` was not repeated.
+- Flat timing of the whole block meets setup at SS by only +11.9 ps, against
+  +55.8 ps for the top alone. The worst path is an LLR output, whose budget counts
+  from the mean clock arrival: flat, that mean falls on a tile register 616 ps after
+  the clock edge, earlier than the top's own registers. Register-to-register paths
+  are not affected.
+- The clk_core tree reaches the tiles' registers up to 183 ps (SS) before the top's
+  latest register. Timing is met across the levels, but the skew is larger than
+  either level's own.
+- The slack-driven swap from LVT back to RVT after closure, which the specification
+  plans, was not run. Both levels meet the Vt mix without it, and it would save part
+  of the top's LVT leakage (doc/vt_leakage.rst).
+- The top places 29,630 cells of its own against a planning estimate of about 14,000,
+  half of them buffers of the port, hold and timing repair. The block's placed total
+  (522,094) is therefore 7 % above the corrected planned size.
+- The Liberty views' port arcs were written by the timer from the layout with the
+  constraints' budgets, and the top meets those budgets, but the arcs were not
+  compared with the budgets one by one.
+- The top's bench takes 42 s together on a loaded machine, above the 40 s that the
+  mutant check asks for all runs (runs/06-mutants.rst).
+- One tile read-tag reset value (the forward first tag) changes an output only for
+  a stream that the specification does not define, so no test reaches it.
 
 ## Targets and results
 
-Figures from the sign-off runs named in runs/README.rst (S2: tile, commit `bbea2ab`;
-S4: top, commit `bdab167`) and the project's own checks (scan, reset, Vt mix and
-leakage on the S3 and S2 layouts; the Vt mix on S4).
-
 | Target (requirements) | Limit | icd_tile | icd_top |
 |---|---|---|---|
-| Clock `clk_core` | 900 MHz (1.111 ns) at SS | met: setup +53.0 ps, hold +10.2 ps (S2) | met: setup +41.2 ps, hold +11.9 ps (S4) |
-| Wordline time (`FIGURE wordline_cycles`) | at most 8270 cycles | -- | 8196 (S4 bench) |
-| Latency (`FIGURE latency_cycles`) | 4W + 12 | -- | 60 (S4 bench) |
-| Window (`FIGURE window_steps`) | W | -- | 12 (S4 bench) |
-| Line and branch coverage | at least 90 % | 100 % / 100 % (S2) | 100 % / 100 % (S4) |
-| Mutants | check passes | pass (S2) | pass, 26 of 30 (S4) |
-| Static IR drop | at most 1 % a level | 0.22 % (S2) | 0.97 % (S4) |
-| Sum of the levels' IR drop (own check) | at most 3 % | VDD 1.03 %, VSS 1.18 % (S2 + S4, `make check-ir`) | |
-| Power (TT, workload) | -- | 9.98 mW (S2) | 171.2 mW with the tiles (S4) |
-| Leakage at TT (own check) | reported | 4.618 uW | 83.2 uW with the 16 tiles |
-| Tile utilisation | 62 % | 63.0 % (S2) | -- |
+| Clock `clk_core` | 900 MHz (1.111 ns) at SS | met: setup +58.5 ps, hold +10.7 ps | met: setup +55.8 ps, hold +11.8 ps |
+| Wordline time (`FIGURE wordline_cycles`) | at most 8270 cycles | -- | 8196 |
+| Latency (`FIGURE latency_cycles`) | 4W + 12 | -- | 60 |
+| Window (`FIGURE window_steps`) | W | -- | 12 |
+| Line and branch coverage | at least 90 % | 100 % / 100 % | 100 % / 100 % |
+| Mutants, default draw | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 27 of 30, 18 of 20 |
+| Mutants, seed 2 (runs/06-mutants.rst) | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Static IR drop, worst rail | tile 1.0 %, top 2.0 % | 0.21 % | 0.95 % |
+| Sum of the levels' IR drop per rail (own check) | at most 3 % | VDD 1.01 %, VSS 1.15 % | |
+| Power (TT, workload) | -- | 9.91 mW | 170.5 mW with the tiles |
+| Leakage at TT (own check) | reported | 5.041 uW | 90.44 uW with the 16 tiles |
+| Tile utilisation | 62 % | 62.4 % placed | -- |
+| Outline (locked goal) | fixed at RTL freeze | 89.154 x 89.100 um | 418.716 x 413.640 um |
 | Vt mix: SLVT | at most 25 % of cells | 0.00 % | 0.00 % |
-| Vt mix: RVT | at least 35 % of cells | 94.66 % | 80.88 % |
-| Scan chains | tile 48, at most 125 flops; top at most 500 | 48 of 80 to 81 flops | 208 of 57 to 324 flops |
+| Vt mix: RVT | at least 35 % of cells | 92.25 % | 80.61 % |
+| Scan chains | tile 48, at most 125 flops; top at most 500 | 48 of 79 to 80 flops | 208 of 57 to 320 flops |
 | Scan shift simulation (own check) | every chain | 48 of 48 | 208 of 208 |
 | No unknown control output after reset (own check) | -- | pass | pass |
-| Flat timing across the hierarchy (own check, S4 layout) | met in both modes | -- | `func` setup +46.1 ps at SS, hold +10.2 ps at FF (top alone +41.2 / +11.9) |
-| Router DRC and sign-off DRC | 0 | 0 / pass (S2) | 0 / pass (S4) |
-| Placed cells | about 412,000 with the tiles | 31,369 | 28,332 top cells |
+| Abstract pins reachable on their edge and layer (own check) | every pin | 144 of 144 | 876 of 876 |
+| Flat timing across the hierarchy (own check) | met in both modes | -- | `func`: setup +11.9 ps at SS, hold +10.9 ps at FF; `shift` met |
+| Router DRC and sign-off DRC | 0 | 0 / pass | 0 / pass |
+| Placed cells (taps, fill and decap out) | about 412,000; corrected plan about 487,000 | 30,779 | 29,630 own; 522,094 with the 16 tiles |
 
-Trial synthesis of the tile (runs/01-tile-trial-synthesis.rst) gave 29,586 cells at
-W = 12, 31,511 at W = 16 and 34,996 at W = 24; W = 12 comes nearest the planned
-25,000. The flow's synthesis of the tile at commit `bbea2ab` gives 28,392 cells and the
-top's 15,116 (S2, S4).
+Synthesis gives 27,996 tile cells and 14,772 top cells (S5). The corrected planned
+size is 16 tiles at the trial synthesis count (29,586 at W = 12) and the top's
+estimate of about 14,000 (Chiffchaff-ICD specification, section "Window length").
+
+### Clock trees across the hierarchy
+
+Insertion delay from each clock pin to every register, the sixteen tiles' trees
+included, from the flat timing of S5 (the same in `func` and `shift`). The hand-off
+Liberty carries these figures in its clock-tree paths.
+
+| Clock | Corner | Smallest (ps) | Largest (ps) | Skew (ps) |
+|---|---|---|---|---|
+| clk_core | SS | 599.4 | 782.2 | 182.9 |
+| clk_core | TT | 423.5 | 562.7 | 139.2 |
+| clk_core | FF | 323.0 | 436.5 | 113.5 |
+| clk_cfg | SS | 85.3 | 113.3 | 28.0 |
+| clk_cfg | TT | 59.4 | 78.7 | 19.3 |
+| clk_cfg | FF | 44.8 | 59.0 | 14.2 |
 
 ## Layout of the repository
 
@@ -90,22 +125,25 @@ top's 15,116 (S2, S4).
 | tools/ | Everything that names the team's synthesis, place-and-route, simulation and equivalence tools, with their versions |
 | checks/ | The project's own checks: floorplan and scan targets, Vt mix, scan shift, reset, flat timing, leakage, IR sum |
 | signoff/ | Sign-off configuration of each level, the locked limits and the open items |
-| doc/ | Specification, interface, design review, integration notes |
+| doc/ | Specification, interface, design review, integration notes, Vt mix and leakage |
 | runs/ | The table of runs and a record of each run that decided something |
 
 ## Building
 
 The flow needs the installed tools listed in [tools/README.rst](tools/README.rst),
 OpenROAD-flow-scripts' ASAP7 platform (`$FLOW_HOME`), KLayout and the sign-off
-command `signoff`, which is the project's sign-off. `build/` holds every built file
-and is never committed.
+command `signoff`. The project needs `signoff` as a tool: it is the project's
+sign-off, and only its SIGNOFF PASS counts as signed off. `build/` holds every
+built file and is never committed.
 
 | Command | What it does |
 |---|---|
 | `make tile-handoff` | The tile from RTL to GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC |
 | `make top-handoff` | The same for the top, on the tile's views |
 | `make tile-picture top-picture` | Pictures of the layouts |
-| `make signoff` | Both levels from a clean checkout, `signoff run` on each, then the project's own checks |
+| `make signoff` | Both levels from a clean checkout, `signoff run` on each, the project's own checks, then the hand-off folder |
+| `make handoff` | The hand-off folder `build/handoff/` with its manifest (doc/integration.rst) |
+| `make own-checks` | The project's own checks on the built layouts |
 | `make ci` | What CI runs (see below) |
 
 Stages save a database each and are redone only when their inputs' content
@@ -116,7 +154,7 @@ exactly at a fixed count.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 uses. It runs the Python tests of the model and the checks, `signoff run
---only lock,design,bench,mutants` on both levels, the tile's flow through
+--only lock,design,bench,coverage,mutants` on both levels, the tile's flow through
 global placement with its placement gate and floorplan check, the tile's
 equivalence against the RTL, and `signoff run --early` on the tile's placement
 and on the top's synthesized netlist.
