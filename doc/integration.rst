@@ -39,7 +39,11 @@ that at the clock port's transition they give the smallest and largest
 insertion delay of the closure report (Clocks below). The SDC files are written
 by the timer from the finished layout. Their port budgets name the reference
 register that the constraints chose, and they source nothing, so they stand
-alone. The tile's SPEF is read once for each of the sixteen instances (the
+alone. The reference is the register nearest the mean clock arrival at SS,
+with the layout's own extraction. Sign-off chooses it again in each corner's
+session with its own extraction, so its budgets can sit a few tens of ps from
+the written ones. With the written functional SDC the top reads +34.2 ps of
+setup at SS, where sign-off reads +55.8 ps. The tile's SPEF is read once for each of the sixteen instances (the
 timer's ``read_spef -path``) to time the whole block flat.
 
 Pins and sides

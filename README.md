@@ -61,6 +61,10 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
 - The Liberty views' port arcs were written by the timer from the layout with the
   constraints' budgets, and the top meets those budgets, but the arcs were not
   compared with the budgets one by one.
+- The hand-off SDC fixes each port budget's reference register as chosen at SS with
+  the layout's extraction. Sign-off chooses it per corner with its own extraction,
+  and with the written SDC the top reads +34.2 ps of setup at SS against sign-off's
+  +55.8 ps (doc/integration.rst, Views).
 - The top's bench takes 42 s together on a loaded machine, above the 40 s that the
   mutant check asks for all runs (runs/06-mutants.rst).
 - One tile read-tag reset value (the forward first tag) changes an output only for
