@@ -178,7 +178,17 @@ handoff: $(addsuffix -handoff,$(LEVELS)) top-handoff
 	  $(call run_pnr,flow/constraints_out.tcl,$(top_BUILD)/sdc_$(mode).log) && ) true
 	test -f $(CHECKS_OUT)/flat_func_clocks.rpt || $(MAKE) check-flat
 	python3 flow/handoff.py --output $(HANDOFF) --top $(top_BUILD) --tile $(tile_BUILD) --sdc $(top_BUILD)/sdc \
-	  --clocks $(CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF)
+	  --clocks $(CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF) --release $(RELEASE_OUT)
+
+# Release
+# The release bars at both levels on the build that make signoff left, then the hand-off
+# folder again, so that its manifest names the release runs.
+RELEASE_OUT := build/release
+
+release:
+	signoff run signoff/icd_tile.toml --release --out $(RELEASE_OUT)/icd_tile
+	signoff run signoff/icd_top.toml --release --out $(RELEASE_OUT)/icd_top
+	$(MAKE) handoff
 
 # The project's own checks
 include checks/checks.mk
@@ -221,4 +231,4 @@ signoff: signoff-top
 	$(MAKE) own-checks
 	$(MAKE) handoff
 
-.PHONY: handoff ci unit-tests signoff signoff-tile signoff-top tile-floorplan-check
+.PHONY: handoff release ci unit-tests signoff signoff-tile signoff-top tile-floorplan-check

@@ -87,7 +87,7 @@ def set_insertion_delay(text, corner, figures, clocks):
 
 def verdict(path):
     if not os.path.isfile(path):
-        return "no sign-off report"
+        return "not run (no report)"
     with open(path) as report:
         data = json.load(report)
     return f"{data.get('verdict', 'unknown')} ({'release' if data.get('release') else 'sign-off'} run, signoff {data.get('version', '?')})"
@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="folder of the stand-alone constraints")
     parser.add_argument("--clocks", required=True, help="the closure's clock-tree report")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off reports")
+    parser.add_argument("--release", help="folder of the release runs' reports, where they were run")
     arguments = parser.parse_args()
 
     views = [
@@ -145,6 +146,11 @@ def main():
         f"Commit: {commit}{' (with uncommitted changes)' if dirty else ''}",
         f"icd_top sign-off: {verdict(os.path.join(arguments.signoff, 'icd_top', 'report.json'))}",
         f"icd_tile sign-off: {verdict(os.path.join(arguments.signoff, 'icd_tile', 'report.json'))}",
+    ]
+    if arguments.release:
+        lines += [f"{level} release: {verdict(os.path.join(arguments.release, level, 'report.json'))}"
+                  for level in ("icd_top", "icd_tile")]
+    lines += [
         "",
         "Clock-tree paths moved from the timing model's own to the closure report's figures:",
         "",

@@ -147,6 +147,7 @@ built file and is never committed.
 | `make tile-picture top-picture` | Pictures of the layouts |
 | `make signoff` | Both levels from a clean checkout, `signoff run` on each, the project's own checks, then the hand-off folder |
 | `make handoff` | The hand-off folder `build/handoff/` with its manifest (doc/integration.rst) |
+| `make release` | `signoff run --release` at both levels on the signed-off build, then the hand-off folder |
 | `make own-checks` | The project's own checks on the built layouts |
 | `make ci` | What CI runs (see below) |
 
