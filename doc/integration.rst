@@ -13,9 +13,10 @@ Views
 
 ``make handoff`` builds the hand-off views into ``build/handoff/``, after the
 layouts of both levels. ``make signoff`` builds them from a clean checkout at
-the end of its run, after both levels are signed off. ``MANIFEST.rst`` in the
-folder names each file with its hash, the commit it came from and both levels'
-sign-off verdicts.
+the end of its run, after both levels are signed off. ``make release`` then runs the
+release bars at both levels on that build and writes the folder again.
+``MANIFEST.rst`` in the folder names each file with its hash, the commit it
+came from, and both levels' sign-off and release verdicts.
 
 =============  ======================================  ===================================================
 View           Files                                   Notes
@@ -81,7 +82,7 @@ the macro, through two-flop synchronisers. In shift mode both clocks run at
 The table gives the insertion delay from each clock pin to the clock pins of
 every register it drives, the tiles' own trees included, with the skew between
 the earliest and the latest register. It comes from the flat timing of the
-closure build (run S5), with the 5 % derate of the constraints, and holds in
+closure and release builds (runs S5 and S6), with the 5 % derate of the constraints, and holds in
 both modes. The Liberty views carry the same figures in their clock-tree-path
 tables.
 
@@ -151,7 +152,7 @@ signals may cross the macro on M8 and M9 between the straps, and on no lower
 layer.
 
 The static IR drop is held to 3 % of the supply for each rail, shared as 2.0 %
-in the top and 1.0 % in the tiles. The closure build (run S5) reads at most 0.95 % in
+in the top and 1.0 % in the tiles. The release build (run S6, as S5) reads at most 0.95 % in
 the top and 0.21 % in the tile, and their sum is 1.01 % on VDD and 1.15 % on
 VSS. The macro therefore leaves about 1.9 % of the 3 % to the chip's grid and
 bumps on each rail. The top's figure

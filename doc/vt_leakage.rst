@@ -7,8 +7,9 @@ SLVT cell is used at either level. The requirements allow at most 25 % SLVT
 and ask for at least 35 % RVT at each level, with setup and hold met at both
 corners, and the leakage of each level at the typical corner.
 
-All figures here come from run S5, the closure build (``make signoff`` from a
-clean checkout at commit 0b04d2f, recorded in runs/05-closure.rst). The
+All figures here come from the release build, run S6 (``make signoff`` from a
+clean checkout at commit 1836116, runs/08-release.rst). Its layouts and figures
+are the same as those of the closure build S5 (runs/05-closure.rst). The
 sixteen tile instances share one layout, so the tile's figures hold for each
 copy and the block's figures count the tile sixteen times.
 
@@ -48,6 +49,12 @@ icd_top, own cells              3.254        6.322        0             9.577
 Whole block                     --           --           --            90.443
 ==============================  ===========  ===========  ============  ===========
 
+The sign-off power check reports leakage too, as part of the workload's power
+(5.09 uW for the tile in S6). It takes the cells' input states from the bench's
+activity, where the figures here take the timer's default activity, so the two
+differ by about 1 %. The figures in this report and in the README are this
+check's.
+
 The block's total is timed with the tiles in place. It is 0.21 uW above the
 top's own cells plus sixteen stand-alone tiles (90.23 uW), because the tiles'
 cells see other input states inside the top, and state-dependent leakage
@@ -70,6 +77,6 @@ icd_tile   +58.5                 +10.7
 icd_top    +55.8                 +11.8
 =========  ====================  =================
 
-Setup and hold are the sign-off figures of run S5 at each level. At the top
+Setup and hold are the sign-off figures of run S6 at each level. At the top
 they time the tiles by their Liberty views. The flat timing of the whole block
 is in the closure record.

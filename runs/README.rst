@@ -49,9 +49,13 @@ S5     both      0b04d2f  ``make signoff`` (clean build)               PASS at b
 M1-4   both      0b04d2f  ``--only mutants``, two draws each           tile 30/30 twice; top 27/30 and 28/30
                                                                        (runs/06-mutants.rst)
 D1-4   both      7854f00  ``--only drc``, seeds 2 and 3                no judged marker (runs/07-drc-windows.rst)
+R0     both      0b04d2f  ``signoff run --release`` on S5's build      PASS at both levels
+CI     --        1836116  ``.ci/run``, fresh clone, empty HOME         pass in 21.4 min on a loaded machine
+S6     both      1836116  ``make signoff`` (clean build)               PASS at both levels, every own check; S5's layouts
+R1     both      1836116  ``make release`` on S6's build               release 1.0 (runs/08-release.rst)
 =====  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``
 at the commit named; S4's layout has the V6 cut spacing of the router raised to 45 nm.
-C1, C1r, D1 to D4 and S5 have the same layouts: the final DEF of each level has
-the same hash in the C1 and S5 builds.
+C1, C1r, D1 to D4, S5, R0, S6 and R1 have the same layouts: the final DEF of each level has
+the same hash in the C1, S5 and S6 builds.

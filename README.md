@@ -10,16 +10,20 @@ along its own segment of the wordline, with a window of W = 12 steps.
 
 ![The tile's routed layout](doc/images/icd_tile.png)
 
-*The routed tile (89.154 x 89.100 um), drawn from the final layout of run S5 by flow/picture.tcl and scaled down.*
+*The routed tile (89.154 x 89.100 um), drawn from the final layout of run S5 (the same as S6's) by flow/picture.tcl and scaled down.*
 
 ![The top's routed layout with its sixteen tiles](doc/images/icd_top.png)
 
-*The routed top (418.716 x 413.640 um) with its sixteen tiles, drawn from the final layout of run S5.*
+*The routed top (418.716 x 413.640 um) with its sixteen tiles, drawn from the final layout of run S5 (the same as S6's).*
 
 ## Status
 
-All figures below come from run S5, one `make signoff` from a clean checkout at
-commit `0b04d2f` (runs/05-closure.rst), unless a row names another run.
+**Release 1.0 is commit `1836116`.** One `make signoff` from a clean checkout at that
+commit (run S6) signed off both levels and passed every own check, and `make release`
+then passed `signoff run --release` at both levels on the same build (run R1,
+runs/08-release.rst). S6 repeats the layouts of the closure build S5 at commit
+`0b04d2f` exactly (runs/05-closure.rst), and every sign-off figure is the same in
+both. The figures below come from S6 unless a row names another run.
 
 Closed:
 
@@ -29,12 +33,14 @@ Closed:
 - **RTL freeze** at commit `bbea2ab`, with one later change for a reason: the step
   counters were a bit wider than W = 12 needs, so their top flops never changed
   (commit `7854f00`). The outlines are fixed and stand in the locked limits as goals.
-- **Closure, run S5**: `icd_tile` **SIGNOFF PASS** and `icd_top` **SIGNOFF PASS** in
-  one `make signoff` from an empty build folder, followed by every own check (all
-  pass) and the hand-off folder.
+- **Closure, runs S5 and S6**: `icd_tile` **SIGNOFF PASS** and `icd_top` **SIGNOFF
+  PASS** in one `make signoff` from an empty build folder, followed by every own check
+  (all pass) and the hand-off folder. **Release run R1**: SIGNOFF PASS at both levels
+  with the release bars.
 - Mutants: both draws of both levels pass (runs/06-mutants.rst). Every survivor at
-  the top is worked out there: new tests catch the killable ones, and the others
-  cannot reach a top output.
+  the top is worked out there: new tests catch the killable ones, and for the others
+  the record shows why they reach no top output (two of them only under the
+  interface's rule that every table is written before use).
 - DRC windows: three draws of each level's windows (default, seeds 2 and 3) have no
   judged marker (runs/07-drc-windows.rst).
 - The top's abstract opens every pin on its edge and layer, and the floorplan check
@@ -47,8 +53,8 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
 - Flat timing of the whole block meets setup at SS by only +11.9 ps, against
   +55.8 ps for the top alone. The worst path is an LLR output, whose budget counts
   from the mean clock arrival: flat, that mean falls on a tile register 616 ps after
-  the clock edge, earlier than the top's own registers. Register-to-register paths
-  are not affected.
+  the clock edge, earlier than the top's own registers. The check does not report
+  register-to-register paths apart from port paths.
 - The clk_core tree reaches the tiles' registers up to 183 ps (SS) before the top's
   latest register. Timing is met across the levels, but the skew is larger than
   either level's own.
@@ -69,6 +75,7 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
   mutant check asks for all runs (runs/06-mutants.rst).
 - One tile read-tag reset value (the forward first tag) changes an output only for
   a stream that the specification does not define, so no test reaches it.
+- `.ci/run` took 21.4 minutes on a loaded machine, over the aim of 20 (Testing).
 
 ## Targets and results
 
@@ -84,7 +91,7 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
 | Static IR drop, worst rail | tile 1.0 %, top 2.0 % | 0.21 % | 0.95 % |
 | Sum of the levels' IR drop per rail (own check) | at most 3 % | VDD 1.01 %, VSS 1.15 % | |
 | Power (TT, workload) | -- | 9.91 mW | 170.5 mW with the tiles |
-| Leakage at TT (own check) | reported | 5.041 uW | 90.44 uW with the 16 tiles |
+| Leakage at TT (own check, doc/vt_leakage.rst) | reported | 5.041 uW | 90.44 uW with the 16 tiles |
 | Tile utilisation | 62 % | 62.4 % placed | -- |
 | Outline (locked goal) | fixed at RTL freeze | 89.154 x 89.100 um | 418.716 x 413.640 um |
 | Vt mix: SLVT | at most 25 % of cells | 0.00 % | 0.00 % |
@@ -97,14 +104,14 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
 | Router DRC and sign-off DRC | 0 | 0 / pass | 0 / pass |
 | Placed cells (taps, fill and decap out) | about 412,000; corrected plan about 487,000 | 30,779 | 29,630 own; 522,094 with the 16 tiles |
 
-Synthesis gives 27,996 tile cells and 14,772 top cells (S5). The corrected planned
+Synthesis gives 27,996 tile cells and 14,772 top cells. The corrected planned
 size is 16 tiles at the trial synthesis count (29,586 at W = 12) and the top's
 estimate of about 14,000 (Chiffchaff-ICD specification, section "Window length").
 
 ### Clock trees across the hierarchy
 
 Insertion delay from each clock pin to every register, the sixteen tiles' trees
-included, from the flat timing of S5 (the same in `func` and `shift`). The hand-off
+included, from the flat timing of S6 (the same in S5, and in `func` and `shift`). The hand-off
 Liberty carries these figures in its clock-tree paths.
 
 | Clock | Corner | Smallest (ps) | Largest (ps) | Skew (ps) |
@@ -163,3 +170,7 @@ uses. It runs the Python tests of the model and the checks, `signoff run
 global placement with its placement gate and floorplan check, the tile's
 equivalence against the RTL, and `signoff run --early` on the tile's placement
 and on the top's synthesized netlist.
+
+`.ci/run` passed in a fresh clone with an empty HOME at commit `1836116` in 21.4
+minutes, against the aim of 20, while the release build S6 and a release run used
+the same machine. The top's mutant run took 17.5 of those minutes.
