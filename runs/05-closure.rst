@@ -267,6 +267,21 @@ On S5's abstracts both levels pass: every signal pin is reachable, M1 to the
 level's top routing layer is closed inside the 1 um band, and M8 and M9 hold
 only the supply straps as pins.
 
+The layout's own timer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's final stage report, written by the layout session on its database,
+reads setup -149.3 ps at SS, on paths from the register file's SEG_LEN and COEF
+registers to the distribution and multiplier registers (the first is
+``u_regfile.segment_length[4]`` to ``u_distribute.lt_data[104]``). Sign-off
+reads +117 ps on that path, and a timer session on the routed netlist with the
+same SPEF and constraints reads +116.7 ps. The database session reads -149 ps
+with sign-off's extraction too, and -111 ps with scan_en held at 0, and it
+leaves 21 drivers without parasitics. Its data arrival on that path is 266 ps
+later than the netlist session's. The cause was not found, so the layout
+stages' own slack at the top is pessimistic by an unknown amount and is not
+used as a figure here.
+
 What was not run
 ----------------
 

@@ -76,6 +76,9 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
 - One tile read-tag reset value (the forward first tag) changes an output only for
   a stream that the specification does not define, so no test reaches it.
 - `.ci/run` took 21.4 minutes on a loaded machine, over the aim of 20 (Testing).
+- The layout stages' own timer reads setup -149.3 ps at the top's final stage, on
+  paths that sign-off and a session on the routed netlist both read at about +117 ps.
+  The cause was not found (runs/05-closure.rst, "The layout's own timer").
 
 ## Targets and results
 
