@@ -275,12 +275,15 @@ reads setup -149.3 ps at SS, on paths from the register file's SEG_LEN and COEF
 registers to the distribution and multiplier registers (the first is
 ``u_regfile.segment_length[4]`` to ``u_distribute.lt_data[104]``). Sign-off
 reads +117 ps on that path, and a timer session on the routed netlist with the
-same SPEF and constraints reads +116.7 ps. The database session reads -149 ps
-with sign-off's extraction too, and -111 ps with scan_en held at 0, and it
-leaves 21 drivers without parasitics. Its data arrival on that path is 266 ps
-later than the netlist session's. The cause was not found, so the layout
-stages' own slack at the top is pessimistic by an unknown amount and is not
-used as a figure here.
+same SPEF and constraints reads +116.7 ps. The cells on the path take the
+same load and slew in both sessions but up to 1.5 times the delay in the
+database session. The cause is the place-and-route tool's own sign-off aim,
+which its hook sets after every reading of the constraints (tools/README.rst)
+and which the database keeps: it adds a factor on late data and an allowance
+for crosstalk that sign-off does not apply. The layout stages therefore
+repaired the top against a slack that is 266 ps too pessimistic on such paths,
+which is the likely reason for many of the top's repair buffers. Changing the
+aim changes the layouts, so it was left for a later build.
 
 What was not run
 ----------------

@@ -62,8 +62,9 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
   plans, was not run. Both levels meet the Vt mix without it, and it would save part
   of the top's LVT leakage (doc/vt_leakage.rst).
 - The top places 29,630 cells of its own against a planning estimate of about 14,000,
-  half of them buffers of the port, hold and timing repair. The block's placed total
-  (522,094) is therefore 7 % above the corrected planned size.
+  half of them buffers of the port, hold and timing repair (see the sign-off aim
+  below). The block's placed total (522,094) is therefore 7 % above the corrected
+  planned size.
 - The Liberty views' port arcs were written by the timer from the layout with the
   constraints' budgets, and the top meets those budgets, but the arcs were not
   compared with the budgets one by one.
@@ -78,7 +79,10 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
 - `.ci/run` took 21.4 minutes on a loaded machine, over the aim of 20 (Testing).
 - The layout stages' own timer reads setup -149.3 ps at the top's final stage, on
   paths that sign-off and a session on the routed netlist both read at about +117 ps.
-  The cause was not found (runs/05-closure.rst, "The layout's own timer").
+  The place-and-route tool's own sign-off aim, set by its hook, adds margins that
+  sign-off does not apply, so the top was repaired against too pessimistic a slack,
+  which likely explains many of its buffers (runs/05-closure.rst, "The layout's own
+  timer"). Changing it changes the layouts and is left for a later build.
 
 ## Targets and results
 
