@@ -285,6 +285,24 @@ repaired the top against a slack that is 266 ps too pessimistic on such paths,
 which is the likely reason for many of the top's repair buffers. Changing the
 aim changes the layouts, so it was left for a later build.
 
+A trial build with the aim switched off (a scratch clone of commit 77fe82a
+with only the hook changed, not committed) was timed by ``signoff run --only
+slack,electrical,size`` at both levels. Both pass, but the top's hold margin
+falls well below the closure's:
+
+=========================  ===========  ===========  ===========  ===========
+Figure                     Tile, S6     Tile, aim    Top, S6      Top, aim
+                                        off                       off
+=========================  ===========  ===========  ===========  ===========
+Setup slack at SS (ps)     +58.5        +48.8        +55.8        +67.3
+Hold slack at FF (ps)      +10.7        +9.0         +11.8        +2.9
+Cells after routing        31,909       31,553       44,966       38,431
+=========================  ===========  ===========  ===========  ===========
+
+The cell counts are the layout stages' own (taps in). The aim's settings are
+therefore to be matched to sign-off together with a hold margin of the top's
+own, in a build of its own.
+
 What was not run
 ----------------
 

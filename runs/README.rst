@@ -53,6 +53,7 @@ R0     both      0b04d2f  ``signoff run --release`` on S5's build      PASS at b
 CI     --        1836116  ``.ci/run``, fresh clone, empty HOME         pass in 21.4 min on a loaded machine
 S6     both      1836116  ``make signoff`` (clean build)               PASS at both levels, every own check; S5's layouts
 R1     both      1836116  ``make release`` on S6's build               release 1.0 (runs/08-release.rst)
+A1     both      77fe82a  aim off (scratch), ``--only slack,...``      pass; top hold +2.9 ps (runs/05-closure.rst)
 =====  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

@@ -82,7 +82,8 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
   The place-and-route tool's own sign-off aim, set by its hook, adds margins that
   sign-off does not apply, so the top was repaired against too pessimistic a slack,
   which likely explains many of its buffers (runs/05-closure.rst, "The layout's own
-  timer"). Changing it changes the layouts and is left for a later build.
+  timer"). Changing it changes the layouts and is left for a later build: a trial
+  with the aim off cut the top's cells by 6,500 but left only +2.9 ps of hold.
 
 ## Targets and results
 
