@@ -12,9 +12,11 @@ in.
 Command summaries
 -----------------
 
+Each summary's log folder is shown relative to the project.
+
 The tile::
 
-    signoff 1.6d: icd_tile (block, asap7); logs in /var/cache/chiffchaff/c2-build/signoff/icd_tile
+    signoff 1.6d: icd_tile (block, asap7); logs in build/signoff/icd_tile
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
@@ -53,7 +55,7 @@ The tile::
 
 The top::
 
-    signoff 1.6d: icd_top (block, asap7); logs in /var/cache/chiffchaff/c2-build/signoff/icd_top
+    signoff 1.6d: icd_top (block, asap7); logs in build/signoff/icd_top
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s

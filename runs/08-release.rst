@@ -19,9 +19,11 @@ tile PASS, top PASS).
 Command summaries
 -----------------
 
+Each summary's log folder is shown relative to the project.
+
 The tile::
 
-    signoff 1.6d: icd_tile (block, asap7); logs in /var/cache/chiffchaff/c3-build/release/icd_tile
+    signoff 1.6d: icd_tile (block, asap7); logs in build/release/icd_tile
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
@@ -60,7 +62,7 @@ The tile::
 
 The top::
 
-    signoff 1.6d: icd_top (block, asap7); logs in /var/cache/chiffchaff/c3-build/release/icd_top
+    signoff 1.6d: icd_top (block, asap7); logs in build/release/icd_top
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
