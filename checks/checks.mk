@@ -50,7 +50,11 @@ check-reset-top:
 show_findings = grep -E '^(pass|FAIL) ' $(1); grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(1) || { tail -5 $(1); false; }
 
 # Flat timing, one session a mode
+# clk_core skew across the hierarchy at SS, and the flat setup at SS against the top's
+# own sign-off figure
 FLAT_MODES := func shift
+FLAT_SKEW_LIMIT_PS := 100
+FLAT_AGREEMENT_PS := 15
 
 check-flat:
 	@mkdir -p $(CHECKS_OUT)
@@ -60,12 +64,32 @@ check-flat:
 	  FLAT_TOP_NETLIST=$(CHECK_TOP)/final.v FLAT_TOP_SPEF=$(CHECK_TOP)/final.spef \
 	  FLAT_TILE_NETLIST=$(CHECK_TILE)/final.v FLAT_TILE_SPEF=$(CHECK_TILE)/final.spef \
 	  FLAT_TOP_REPORT=$(CHECK_SIGNOFF)/icd_top/report.json FLAT_REPORT=$(CHECKS_OUT)/flat_$$mode.rpt \
+	  FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_AGREEMENT_PS=$(FLAT_AGREEMENT_PS) \
 	  $(CHECK_TIMER) checks/flat_timing.tcl > $(CHECKS_OUT)/flat_$$mode.log 2>&1 || status=1; \
 	  $(call show_findings,$(CHECKS_OUT)/flat_$$mode.log) || status=1; \
 	done; exit $$status
 
+# Hand-off constraints
+# The top alone at SS, under each mode's written constraints, must read setup within
+# 15 ps of its sign-off run.
+HANDOFF_AGREEMENT_PS := 15
+
+check-handoff-sdc:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; for mode in $(FLAT_MODES); do \
+	  echo "Hand-off constraints, $$mode mode"; \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(CHECK_TOP)/sdc/icd_top_$$mode.sdc HANDOFF_LIBRARIES=$(CHECK_LIBRARIES) \
+	  HANDOFF_TILE_LIB=$(CHECK_TILE)/views/icd_tile_ss.lib HANDOFF_NETLIST=$(CHECK_TOP)/final.v \
+	  HANDOFF_SPEF=$(CHECK_TOP)/final.spef HANDOFF_TOP_REPORT=$(CHECK_SIGNOFF)/icd_top/report.json \
+	  HANDOFF_AGREEMENT_PS=$(HANDOFF_AGREEMENT_PS) \
+	  $(CHECK_TIMER) checks/handoff_sdc.tcl > $(CHECKS_OUT)/handoff_sdc_$$mode.log 2>&1 || status=1; \
+	  $(call show_findings,$(CHECKS_OUT)/handoff_sdc_$$mode.log) || status=1; \
+	done; exit $$status
+
 # Leakage at TT
-# The top's report counts its sixteen tiles by the tile's own figure.
+# The top's report counts its sixteen tiles by the tile's own figure. The whole block
+# must stay within 80 uW.
+LEAKAGE_LIMIT_UW := 80
 check-leakage:
 	@mkdir -p $(CHECKS_OUT)
 	@echo "Leakage, icd_tile"
@@ -76,6 +100,7 @@ check-leakage:
 	@echo "Leakage, icd_top"
 	@LEAKAGE_LEVEL=icd_top LEAKAGE_NETLISTS="$(CHECK_TILE)/final.v $(CHECK_TOP)/final.v" LEAKAGE_LIBRARIES=$(CHECK_LIBRARIES) \
 	  LEAKAGE_BLOCK_REPORTS=$(CHECKS_OUT)/leakage_icd_tile.rpt LEAKAGE_REPORT=$(CHECKS_OUT)/leakage_icd_top.rpt \
+	  LEAKAGE_LIMIT_UW=$(LEAKAGE_LIMIT_UW) \
 	  $(CHECK_TIMER) checks/leakage.tcl > $(CHECKS_OUT)/leakage_icd_top.log 2>&1; status=$$?; \
 	  $(call show_findings,$(CHECKS_OUT)/leakage_icd_top.log) || status=1; exit $$status
 	@cat $(CHECKS_OUT)/leakage_icd_tile.rpt $(CHECKS_OUT)/leakage_icd_top.rpt
@@ -116,7 +141,7 @@ check-simulator:
 check-timer:
 	@echo '$(CHECK_TIMER)'
 
-.PHONY: check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir own-checks \
+.PHONY: check-handoff-sdc check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir own-checks \
   check-simulator check-timer
 
 .DEFAULT_GOAL := $(checks_default_goal)

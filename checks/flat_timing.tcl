@@ -42,7 +42,7 @@ proc top_figure {report name} {
 if {[catch {
   # Inputs
   foreach name {FLAT_MODE FLAT_SDC FLAT_LIBRARIES FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF
-                FLAT_TOP_REPORT FLAT_REPORT} {
+                FLAT_TOP_REPORT FLAT_REPORT FLAT_SKEW_LIMIT_PS FLAT_AGREEMENT_PS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       cannot_run "$name is not set"
     }
@@ -176,36 +176,86 @@ if {[catch {
   close $fp
 
   # Worst slack
+  # The whole and its two parts: register-to-register paths, and paths from or to a port.
+  proc part_slack {side corner args} {
+    set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack {*}$args]
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+  }
+  set agreement $::env(FLAT_AGREEMENT_PS)
   set fp [open $::env(FLAT_REPORT) w]
-  puts $fp "mode corner check flat_ps top_alone_ps difference_ps"
+  puts $fp "mode corner check flat_ps top_alone_ps difference_ps register_ps port_ps"
   foreach corner $slack_corners {
     foreach {check side} {setup max hold min} {
       set flat [worst_slack -$side -corner $corner]
+      set registers [part_slack $side $corner -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+      set ports [lsort -real [concat [part_slack $side $corner -from [all_inputs]] [part_slack $side $corner -to [all_outputs]]]]
+      if {$registers eq "" || [llength $ports] == 0} {
+        finding 0 "$check $mode $corner" "register-to-register or port paths not found"
+        continue
+      }
+      set ports [lindex $ports 0]
       set alone [top_figure $top_report ${check}_slack_${mode}_${corner}_ns]
       if {$alone eq ""} {
         finding 0 "$check $mode $corner" [format "flat %.1f ps, the top's own figure is missing" $flat]
         continue
       }
       set difference [expr {$flat - $alone}]
-      puts $fp [format "%s %s %s %.1f %.1f %.1f" $mode $corner $check $flat $alone $difference]
-      finding [expr {$flat >= 0}] "$check $mode $corner" \
-        [format "flat %.1f ps, top alone %.1f ps, difference %+.1f ps" $flat $alone $difference]
+      puts $fp [format "%s %s %s %.1f %.1f %.1f %.1f %.1f" $mode $corner $check $flat $alone $difference $registers $ports]
+      # Setup at SS must agree with the top alone, since the port budgets that the chip
+      # team takes from the top alone are then what the whole block meets.
+      set agreed [expr {$check ne "setup" || $corner ne "SS" || abs($difference) <= $agreement}]
+      finding [expr {$flat >= 0 && $agreed}] "$check $mode $corner" \
+        [format "flat %.1f ps (registers %.1f, ports %.1f), top alone %.1f ps, difference %+.1f ps%s" \
+          $flat $registers $ports $alone $difference \
+          [expr {$check eq "setup" && $corner eq "SS" ? [format " (at most %.0f)" $agreement] : ""}]]
     }
   }
   close $fp
 
   # Clock tree
-  # Insertion delay of every clock at every register's clock pin, the tiles' own trees
-  # included, from the rising edge at the port. Skew is the spread of those arrivals.
+  # At SS each register's clock arrival is read at one reading, late or early, from the
+  # rising edge at the port, the tiles' own trees included, and skew is the spread of the
+  # late arrivals. The timer's register paths hold the first corner's readings only, so TT
+  # and FF give the window alone. That window, from the earliest early arrival to the
+  # latest late one, adds the constraints' +-5 % derates, which a path between two
+  # registers takes back in part as reconvergence credit, so it is reported and not judged.
+  proc arrivals {clock corner side} {
+    set found {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      set paths [$vertex path_iterator rise $side]
+      set time ""
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> at source] || $at ne $corner || $source ne $clock} continue
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$time eq "" || ($side eq "max" ? $arrival > $time : $arrival < $time)} { set time $arrival }
+      }
+      $paths finish
+      if {$time ne ""} {
+        lappend found [list [get_full_name $pin] $time]
+      }
+    }
+    return $found
+  }
+  proc spread {pins} {
+    set times [lsort -real [lmap item $pins { lindex $item 1 }]]
+    list [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]
+  }
+  set skew_corner [lindex $corners 0]
+  set skew_limit $::env(FLAT_SKEW_LIMIT_PS)
   set fp [open [file rootname $::env(FLAT_REPORT)]_clocks.rpt w]
-  puts $fp "mode corner clock registers port_slew_ps min_ps max_ps skew_ps min_pin max_pin"
+  puts $fp "mode corner clock registers port_slew_ps window_min_ps window_max_ps window_ps skew_ps tile_skew_ps top_skew_ps late_min_pin late_max_pin"
   foreach corner $corners {
     foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
       set registers [llength [all_registers -clock [get_clocks $clock] -clock_pins]]
       set text [captured report_clock_latency -clock [get_clocks $clock] -corner $corner -digits 1]
-      if {![regexp {rise -> rise\n(.*?)\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\n\s*(-?[0-9.]+) skew} $text -> block low high skew]
-          || ![regexp {\n\s*-?[0-9.]+\s+network latency (\S+)} $block -> low_pin]
-          || ![regexp {\n\s+-?[0-9.]+ network latency (\S+)} $block -> high_pin]} {
+      if {![regexp {rise -> rise\n.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\n\s*(-?[0-9.]+) skew} $text -> early_low late_high window]} {
         close $fp
         cannot_run "clock latency of $clock at $corner not parsed: $text"
       }
@@ -214,10 +264,39 @@ if {[catch {
         close $fp
         cannot_run "transition at the $clock port at $corner not parsed: $text"
       }
-      puts $fp [format "%s %s %s %d %.1f %.1f %.1f %.1f %s %s" $mode $corner $clock $registers $slew $low $high $skew \
-        $low_pin $high_pin]
-      finding [expr {$registers > 0}] "clock tree $clock $mode $corner" \
-        "$registers registers, insertion $low to $high ps, skew $skew ps, port transition $slew ps"
+      set detail [format "%d registers, derate window %.1f to %.1f ps (%.1f ps)" $registers $early_low $late_high $window]
+      set skew -
+      set tile_skew -
+      set top_skew -
+      set low_pin -
+      set high_pin -
+      set ok [expr {$registers > 0}]
+      if {$corner eq $skew_corner} {
+        set late [arrivals $clock $corner max]
+        if {[llength $late] != $registers} {
+          close $fp
+          cannot_run "clock arrivals of $clock at $corner: [llength $late] late readings for $registers registers"
+        }
+        lassign [spread $late] low high skew
+        set inside [lmap item $late { expr {[string match u_tile_* [lindex $item 0]] ? $item : [continue]} }]
+        set outside [lmap item $late { expr {[string match u_tile_* [lindex $item 0]] ? [continue] : $item} }]
+        set tile_skew [expr {[llength $inside] ? [lindex [spread $inside] 2] : 0.0}]
+        set top_skew [expr {[llength $outside] ? [lindex [spread $outside] 2] : 0.0}]
+        set low_pin [lindex [lsearch -inline -real -index 1 $late $low] 0]
+        set high_pin [lindex [lsearch -inline -real -index 1 $late $high] 0]
+        append detail [format ", late arrival %.1f to %.1f ps, skew %.1f ps (tiles %.1f, top %.1f)" $low $high $skew $tile_skew $top_skew]
+        if {$clock eq "clk_core"} {
+          append detail [format ", limit %.0f ps" $skew_limit]
+          set ok [expr {$ok && $skew <= $skew_limit}]
+        }
+        set skew [format %.1f $skew]
+        set tile_skew [format %.1f $tile_skew]
+        set top_skew [format %.1f $top_skew]
+      }
+      append detail [format ", port transition %.1f ps" $slew]
+      puts $fp [format "%s %s %s %d %.1f %.1f %.1f %.1f %s %s %s %s %s" $mode $corner $clock $registers $slew \
+        $early_low $late_high $window $skew $tile_skew $top_skew $low_pin $high_pin]
+      finding $ok "clock tree $clock $mode $corner" $detail
     }
   }
   close $fp

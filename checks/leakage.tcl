@@ -97,6 +97,10 @@ if {[catch {
   }
   set leakage_uw [expr {$leakage * 1e6}]
   finding [expr {$leakage_uw > 0}] leakage [format "%.3f uW at %s over %d cells" $leakage_uw $corner $cells]
+  if {[info exists ::env(LEAKAGE_LIMIT_UW)] && $::env(LEAKAGE_LIMIT_UW) ne ""} {
+    finding [expr {$leakage_uw <= $::env(LEAKAGE_LIMIT_UW)}] "leakage limit" \
+      [format "%.3f uW at %s, at most %.1f uW" $leakage_uw $corner $::env(LEAKAGE_LIMIT_UW)]
+  }
 
   # Blocks
   # A block's own report gives its leakage, which each of its instances adds to this level.

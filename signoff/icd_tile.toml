@@ -37,3 +37,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, clock-gate test enables and chains are added after synthesis"
+
+# Release 1.1 targets
+# Setup and hold after the Vt swap, with room for the top's flat timing.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

@@ -56,3 +56,27 @@ reason = "level-based request and done of the register handshake, each through t
 scheme = "qualified"
 from = ["u_cfg_port.access_address", "u_cfg_port.access_data", "u_cfg_port.access_write", "u_regfile.read_data"]
 reason = "held from before the request rises until done is seen, and sampled only on the synchronised request or done"
+
+# Release 1.1 targets
+# Setup and hold after the Vt swap. The top's own placed cells (taps, fill and decap
+# left out), their area and the block's power at TT stay below release 1.0's 29,630
+# cells, 3,988 um2 and 170.5 mW.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "placed_cells"
+max = 24000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3987.9
+
+[[goal]]
+figure = "power_mw"
+max = 170.4

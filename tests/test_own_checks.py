@@ -38,7 +38,7 @@ def run_python(script, arguments, simulator=True):
 
 def run_timer(script, settings):
     command = shlex.split(tool_command("CHECK_TIMER", "check-timer"))
-    environment = {key: value for key, value in os.environ.items() if not key.startswith(("FLAT_", "LEAKAGE_"))}
+    environment = {key: value for key, value in os.environ.items() if not key.startswith(("FLAT_", "LEAKAGE_", "HANDOFF_"))}
     environment.update({key: str(value) for key, value in settings.items()})
     result = subprocess.run(command + [str(ROOT / "checks" / script)], capture_output=True, text=True,
                             env=environment, timeout=600)
@@ -149,10 +149,25 @@ def test_flat_timing_without_settings_fails():
 def test_flat_timing_with_missing_inputs_fails(tmp_path):
     settings = {name: tmp_path / f"{name.lower()}.absent" for name in (
         "FLAT_SDC", "FLAT_TOP_NETLIST", "FLAT_TOP_SPEF", "FLAT_TILE_NETLIST", "FLAT_TILE_SPEF", "FLAT_TOP_REPORT")}
-    settings.update(FLAT_MODE="func", FLAT_LIBRARIES=platform() / "lib/NLDM", FLAT_REPORT=tmp_path / "flat.rpt")
+    settings.update(FLAT_MODE="func", FLAT_LIBRARIES=platform() / "lib/NLDM", FLAT_REPORT=tmp_path / "flat.rpt",
+                    FLAT_SKEW_LIMIT_PS=100, FLAT_AGREEMENT_PS=15)
     settings["FLAT_SDC"] = ROOT / "constraints/icd_top_func.sdc"
     code, out = run_timer("flat_timing.tcl", settings)
     assert code != 0 and "flat_top_netlist.absent is missing" in out and "0 passed, 1 failed" in out
+
+
+# Hand-off constraints
+def test_handoff_constraints_without_settings_fail():
+    code, out = run_timer("handoff_sdc.tcl", {})
+    assert code != 0 and "FAIL  run: HANDOFF_MODE is not set" in out
+
+
+def test_handoff_constraints_with_missing_inputs_fail(tmp_path):
+    settings = {name: tmp_path / f"{name.lower()}.absent" for name in (
+        "HANDOFF_SDC", "HANDOFF_TILE_LIB", "HANDOFF_NETLIST", "HANDOFF_SPEF", "HANDOFF_TOP_REPORT")}
+    settings.update(HANDOFF_MODE="func", HANDOFF_LIBRARIES=platform() / "lib/NLDM", HANDOFF_AGREEMENT_PS=15)
+    code, out = run_timer("handoff_sdc.tcl", settings)
+    assert code != 0 and "handoff_sdc.absent is missing" in out and "0 passed, 1 failed" in out
 
 
 # Leakage
@@ -168,6 +183,14 @@ def test_leakage_of_a_small_netlist(tmp_path):
     report = (tmp_path / "leakage.rpt").read_text()
     assert "level small_tile" in report and "cells 12" in report
     assert float(report.split("leakage_uw ")[1].split()[0]) > 0
+
+
+def test_leakage_over_its_limit_fails(tmp_path):
+    code, out = run_timer("leakage.tcl", {
+        "LEAKAGE_LEVEL": "small_tile", "LEAKAGE_NETLISTS": CASES / "scan/small_tile.v",
+        "LEAKAGE_LIBRARIES": platform() / "lib/NLDM", "LEAKAGE_REPORT": tmp_path / "leakage.rpt",
+        "LEAKAGE_LIMIT_UW": "0.0001"})
+    assert code != 0 and "FAIL  leakage limit" in out
 
 
 def test_leakage_with_unknown_cell_or_missing_netlist_fails(tmp_path):
