@@ -37,7 +37,7 @@ endef
 FORCE:
 .PHONY: FORCE
 
-LAYOUT_COMMON := flow/common.tcl $(PNR_HOOK)
+LAYOUT_COMMON := flow/common.tcl flow/vt_swap.tcl flow/extract.tcl $(PNR_HOOK)
 
 # Level rules
 # $(1) is the level's short name, as in tile-place.
@@ -88,7 +88,8 @@ $$($(1)_BUILD)/reports/check_%.rpt: $$($(1)_BUILD)/check.stamp
 $$(eval $$(call stage_rules,$(1),place,global_place))
 $$(eval $$(call stage_rules,$(1),cts,place))
 $$(eval $$(call stage_rules,$(1),route,cts))
-$$(eval $$(call stage_rules,$(1),finish,route,final))
+$$(eval $$(call stage_rules,$(1),swap,route))
+$$(eval $$(call stage_rules,$(1),finish,swap,final))
 
 # Views, one session a corner
 $$($(1)_BUILD)/views.stamp: $$($(1)_BUILD)/final.odb $$($(1)_MACRO_VIEWS) FORCE
@@ -144,6 +145,7 @@ $(1)-gpl: $$($(1)_BUILD)/global_place.odb $$(foreach mode,$$($(1)_MODES),$$($(1)
 $(1)-place: $$($(1)_BUILD)/place.odb
 $(1)-cts: $$($(1)_BUILD)/cts.odb
 $(1)-route: $$($(1)_BUILD)/route.odb
+$(1)-swap: $$($(1)_BUILD)/swap.odb
 $(1)-finish: $$($(1)_BUILD)/final.odb
 $(1)-views: $$($(1)_BUILD)/views/$$($(1)_DESIGN)_ss.lib
 $(1)-gds: $$($(1)_BUILD)/final.gds
@@ -152,7 +154,7 @@ $(1)-equivalence: $$($(1)_BUILD)/equivalence.pass
 $(1)-handoff: $$($(1)_BUILD)/handoff.stamp
 $(1)-clean:
 	rm -rf $$($(1)_BUILD)
-.PHONY: $(addprefix $(1)-,synth floorplan gpl place cts route finish views gds picture equivalence early handoff clean)
+.PHONY: $(addprefix $(1)-,synth floorplan gpl place cts route swap finish views gds picture equivalence early handoff clean)
 endef
 
 # Stage rules
@@ -173,9 +175,15 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # so the flat timing check runs first where its report is missing.
 HANDOFF := build/handoff
 
-handoff: $(addsuffix -handoff,$(LEVELS)) top-handoff
+# The written constraints name each port budget's reference register, so the flat timing
+# check reads them too and times the ports as the chip team will.
+$(top_BUILD)/sdc/$(top_DESIGN)_func.sdc: $(top_BUILD)/final.odb flow/constraints_out.tcl $(top_SDC)
 	$(foreach mode,$(top_MODES),$(top_ENV) SDC_MODE=$(mode) SDC_OUTPUT=$(top_BUILD)/sdc/$(top_DESIGN)_$(mode).sdc \
 	  $(call run_pnr,flow/constraints_out.tcl,$(top_BUILD)/sdc_$(mode).log) && ) true
+
+top-sdc: $(top_BUILD)/sdc/$(top_DESIGN)_func.sdc
+
+handoff: $(addsuffix -handoff,$(LEVELS)) top-handoff top-sdc
 	test -f $(CHECKS_OUT)/flat_func_clocks.rpt || $(MAKE) check-flat
 	python3 flow/handoff.py --output $(HANDOFF) --top $(top_BUILD) --tile $(tile_BUILD) --sdc $(top_BUILD)/sdc \
 	  --clocks $(CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF) --release $(RELEASE_OUT)
@@ -228,7 +236,9 @@ signoff-top: signoff-tile
 	signoff run signoff/icd_top.toml
 
 signoff: signoff-top
+	$(MAKE) top-sdc
 	$(MAKE) own-checks
 	$(MAKE) handoff
+	$(MAKE) check-handoff-sdc
 
-.PHONY: handoff release ci unit-tests signoff signoff-tile signoff-top tile-floorplan-check
+.PHONY: top-sdc handoff release ci unit-tests signoff signoff-tile signoff-top tile-floorplan-check

@@ -97,6 +97,35 @@ proc read_constraints {} {
   flow_hook constraints
 }
 
+# Hold repair
+# The kit's delay cells (hold_cells) stay barred by the weak-cell patterns of
+# dont_use_cells everywhere else and are freed for hold repair alone.
+proc repair_hold {} {
+  set cells [get_lib_cells $::hold_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin
+  set_dont_use $cells
+}
+
+# Extraction
+# The routed layout is extracted by OpenROAD's extractor from its DEF, as sign-off
+# extracts it. The place-and-route tool's own extraction read about 4 % less capacitance
+# on the top's long wires, 30 ps of setup on its worst path.
+proc extract_layout {name} {
+  global results kit
+  write_def $results/$name.def
+  set lefs [list [technology_lef]]
+  foreach vt $::layout_vts {
+    lappend lefs $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  lappend lefs {*}$::macro_lefs
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) $results/$name.def
+  set ::env(EXTRACT_SPEF) $results/$name.spef
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl > $results/extract_$name.log 2>@1
+  return $results/$name.spef
+}
+
 # Physical-only cells, by the settings' patterns, for netlists without them
 proc physical_masters {} {
   set names {}
@@ -161,6 +190,16 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/${name}_setup_paths.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${name}_hold_paths.rpt
   flow_hook report $name
+}
+
+# Slack of every timed endpoint, setup at SS and hold at FF, for the comparison with
+# sign-off
+proc report_endpoints {name} {
+  global reports
+  foreach {side corner check} {max ss setup min ff hold} {
+    report_checks -path_delay $side -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -format end -digits 2 > $reports/${name}_${check}_endpoints.rpt
+  }
 }
 
 # Tool options

@@ -7,7 +7,8 @@ read_db $results/place.odb
 read_constraints
 
 # Clock tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] {*}[tool_options cts]
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}[tool_options cts]
 set_propagated_clock [all_clocks]
 
 # Constraints behind the tree
@@ -18,8 +19,8 @@ estimate_parasitics -placement
 
 # Timing repair
 # Hold is repaired at both corners with a margin for the top's flat timing.
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

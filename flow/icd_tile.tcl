@@ -52,13 +52,33 @@ set place_density 0.70
 set port_buffer BUFx2_ASAP7_75t_R
 
 # Clock tree
-# Hold keeps 6 ps in hand for the top's flat timing, which reads hold inside a block
-# 4 to 6 ps worse than the block alone.
+# Leaf clusters of up to 40 registers within 60 um. The builder's own choice, about 20
+# registers a leaf, took 197 leaf buffers where this takes 113, and a third of a
+# milliwatt more clock power.
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set hold_margin 6
+set cts_cluster_size 40
+set cts_cluster_diameter 60
+
+# Repair margins
+# Hold keeps 16 ps: sign-off reads the tile's hold within a few ps of the layout, and the
+# top's flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
+set hold_margin 16
+
+# Setup repair on estimated wires aims 35 ps past zero. Hold repair keeps that much setup.
+set setup_margin 35
+
+# Hold repair may use the kit's RVT delay cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set global_route_adjustment 0.25
+
+# Threshold-voltage recovery
+# After routing, the extracted layout is first brought to 50 ps of setup at SS by LVT
+# cells, and an LVT cell then goes back to RVT where every path through it keeps those
+# 50 ps. Release 1.1 asks 40 ps at sign-off.
+set swap_setup_floor 50
+set swap_hold_floor 16
 
 # Finish
 # Each Vt needs fillers of its own implant beside it.

@@ -113,10 +113,30 @@ set signal_wire_layers {M6 M5}
 
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set hold_margin 10
+set hold_margin 14
+set setup_margin 35
+
+# Hold repair may use the kit's RVT delay cells. In a trial they took the top's hold
+# cells from 4,630 buffers to 2,860 cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Paths into a tile are timed at the top by the tile's view, which reads hold 2 to 3 ps
+# better than the flat netlist does. Repair gives them 6 ps more hold uncertainty than
+# the constraints' 8 ps. The core scan inputs, which reach the tiles through a port
+# buffer alone, lost 6 ps from the route stage to the final extraction and 6 ps more to
+# sign-off's own choice of reference register at FF, so repair asks 8 ps more of them.
+set tile_hold_uncertainty 14
+set scan_in_hold_allowance 8
 
 # Routing
 set global_route_adjustment 0.25
+
+# Threshold-voltage recovery
+# After routing, the extracted layout is first brought to 50 ps of setup at SS by LVT
+# cells, and an LVT cell then goes back to RVT where every path through it keeps those
+# 50 ps. Release 1.1 asks 40 ps at sign-off.
+set swap_setup_floor 50
+set swap_hold_floor 12
 
 # Finish
 # Each Vt needs fillers of its own implant beside it.

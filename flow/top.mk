@@ -1,7 +1,7 @@
 # icd_top: synthesis against the tile's views, then the top's own layout stages
 #
 # make top-gpl           the top through global placement, with the placement gate (any
-#                        stage: synth floorplan gpl place cts route finish views gds picture
+#                        stage: synth floorplan gpl place cts route swap finish views gds picture
 #                        early early-placed ir bumps handoff)
 # TILE_VIEWS=DIR         the tile's LEF and Liberty views, if not the tile build's own
 # TOP_BUILD=DIR          another build folder, for trials
@@ -24,7 +24,7 @@ top_SUPPLY := 0.63
 
 top_SDC := $(foreach mode,$(top_MODES),constraints/$(top_DESIGN)_$(mode).sdc)
 top_SDC_FUNC := constraints/$(top_DESIGN)_func.sdc
-top_LAYOUT_INPUTS = flow/common.tcl flow/scan.tcl flow/check.tcl flow/views.tcl $(PNR_HOOK) \
+top_LAYOUT_INPUTS = flow/common.tcl flow/vt_swap.tcl flow/extract.tcl flow/scan.tcl flow/check.tcl flow/views.tcl $(PNR_HOOK) \
   $(top_SETTINGS) $(top_SCRIPTS) $(top_SDC) $(top_MACRO_VIEWS)
 top_ENV = RESULTS=$(top_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(top_SETTINGS) THREADS=$(THREADS) \
   TILE_VIEWS=$(TILE_VIEWS)
@@ -71,7 +71,8 @@ $(eval $(call top_stage,global_place,floorplan))
 $(eval $(call top_stage,place,global_place))
 $(eval $(call top_stage,cts,place))
 $(eval $(call top_stage,route,cts))
-$(eval $(call top_stage,finish,route,final))
+$(eval $(call top_stage,swap,route))
+$(eval $(call top_stage,finish,swap,final))
 $(top_BUILD)/final.odb: $(top_BUILD)/bumps_VDD.vsrc $(top_BUILD)/bumps_VSS.vsrc
 
 # Placement gate, one mode at a time
@@ -134,6 +135,7 @@ top-gpl: $(top_BUILD)/global_place.odb $(foreach mode,$(top_MODES),$(top_BUILD)/
 top-place: $(top_BUILD)/place.odb
 top-cts: $(top_BUILD)/cts.odb
 top-route: $(top_BUILD)/route.odb
+top-swap: $(top_BUILD)/swap.odb
 top-finish: $(top_BUILD)/final.odb
 top-views: $(top_BUILD)/views/$(top_DESIGN)_ss.lib
 top-gds: $(top_BUILD)/final.gds
@@ -148,4 +150,4 @@ top-bumps: $(top_BUILD)/floorplan.odb flow/top/bumps.py $(top_SETTINGS)
 	python3 flow/top/bumps.py --settings $(top_SETTINGS) --floorplan $(top_BUILD)/reports/floorplan.rpt -o $(TOP_BUMPS)
 top-clean:
 	rm -rf $(top_BUILD)
-.PHONY: $(addprefix top-,synth floorplan gpl place cts route finish views gds picture handoff ir early early-placed bumps clean)
+.PHONY: $(addprefix top-,synth floorplan gpl place cts route swap finish views gds picture handoff ir early early-placed bumps clean)

@@ -9,6 +9,17 @@ proc read_top_constraints {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# Hold allowances of the repair stages
+# Paths into a tile take more hold uncertainty than the constraints give, and the core
+# scan inputs a lower minimum input delay, so that repair leaves them the margins that
+# the settings name. Sign-off reads the constraints alone.
+proc hold_allowances {} {
+  set tiles [get_cells -filter "ref_name == $::tile_master" *]
+  set_clock_uncertainty -hold $::tile_hold_uncertainty [get_pins -of_objects $tiles -filter "name == clk_core"]
+  set scan_in [lsearch -all -inline -not -exact $::core_scan_in [get_ports scan_en]]
+  set_input_delay {*}$::core_edge -min [expr {-$::scan_in_hold_allowance}] $scan_in
+}
+
 # Long wires
 # Nets whose pins span more than long_net_span keep to the upper layers, where a repeated
 # wire costs about a third of what it does on M2 and M3. The estimates take the same

@@ -25,8 +25,9 @@ read_top_constraints
 estimate_parasitics -placement
 
 # Timing repair
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+hold_allowances
+repair_hold
 detailed_placement
 check_placement -verbose
 

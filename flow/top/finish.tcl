@@ -6,7 +6,7 @@ source flow/top/report.tcl
 
 set ::clock_tree_built 1
 read_libraries {SS FF}
-read_db $results/route.odb
+read_db $results/swap.odb
 read_top_constraints
 
 # Netlist
@@ -24,13 +24,13 @@ write_def $results/final.def
 write_verilog -include_pwr_gnd $results/final_pg.v
 
 # Parasitics
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef -corner ss $results/final.spef
-read_spef -corner ff $results/final.spef
+set spef [extract_layout final]
+read_spef -corner ss $spef
+read_spef -corner ff $spef
 
 # Final timing
 report_stage final
+report_endpoints final
 report_tile_clocks $reports/final_tile_clocks.rpt
 write_sdc $results/final.sdc
 

@@ -19,8 +19,9 @@ global_route -congestion_report_file $reports/congestion.rpt
 
 # Repair on global routes
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+hold_allowances
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/congestion.rpt
