@@ -50,24 +50,37 @@ check-reset-top:
 show_findings = grep -E '^(pass|FAIL) ' $(1); grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(1) || { tail -5 $(1); false; }
 
 # Flat timing, one session a mode
-# clk_core skew across the hierarchy at SS, and the flat setup at SS against the top's
-# own sign-off figure
+# The top's written constraints, whose port budgets name the reference register that the
+# top alone uses at SS. Read afresh in a flat session, the mode's own constraints would
+# take the mean over the tiles' registers too. Judged: clk_core skew across the hierarchy
+# at SS, hold at FF, and setup at SS against the top's own sign-off figure.
 FLAT_MODES := func shift
 FLAT_SKEW_LIMIT_PS := 100
 FLAT_AGREEMENT_PS := 15
+FLAT_HOLD_FLOOR_PS := 10
 
 check-flat:
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; for mode in $(FLAT_MODES); do \
 	  echo "Flat timing, $$mode mode"; \
-	  FLAT_MODE=$$mode FLAT_SDC=constraints/icd_top_$$mode.sdc FLAT_LIBRARIES=$(CHECK_LIBRARIES) \
-	  FLAT_TOP_NETLIST=$(CHECK_TOP)/final.v FLAT_TOP_SPEF=$(CHECK_TOP)/final.spef \
-	  FLAT_TILE_NETLIST=$(CHECK_TILE)/final.v FLAT_TILE_SPEF=$(CHECK_TILE)/final.spef \
+	  FLAT_MODE=$$mode FLAT_SDC=$(CHECK_TOP)/sdc/icd_top_$$mode.sdc FLAT_LIBRARIES=$(CHECK_LIBRARIES) \
+	  FLAT_TOP_NETLIST=$(CHECK_TOP)/final.v FLAT_TOP_PARASITICS=$(CHECK_SIGNOFF)/icd_top/parasitics \
+	  FLAT_TILE_NETLIST=$(CHECK_TILE)/final.v FLAT_TILE_PARASITICS=$(CHECK_SIGNOFF)/icd_tile/parasitics \
 	  FLAT_TOP_REPORT=$(CHECK_SIGNOFF)/icd_top/report.json FLAT_REPORT=$(CHECKS_OUT)/flat_$$mode.rpt \
-	  FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_AGREEMENT_PS=$(FLAT_AGREEMENT_PS) \
+	  FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_AGREEMENT_PS=$(FLAT_AGREEMENT_PS) FLAT_HOLD_FLOOR_PS=$(FLAT_HOLD_FLOOR_PS) \
 	  $(CHECK_TIMER) checks/flat_timing.tcl > $(CHECKS_OUT)/flat_$$mode.log 2>&1 || status=1; \
 	  $(call show_findings,$(CHECKS_OUT)/flat_$$mode.log) || status=1; \
 	done; exit $$status
+
+# Layout timing against sign-off
+# The final stage's own setup at SS and hold at FF must agree with sign-off's within 15 ps.
+check-correlation:
+	@mkdir -p $(CHECKS_OUT)
+	python3 flow/correlation.py --level icd_tile --reports $(CHECK_TILE)/reports --timing $(CHECK_SIGNOFF)/icd_tile/timing \
+	  > $(CHECKS_OUT)/correlation_icd_tile.rst
+	python3 flow/correlation.py --level icd_top --reports $(CHECK_TOP)/reports --timing $(CHECK_SIGNOFF)/icd_top/timing \
+	  > $(CHECKS_OUT)/correlation_icd_top.rst
+	@grep -h "worst" $(CHECKS_OUT)/correlation_icd_tile.rst $(CHECKS_OUT)/correlation_icd_top.rst
 
 # Hand-off constraints
 # The top alone at SS, under each mode's written constraints, must read setup within
@@ -133,7 +146,7 @@ check-vt-top:
 
 # All of them, and the tool commands for the tests
 own-checks: check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top \
-  check-reset-tile check-reset-top check-flat check-leakage check-ir
+  check-reset-tile check-reset-top check-flat check-leakage check-ir check-correlation
 
 check-simulator:
 	@echo '$(CHECK_SIMULATOR)'
@@ -141,7 +154,7 @@ check-simulator:
 check-timer:
 	@echo '$(CHECK_TIMER)'
 
-.PHONY: check-handoff-sdc check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir own-checks \
+.PHONY: check-correlation check-handoff-sdc check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir own-checks \
   check-simulator check-timer
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -41,22 +41,29 @@ proc top_figure {report name} {
 # A crash of the script fails the check like any other missing result.
 if {[catch {
   # Inputs
-  foreach name {FLAT_MODE FLAT_SDC FLAT_LIBRARIES FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF
-                FLAT_TOP_REPORT FLAT_REPORT FLAT_SKEW_LIMIT_PS FLAT_AGREEMENT_PS} {
+  foreach name {FLAT_MODE FLAT_SDC FLAT_LIBRARIES FLAT_TOP_NETLIST FLAT_TOP_PARASITICS FLAT_TILE_NETLIST FLAT_TILE_PARASITICS
+                FLAT_TOP_REPORT FLAT_REPORT FLAT_SKEW_LIMIT_PS FLAT_AGREEMENT_PS FLAT_HOLD_FLOOR_PS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       cannot_run "$name is not set"
     }
   }
   set mode $::env(FLAT_MODE)
   set libraries $::env(FLAT_LIBRARIES)
-  foreach name {FLAT_SDC FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_TOP_REPORT} {
+  foreach name {FLAT_SDC FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_REPORT} {
     if {![file readable $::env($name)]} {
       cannot_run "$::env($name) is missing"
     }
   }
+  set corners {SS TT FF}
+  foreach name {FLAT_TOP_PARASITICS FLAT_TILE_PARASITICS} {
+    foreach corner $corners {
+      if {![file readable $::env($name)/$corner.spef]} {
+        cannot_run "$::env($name)/$corner.spef is missing"
+      }
+    }
+  }
   set tile icd_tile
   set top icd_top
-  set corners {SS TT FF}
   set slack_corners {SS FF}
 
   # Libraries
@@ -105,13 +112,14 @@ if {[catch {
     "$physical physical cells, [llength $unmodelled] other cells without a timing model [lrange $unmodelled 0 2]"
 
   # Parasitics
-  # The layout writes one extraction for both corners, which each copy of the tile reads
-  # under its own instance path.
+  # Sign-off's own extraction of each level and corner, so that the flat figures differ
+  # from the top's sign-off only by the tiles' netlist in place of their views. Each copy
+  # of the tile reads the tile's under its own instance path.
   if {[catch {
     foreach corner $corners {
-      read_spef -corner $corner $::env(FLAT_TOP_SPEF)
+      read_spef -corner $corner $::env(FLAT_TOP_PARASITICS)/$corner.spef
       foreach instance $tiles {
-        read_spef -corner $corner -path [get_full_name $instance] $::env(FLAT_TILE_SPEF)
+        read_spef -corner $corner -path [get_full_name $instance] $::env(FLAT_TILE_PARASITICS)/$corner.spef
       }
     }
   } message]} {
@@ -133,6 +141,9 @@ if {[catch {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
     if {$pin eq ""} {
       cannot_run "unannotated driver $name not found"
     }
@@ -187,6 +198,7 @@ if {[catch {
     return $worst
   }
   set agreement $::env(FLAT_AGREEMENT_PS)
+  set hold_floor $::env(FLAT_HOLD_FLOOR_PS)
   set fp [open $::env(FLAT_REPORT) w]
   puts $fp "mode corner check flat_ps top_alone_ps difference_ps register_ps port_ps"
   foreach corner $slack_corners {
@@ -208,11 +220,18 @@ if {[catch {
       puts $fp [format "%s %s %s %.1f %.1f %.1f %.1f %.1f" $mode $corner $check $flat $alone $difference $registers $ports]
       # Setup at SS must agree with the top alone, since the port budgets that the chip
       # team takes from the top alone are then what the whole block meets.
+      # Hold at FF keeps the floor that the blocks' margins are sized for.
       set agreed [expr {$check ne "setup" || $corner ne "SS" || abs($difference) <= $agreement}]
-      finding [expr {$flat >= 0 && $agreed}] "$check $mode $corner" \
+      set floor [expr {$check eq "hold" && $corner eq "FF" ? $hold_floor : 0.0}]
+      set note ""
+      if {$check eq "setup" && $corner eq "SS"} {
+        set note [format " (at most %.0f)" $agreement]
+      } elseif {$floor > 0} {
+        set note [format ", floor %.0f ps" $floor]
+      }
+      finding [expr {$flat >= $floor && $agreed}] "$check $mode $corner" \
         [format "flat %.1f ps (registers %.1f, ports %.1f), top alone %.1f ps, difference %+.1f ps%s" \
-          $flat $registers $ports $alone $difference \
-          [expr {$check eq "setup" && $corner eq "SS" ? [format " (at most %.0f)" $agreement] : ""}]]
+          $flat $registers $ports $alone $difference $note]
     }
   }
   close $fp
@@ -242,6 +261,9 @@ if {[catch {
       }
     }
     return $found
+  }
+  proc mean {pins} {
+    expr {[tcl::mathop::+ {*}[lmap item $pins { lindex $item 1 }]] / double([llength $pins])}
   }
   proc spread {pins} {
     set times [lsort -real [lmap item $pins { lindex $item 1 }]]
@@ -284,7 +306,9 @@ if {[catch {
         set top_skew [expr {[llength $outside] ? [lindex [spread $outside] 2] : 0.0}]
         set low_pin [lindex [lsearch -inline -real -index 1 $late $low] 0]
         set high_pin [lindex [lsearch -inline -real -index 1 $late $high] 0]
-        append detail [format ", late arrival %.1f to %.1f ps, skew %.1f ps (tiles %.1f, top %.1f)" $low $high $skew $tile_skew $top_skew]
+        set offset [expr {[llength $inside] && [llength $outside] ? [mean $inside] - [mean $outside] : 0.0}]
+        append detail [format ", late arrival %.1f to %.1f ps, skew %.1f ps (tiles %.1f, top %.1f), tiles' mean %+.1f ps from the top's" \
+          $low $high $skew $tile_skew $top_skew $offset]
         if {$clock eq "clk_core"} {
           append detail [format ", limit %.0f ps" $skew_limit]
           set ok [expr {$ok && $skew <= $skew_limit}]

@@ -148,9 +148,10 @@ def test_flat_timing_without_settings_fails():
 
 def test_flat_timing_with_missing_inputs_fails(tmp_path):
     settings = {name: tmp_path / f"{name.lower()}.absent" for name in (
-        "FLAT_SDC", "FLAT_TOP_NETLIST", "FLAT_TOP_SPEF", "FLAT_TILE_NETLIST", "FLAT_TILE_SPEF", "FLAT_TOP_REPORT")}
+        "FLAT_SDC", "FLAT_TOP_NETLIST", "FLAT_TOP_PARASITICS", "FLAT_TILE_NETLIST", "FLAT_TILE_PARASITICS",
+        "FLAT_TOP_REPORT")}
     settings.update(FLAT_MODE="func", FLAT_LIBRARIES=platform() / "lib/NLDM", FLAT_REPORT=tmp_path / "flat.rpt",
-                    FLAT_SKEW_LIMIT_PS=100, FLAT_AGREEMENT_PS=15)
+                    FLAT_SKEW_LIMIT_PS=100, FLAT_AGREEMENT_PS=15, FLAT_HOLD_FLOOR_PS=10)
     settings["FLAT_SDC"] = ROOT / "constraints/icd_top_func.sdc"
     code, out = run_timer("flat_timing.tcl", settings)
     assert code != 0 and "flat_top_netlist.absent is missing" in out and "0 passed, 1 failed" in out
@@ -227,3 +228,34 @@ def test_ir_sum_missing_rail_or_figure_fails():
         assert code == 1 and says in out, (top, out)
     code, out = ir("top_good.json", tile="top_good.json")
     assert code == 1 and "not of icd_tile" in out
+
+
+# Layout timing against sign-off
+def correlation(tmp_path, signoff_setup_ns):
+    reports = tmp_path / "reports"
+    reports.mkdir()
+    for check, slack in (("setup", "49.14"), ("hold", "13.20")):
+        (reports / f"final_{check}_endpoints.rpt").write_text(
+            "Endpoint                               Delay   Delay   Slack\n"
+            "------------------------------------------------------------\n"
+            f"a.q_reg/D (SDFHx4_ASAP7_75t_R) 1270.72 1221.58   {slack} (MET)\n"
+            "b.q_reg/SI (SDFHx1_ASAP7_75t_R) 1270.72 1201.58   69.14 (MET)\n")
+    for corner, check, slack in (("SS", "setup", signoff_setup_ns), ("FF", "hold", 0.0134)):
+        folder = tmp_path / "timing/func" / corner
+        folder.mkdir(parents=True)
+        (folder / "sta.tsv").write_text(
+            f"slack\tmax\t{check}\t0\t{slack}\ta.q_reg/D\tc.q_reg/QN\n"
+            f"slack\tmax\t{check}\t0\t0.070\tb.q_reg/SI\tc.q_reg/QN\n")
+    return run_python("../flow/correlation.py", ["--level", "small", "--reports", reports,
+                                                  "--timing", tmp_path / "timing"], simulator=False)
+
+
+def test_correlation_within_agreement_passes(tmp_path):
+    code, out = correlation(tmp_path, 0.0537)
+    assert code == 0, out
+    assert "worst +49.1 ps in the layout, +53.7 ps at sign-off, difference -4.6 ps" in out
+
+
+def test_correlation_beyond_agreement_fails(tmp_path):
+    code, out = correlation(tmp_path, 0.0837)
+    assert code == 1 and "FAIL  small setup: the worst slacks differ by -20.9 ps" in out
