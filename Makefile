@@ -223,9 +223,43 @@ tile-floorplan-check: tile-gpl
 # Continuous integration
 # Lock, design and bench of both levels with coverage and mutants, the tile through global placement
 # with its gate, floorplan check, equivalence and early sign-off run, and the top's early
-# run on its synthesized netlist.
-CI_TARGETS += unit-tests tile-function top-function tile-gpl tile-floorplan-check tile-equivalence tile-early top-early
-ci: $(CI_TARGETS)
+# run on its synthesized netlist. The top's synthesis reads the tile's slow view, so that run
+# waits for the whole tile layout.
+#
+# The top's function run takes most of the time, so it gets one make job and the rest run in
+# turn in the other. The counts are fixed, so that CI repeats exactly and stays within seven
+# cores: CI_TOP_CORES for the top's function run, CI_THREADS for synthesis and layout, and
+# CI_CORES for each other sign-off run. Each sign-off run writes its own folder.
+CI_JOBS := 2
+CI_THREADS := 3
+CI_CORES := 3
+CI_TOP_CORES := 4
+CI_OUT := $(SIGNOFF_OUT)/ci
+
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j $(CI_JOBS) THREADS=$(CI_THREADS) ci-checks
+
+ci-top-function:
+	signoff run signoff/icd_top.toml --only $(FUNCTION_CHECKS) -j $(CI_TOP_CORES) --out $(CI_OUT)/top-function
+
+ci-tile-function:
+	signoff run signoff/icd_tile.toml --only $(FUNCTION_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/tile-function
+
+ci-tile-early: $(tile_BUILD)/global_place.odb
+	signoff run signoff/icd_tile.toml --early $(tile_BUILD)/global_place.def -j $(CI_CORES) --out $(CI_OUT)/tile-early
+
+ci-top-early: $(top_BUILD)/synth.v
+	signoff run signoff/icd_top.toml --early $(top_BUILD)/synth.v -j $(CI_CORES) --out $(CI_OUT)/top-early
+
+# Both modes of the placement gate write the same grid reports, so they run in turn.
+$(tile_BUILD)/reports/check_shift.rpt: | $(tile_BUILD)/reports/check_func.rpt
+
+# The top's function run is listed first, so that it starts at once.
+CI_TARGETS += ci-top-function unit-tests ci-tile-function tile-gpl tile-floorplan-check tile-equivalence ci-tile-early \
+  ci-top-early
+ci-checks: $(CI_TARGETS)
+
+.PHONY: ci-checks ci-top-function ci-tile-function ci-tile-early ci-top-early
 
 # Sign-off of every level from a clean build, then the project's own checks
 signoff-tile: tile-handoff tile-picture
