@@ -76,7 +76,6 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
   mutant check asks for all runs (runs/06-mutants.rst).
 - One tile read-tag reset value (the forward first tag) changes an output only for
   a stream that the specification does not define, so no test reaches it.
-- `.ci/run` took 21.4 minutes on a loaded machine, over the aim of 20 (Testing).
 - The layout stages' own timer reads setup -149.3 ps at the top's final stage, on
   paths that sign-off and a session on the routed netlist both read at about +117 ps.
   The place-and-route tool's own sign-off aim, set by its hook, adds margins that
@@ -177,8 +176,19 @@ uses. It runs the Python tests of the model and the checks, `signoff run
 --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through
 global placement with its placement gate and floorplan check, the tile's
 equivalence against the RTL, and `signoff run --early` on the tile's placement
-and on the top's synthesized netlist.
+and on the top's synthesized netlist. The top's synthesis reads the tile's slow
+Liberty view, so CI also lays the tile out to its views.
 
-`.ci/run` passed in a fresh clone with an empty HOME at commit `1836116` in 21.4
-minutes, against the aim of 20, while the release build S6 and a release run used
-the same machine. The top's mutant run took 17.5 of those minutes.
+The top's function run takes most of the time, so `make ci` gives it one make job
+and runs the other checks in turn in a second one. The counts are fixed, so that
+CI repeats exactly and takes about seven cores. The top's function run gets four
+cores, and synthesis, layout and the other sign-off runs three. Each sign-off run
+writes its own folder under `build/signoff-runs/ci`.
+
+`.ci/run` passed in a fresh clone with an empty HOME at commit `c58fb6e` in 12.4
+minutes, against the aim of 20, while other runs shared the machine (a mean load
+average of 8.8 on 15 cores, CI's own included). The top's function run took all
+12.4 minutes, and the other checks finished beside it after 4.7. Its mutant check
+spends 5.6 minutes preparing the mutated design for its equivalence proofs on one
+core, then 5.4 trying and simulating the mutants on four. The serial `make ci`
+before this took 21.4 minutes at commit `1836116`, beside the release build S6.
