@@ -24,11 +24,11 @@ def read_clock_report(path):
     figures = {}
     with open(path) as report:
         header = report.readline().split()
-        if header[:8] != ["mode", "corner", "clock", "registers", "port_slew_ps", "min_ps", "max_ps", "skew_ps"]:
+        if header[:7] != ["mode", "corner", "clock", "registers", "port_slew_ps", "window_min_ps", "window_max_ps"]:
             fail(f"{path}: unknown header {header}")
         for number, line in enumerate(report, 2):
             words = line.split()
-            if len(words) != 10:
+            if len(words) != len(header):
                 fail(f"{path}:{number}: unparsed line")
             figures[(words[1], words[2])] = tuple(float(value) for value in words[4:7])
     return figures
