@@ -176,7 +176,7 @@ def check_placed(design, findings):
                    f"{len(design['components'])} instances, {len(unplaced)} unplaced")
 
 
-REPEATER = re.compile(r"^(BUF|INV|HB\dx)")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB\dx)")
 
 
 def follow_repeaters(design, loads, output_net, net, prefix_out, depth=12):
