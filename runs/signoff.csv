@@ -1,30 +1,30 @@
 name,figure,value
-icd_tile,cell_area_um2,4685.87
+icd_tile,cell_area_um2,4664.52
 icd_tile,core_area_um2,7563.26
 icd_tile,die_area_um2,7943.62
 icd_tile,excepted_endpoints,0
 icd_tile,exceptions,2
-icd_tile,hold_slack_ns,0.01074
+icd_tile,hold_slack_ns,0.013316
 icd_tile,period_ns,1.111
-icd_tile,power_mw,9.90873
-icd_tile,setup_slack_ns,0.058451
+icd_tile,power_mw,9.74626
+icd_tile,setup_slack_ns,0.049811
 icd_tile,synth_cells,27996
 icd_tile,timed_endpoints,16924
-icd_tile,wire_length_um,155639
+icd_tile,wire_length_um,157128
 icd_top,bench_latency_cycles,60
 icd_top,bench_window_steps,12
 icd_top,bench_wordline_cycles,8196
-icd_top,cell_area_um2,3987.99
+icd_top,cell_area_um2,3527.89
 icd_top,core_area_um2,171404
 icd_top,die_area_um2,173198
 icd_top,excepted_endpoints,4632
 icd_top,exceptions,14
-icd_top,hold_slack_ns,0.011764
+icd_top,hold_slack_ns,0.012499
 icd_top,latency_margin,0
 icd_top,max_delays_ns,1.111
 icd_top,period_ns,1.111
-icd_top,power_mw,170.451
-icd_top,setup_slack_ns,0.055824
-icd_top,synth_cells,14772
+icd_top,power_mw,166.536
+icd_top,setup_slack_ns,0.050047
+icd_top,synth_cells,14609
 icd_top,timed_endpoints,19722
-icd_top,wire_length_um,405613
+icd_top,wire_length_um,383106
