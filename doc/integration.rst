@@ -36,16 +36,18 @@ The Liberty views are written by the timer from the routed macro, one corner
 per session and without the input driving cell, so that no arc counts the
 driver twice. The clock pins' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables are then moved, by a constant per table, so
-that at the clock port's transition they give the smallest and largest
-insertion delay of the closure report (Clocks below). The SDC files are written
-by the timer from the finished layout. Their port budgets name the reference
-register that the constraints chose, and they source nothing, so they stand
-alone. The reference is the register nearest the mean clock arrival at SS,
-with the layout's own extraction. Sign-off chooses it again in each corner's
-session with its own extraction, so its budgets can sit a few tens of ps from
-the written ones. With the written functional SDC the top reads +34.2 ps of
-setup at SS, where sign-off reads +55.8 ps. The tile's SPEF is read once for each of the sixteen instances (the
-timer's ``read_spef -path``) to time the whole block flat.
+that at the clock port's transition they give the earliest (early) and latest
+(late) insertion delay of the flat check's report (Clocks below). The SDC files are
+written by the timer from the finished layout. Their port budgets name the
+reference register that the constraints chose, and they source nothing, so
+they stand alone. The reference is the register nearest the mean clock arrival
+at SS. Sign-off chooses it again in each corner's session, so at FF its
+budgets can sit a few ps from the written ones. With the written functional
+SDC the top reads +50.1 ps of setup at SS, where sign-off reads +50.0 ps, and
+the own check ``make check-handoff-sdc`` holds the two within 15 ps in both
+modes. The tile's SPEF is read once for each of the sixteen instances (the
+timer's ``read_spef -path``) to time the whole block flat, and the flat check
+does so under the written SDC.
 
 Pins and sides
 --------------
@@ -80,27 +82,28 @@ the macro, through two-flop synchronisers. In shift mode both clocks run at
 100 MHz and may come from one tester clock.
 
 The table gives the insertion delay from each clock pin to the clock pins of
-every register it drives, the tiles' own trees included, with the skew between
-the earliest and the latest register. It comes from the flat timing of the
-closure and release builds (runs S5 and S6), with the 5 % derate of the constraints, and holds in
-both modes. The Liberty views carry the same figures in their clock-tree-path
-tables.
+every register it drives, the tiles' own trees included. It comes from the
+flat timing of run S8, whose layouts release 1.1 keeps, with the constraints' +-5 % derates,
+and holds in both modes. The window runs from the earliest early-derated
+arrival to the latest late-derated one, and the Liberty views carry its ends
+in their clock-tree-path tables. Skew is the spread of the registers' late
+arrivals at one reading, which the flat check reports at SS only.
 
-=========  ======  =========  ==================  ==================  =========
-Clock      Corner  Registers  Smallest (ps)       Largest (ps)        Skew (ps)
-=========  ======  =========  ==================  ==================  =========
-clk_core   SS      65,075     599.4               782.2               182.9
-clk_core   TT      65,075     423.5               562.7               139.2
-clk_core   FF      65,075     323.0               436.5               113.5
-clk_cfg    SS      57         85.3                113.3               28.0
-clk_cfg    TT      57         59.4                78.7                19.3
-clk_cfg    FF      57         44.8                59.0                14.2
-=========  ======  =========  ==================  ==================  =========
+=========  ======  =========  ==============  ==============  ===========  =========
+Clock      Corner  Registers  Earliest (ps)   Latest (ps)     Window (ps)  Skew (ps)
+=========  ======  =========  ==============  ==============  ===========  =========
+clk_core   SS      65,075     559.2           717.6           158.4        66.8
+clk_core   TT      65,075     400.6           508.1           107.5        --
+clk_core   FF      65,075     310.0           393.4           83.4         --
+clk_cfg    SS      57         80.0            105.5           25.5         6.8
+clk_cfg    TT      57         55.8            72.5            16.7         --
+clk_cfg    FF      57         42.2            54.5            12.3         --
+=========  ======  =========  ==============  ==============  ===========  =========
 
-The earliest clk_core registers are in the tiles and the latest in the top's
-register file, so the skew is between the two levels and not inside either.
-The chip's tree should be balanced against the mean insertion delay, from
-which the port budgets below count.
+At SS the tiles' registers spread over 47.7 ps and the top's over 59.7 ps, and
+the tiles' mean late arrival is 7.6 ps before the top's, so the skew of
+66.8 ps lies mostly inside the top. The chip's tree should be balanced against
+the mean insertion delay, from which the port budgets below count.
 
 Reset sequencing
 ----------------
@@ -152,8 +155,8 @@ signals may cross the macro on M8 and M9 between the straps, and on no lower
 layer.
 
 The static IR drop is held to 3 % of the supply for each rail, shared as 2.0 %
-in the top and 1.0 % in the tiles. The release build (run S6, as S5) reads at most 0.95 % in
-the top and 0.21 % in the tile, and their sum is 1.01 % on VDD and 1.15 % on
+in the top and 1.0 % in the tiles. Run S8, whose layouts release 1.1 keeps, reads at most 0.95 % in
+the top and 0.22 % in the tile, and their sum is 1.00 % on VDD and 1.15 % on
 VSS. The macro therefore leaves about 1.9 % of the 3 % to the chip's grid and
 bumps on each rail. The top's figure
 assumes a flip-chip bump pattern of 50 um pitch for each rail over the macro.
@@ -183,7 +186,7 @@ interface document.
 To shift, set scan_en to 1 and run both clocks at 100 MHz. Every clock gate is
 open while scan_en is 1. A full load or unload takes 320 cycles, the longest
 chain. scan_en must be 0 in functional mode. The project's scan shift
-simulation of the closure build passes every chain.
+simulation of run S8 passes every chain.
 
 Port budgets
 ------------
