@@ -42,6 +42,35 @@ S6     top       release build at 1836116, S5's layouts    place      -1,324   -
 S6     top                                                 cts        -145     -15.3e3  +4.7    --        --     131,070
 S6     top                                                 route      -313     -90.6e3  -14.2   91 edges  0      131,533
 S6     top                                                 final      -149     -25.6e3  +8.2    --        --     131,533
+V1     tile      router's sign-off aim off (trial)         final      +37.5    0        +14.4   --        0      4,721
+V1     top                                                 final      +16.3    0        +11.5   23 edges  0      131,095
+V2     tile      Vt swap stage, 40-register leaves         final      +49.1    0        +13.2   --        0      4,710
+V2     top       Vt swap stage, setup margin 35 ps         final      +11.5    0        +11.8   60 edges  0      131,041
+V3     top       hold repair keeps the setup margin        final      +48.4    0        +13.1   53 edges  0      131,195
+V4     tile      delay cells for hold repair               final      +48.3    0        +13.1   --        0      4,697
+V4     top                                                 final      +49.8    0        +12.9   36 edges  0      131,012
+V5     tile      extraction as sign-off's, Vt repair       final      +49.9    0        +13.3   --        0      4,697
+V5     top                                                 final      +50.1    0        +12.5   14 edges  0      131,073
+S7     tile      release 1.1 candidate at 9050e1f          place      +27.2    0        ideal   --        --     4,619
+S7     tile                                                cts        +55.3    0        +16.0   --        --     4,687
+S7     tile                                                route      +50.1    0        +15.3   --        0      4,697
+S7     tile                                                swap       +49.9    0        +13.3   --        --     4,697
+S7     tile                                                final      +49.9    0        +13.3   --        --     4,697
+S7     top       release 1.1 candidate at 9050e1f          place      -1,125   -758e3   ideal   17 edges  --     130,512
+S7     top                                                 cts        +37.4    0        +14.0   --        --     130,862
+S7     top                                                 route      +27.0    0        +13.5   14 edges  0      131,073
+S7     top                                                 swap       +50.1    0        +12.5   --        --     131,073
+S7     top                                                 final      +50.1    0        +12.5   --        --     131,073
+S8     tile      release 1.1 candidate at d8cc5ad          place      +27.2    0        ideal   --        --     4,619
+S8     tile                                                cts        +55.3    0        +16.0   --        --     4,687
+S8     tile                                                route      +50.1    0        +15.3   --        0      4,697
+S8     tile                                                swap       +49.9    0        +13.3   --        --     4,697
+S8     tile                                                final      +49.9    0        +13.3   --        --     4,697
+S8     top       release 1.1 candidate at d8cc5ad          place      -1,125   -758e3   ideal   17 edges  --     130,512
+S8     top                                                 cts        +37.4    0        +14.0   --        --     130,862
+S8     top                                                 route      +27.0    0        +13.5   14 edges  0      131,073
+S8     top                                                 swap       +50.1    0        +12.5   --        --     131,073
+S8     top                                                 final      +50.1    0        +12.5   --        --     131,073
 =====  ========  ========================================  =========  =======  =======  ======  ========  =====  ============
 
 The overflow column is 0 where global routing finished without being allowed
@@ -90,6 +119,31 @@ route log shows two global routes without any congestion figure, and the flow
 writes no congestion report for the tile, so the tile's rows show "--" and
 not 0.
 
+Release 1.1 trials and builds
+-----------------------------
+
+The V rows are the trials of runs/09-release-1.1.rst, read from each trial's
+final.rpt; the record gives their sign-off figures. The trials ran in scratch
+clones whose commits were not kept, so the table of sign-off runs names no
+commit for them. The S7 and S8 rows are read from each build's stage reports
+(place.rpt, cts.rpt, route.rpt, swap.rpt and final.rpt). S8 repeats S7's
+figures at every stage.
+
+From release 1.1 on, the route rows are timed on the global router's
+parasitic estimates, and the swap and final rows on the routed layout
+extracted as sign-off extracts it. The swap stage's own report of the
+extracted layout before the swap (route_extracted.rpt) reads the tile at
++68.6 ps and the top at +65.8 ps in S8: the swap then spends the setup above
+its 50 ps floor on leakage. The top's cts and route hold figures include the
+repair allowances of the top's flow (14 ps of hold uncertainty on paths into
+the tiles, 8 ps more at the core scan inputs), and its swap and final figures
+do not.
+
+The overflow column of these rows counts the gcell edges over their adjusted
+capacity in the router's log (GRT-9010 in place.log and route.log, the last
+global route of the stage). The log adds that every such edge still has free
+tracks. The tile's logs give no such line, so its rows show "--".
+
 Sign-off runs
 -------------
 
@@ -115,9 +169,30 @@ CI     --        1836116  ``.ci/run``, fresh clone, empty HOME         pass in 2
 S6     both      1836116  ``make signoff`` (clean build)               PASS at both levels, every own check; S5's layouts
 R1     both      1836116  ``make release`` on S6's build               release 1.0 (runs/08-release.rst)
 A1     both      77fe82a  aim off (scratch), ``--only slack,...``      pass; top hold +2.9 ps (runs/05-closure.rst)
+V1-5   both      --       ``--only slack,clocks,electrical,size,``     trial figures in runs/09-release-1.1.rst
+                           ``power,goals`` on each trial build
+S7     both      9050e1f  ``make signoff`` (clean build)               tile PASS; top FAIL on record only (release
+                                                                       1.0's figures recorded)
+S7r    tile      9050e1f  ``signoff run signoff/icd_tile.toml -r``     PASS; the top's record run was cut off by a
+                                                                       machine stop, which also lost S7's build
+CI     --        9050e1f  ``make ci``                                  FAIL: the tile's floorplan check took a clock
+                                                                       inverter on a scan chain for a break
+S8     both      d8cc5ad  ``make signoff`` (clean build)               tile PASS; top FAIL on record only, as S7
+S8r    both      d8cc5ad  ``signoff run signoff/NAME.toml -r``         PASS at both levels on S8's build;
+                                                                       runs/signoff.csv
+S8c    both      d8cc5ad  ``make top-sdc own-checks handoff``          every own check passes, check-handoff-sdc too
+                           ``check-handoff-sdc``
+CI     --        d8cc5ad  ``.ci/run``, fresh clone, empty HOME         pass in 13.2 min, beside S8 (load about 15)
 =====  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``
 at the commit named; S4's layout has the V6 cut spacing of the router raised to 45 nm.
 C1, C1r, D1 to D4, S5, R0, S6 and R1 have the same layouts: the final DEF of each level has
 the same hash in the C1, S5 and S6 builds.
+
+S8's own checks were first started with ``THREADS=4``. The thread count is
+part of each stage's inputs, so that run rebuilt both levels at four threads,
+while the tile's record run was reading them. Both were stopped before either
+finished, the levels were rebuilt at eight threads, and S8r and S8c ran on that
+rebuild. The rebuild's final DEFs matched S8's own: the GDS and picture stages,
+whose inputs are the final DEF's content, were not redone.
