@@ -10,20 +10,22 @@ along its own segment of the wordline, with a window of W = 12 steps.
 
 ![The tile's routed layout](doc/images/icd_tile.png)
 
-*The routed tile (89.154 x 89.100 um), drawn from the final layout of run S5 (the same as S6's) by flow/picture.tcl and scaled down.*
+*The routed tile (89.154 x 89.100 um), drawn from the final layout of run S8 by flow/picture.tcl and scaled down.*
 
 ![The top's routed layout with its sixteen tiles](doc/images/icd_top.png)
 
-*The routed top (418.716 x 413.640 um) with its sixteen tiles, drawn from the final layout of run S5 (the same as S6's).*
+*The routed top (418.716 x 413.640 um) with its sixteen tiles, drawn from the final layout of run S8.*
 
 ## Status
 
-**Release 1.0 is commit `1836116`.** One `make signoff` from a clean checkout at that
-commit (run S6) signed off both levels and passed every own check, and `make release`
-then passed `signoff run --release` at both levels on the same build (run R1,
-runs/08-release.rst). S6 repeats the layouts of the closure build S5 at commit
-`0b04d2f` exactly (runs/05-closure.rst), and every sign-off figure is the same in
-both. The figures below come from S6 unless a row names another run.
+**Release 1.1 candidate.** One `make signoff` from a clean checkout at commit
+`d8cc5ad` (run S8) signed off the tile and passed every check of the top but
+the record, whose figures were still release 1.0's. Recorded again on S8's build
+(run S8r), both levels pass, and every own check passes on it (S8c). This commit
+holds that record and the documents; the release build and the release runs at
+it are still to run. The figures below come from S8 unless a row names another
+run. Release 1.0 (commit `1836116`, runs S6 and R1) and its figures stay in
+runs/08-release.rst, and the record runs/09-release-1.1.rst compares the two.
 
 Closed:
 
@@ -33,16 +35,26 @@ Closed:
 - **RTL freeze** at commit `bbea2ab`, with one later change for a reason: the step
   counters were a bit wider than W = 12 needs, so their top flops never changed
   (commit `7854f00`). The outlines are fixed and stand in the locked limits as goals.
-- **Closure, runs S5 and S6**: `icd_tile` **SIGNOFF PASS** and `icd_top` **SIGNOFF
-  PASS** in one `make signoff` from an empty build folder, followed by every own check
-  (all pass) and the hand-off folder. **Release run R1**: SIGNOFF PASS at both levels
-  with the release bars.
-- Mutants: both draws of both levels pass (runs/06-mutants.rst). Every survivor at
-  the top is worked out there: new tests catch the killable ones, and for the others
-  the record shows why they reach no top output (two of them only under the
-  interface's rule that every table is written before use).
-- DRC windows: three draws of each level's windows (default, seeds 2 and 3) have no
-  judged marker (runs/07-drc-windows.rst).
+  Release 1.1 changes no RTL and no bench.
+- **Release 1.1 candidate, runs S8 and S8r**: `icd_tile` **SIGNOFF PASS** and
+  `icd_top` **SIGNOFF PASS** on a build from an empty build folder, with the
+  record of this commit, followed by every own check (all pass) and the hand-off
+  folder.
+  The release targets (setup at least +40 ps at SS and hold at least +10 ps at FF at
+  both levels and flat, the top's own cells, cell area and power, the block's
+  leakage) are goals of the sign-off configurations or own checks, and all pass.
+- **Layout timing agrees with sign-off**: the router's sign-off aim is off, and the
+  routed layouts are extracted as sign-off extracts them. The final stages read
+  setup at SS and hold at FF within 0.1 ps of sign-off at both levels (`make
+  check-correlation`).
+- **Leakage recovery**: a stage after routing returns LVT cells to RVT where the
+  slack allows. The block's leakage at TT is 69.6 uW (90.4 uW at release 1.0).
+- **Clock across the hierarchy**: clk_core's registers span 66.8 ps at SS (late
+  arrivals), with the tiles' mean 7.6 ps before the top's. Release 1.0's 182.9 ps
+  mixed the early and the late derate (runs/09-release-1.1.rst).
+- Mutants: both draws of both levels pass (runs/06-mutants.rst, release 1.0; the
+  release runs repeat the default draw). DRC windows: three draws of each level's
+  windows had no judged marker at release 1.0 (runs/07-drc-windows.rst).
 - The top's abstract opens every pin on its edge and layer, and the floorplan check
   holds both abstracts to that.
 - The review findings DR-1 to DR-11 and the second review's cases R2-1 to R2-3 each
@@ -50,85 +62,75 @@ Closed:
 
 Open (known weaknesses; signoff/pending has no rows, since no sign-off check fails):
 
-- Flat timing of the whole block meets setup at SS by only +11.9 ps, against
-  +55.8 ps for the top alone. The worst path is an LLR output, whose budget counts
-  from the mean clock arrival: flat, that mean falls on a tile register 616 ps after
-  the clock edge, earlier than the top's own registers. The check does not report
-  register-to-register paths apart from port paths.
-- The clk_core tree reaches the tiles' registers up to 183 ps (SS) before the top's
-  latest register. Timing is met across the levels, but the skew is larger than
-  either level's own.
-- The slack-driven swap from LVT back to RVT after closure, which the specification
-  plans, was not run. Both levels meet the Vt mix without it, and it would save part
-  of the top's LVT leakage (doc/vt_leakage.rst).
-- The top places 29,630 cells of its own against a planning estimate of about 14,000,
-  half of them buffers of the port, hold and timing repair (see the sign-off aim
-  below). The block's placed total (522,094) is therefore 7 % above the corrected
-  planned size.
+- The top places 23,689 cells of its own against a planning estimate of about
+  14,000. About 2,900 are hold cells, mostly on output ports and scan paths, whose
+  budgets count from the mean clock arrival, and about 3,200 are buffers on the long
+  wires to the tiles.
 - The Liberty views' port arcs were written by the timer from the layout with the
   constraints' budgets, and the top meets those budgets, but the arcs were not
   compared with the budgets one by one.
-- The hand-off SDC fixes each port budget's reference register as chosen at SS with
-  the layout's extraction. Sign-off chooses it per corner with its own extraction,
-  and with the written SDC the top reads +34.2 ps of setup at SS against sign-off's
-  +55.8 ps (doc/integration.rst, Views).
-- The top's bench takes 42 s together on a loaded machine, above the 40 s that the
-  mutant check asks for all runs (runs/06-mutants.rst).
+- The hand-off SDC fixes each budget's reference register as chosen at SS. Sign-off
+  chooses it per corner, so at FF the two can differ by a few ps (doc/integration.rst).
+- The top's bench took 9.0 s in S8r's simulation and 15.6 s in S7's (sign-off's
+  rtl_simulation_s figure), but 42 s on a loaded machine at release 1.0, against the
+  40 s that the mutant check asks for all runs (runs/06-mutants.rst). The bench is
+  locked, so this release leaves it as it is.
 - One tile read-tag reset value (the forward first tag) changes an output only for
   a stream that the specification does not define, so no test reaches it.
-- The layout stages' own timer reads setup -149.3 ps at the top's final stage, on
-  paths that sign-off and a session on the routed netlist both read at about +117 ps.
-  The place-and-route tool's own sign-off aim, set by its hook, adds margins that
-  sign-off does not apply, so the top was repaired against too pessimistic a slack,
-  which likely explains many of its buffers (runs/05-closure.rst, "The layout's own
-  timer"). Changing it changes the layouts and is left for a later build: a trial
-  with the aim off cut the top's cells by 6,500 but left only +2.9 ps of hold.
+- The Vt recovery returns cells to RVT only. No SLVT cell is used.
 
 ## Targets and results
 
-| Target (requirements) | Limit | icd_tile | icd_top |
+| Target (requirements, release 1.1) | Limit | icd_tile | icd_top |
 |---|---|---|---|
-| Clock `clk_core` | 900 MHz (1.111 ns) at SS | met: setup +58.5 ps, hold +10.7 ps | met: setup +55.8 ps, hold +11.8 ps |
+| Clock `clk_core` | 900 MHz (1.111 ns) at SS | met: setup +49.8 ps, hold +13.3 ps | met: setup +50.0 ps, hold +12.5 ps |
+| Setup and hold margins (goals) | at least +40 ps at SS, +10 ps at FF | met | met |
 | Wordline time (`FIGURE wordline_cycles`) | at most 8270 cycles | -- | 8196 |
 | Latency (`FIGURE latency_cycles`) | 4W + 12 | -- | 60 |
 | Window (`FIGURE window_steps`) | W | -- | 12 |
 | Line and branch coverage | at least 90 % | 100 % / 100 % | 100 % / 100 % |
 | Mutants, default draw | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 27 of 30, 18 of 20 |
-| Mutants, seed 2 (runs/06-mutants.rst) | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Static IR drop, worst rail | tile 1.0 %, top 2.0 % | 0.21 % | 0.95 % |
-| Sum of the levels' IR drop per rail (own check) | at most 3 % | VDD 1.01 %, VSS 1.15 % | |
-| Power (TT, workload) | -- | 9.91 mW | 170.5 mW with the tiles |
-| Leakage at TT (own check, doc/vt_leakage.rst) | reported | 5.041 uW | 90.44 uW with the 16 tiles |
-| Tile utilisation | 62 % | 62.4 % placed | -- |
+| Static IR drop, worst rail | tile 1.0 %, top 2.0 % | 0.22 % | 0.95 % |
+| Sum of the levels' IR drop per rail (own check) | at most 3 % | VDD 1.00 %, VSS 1.15 % | |
+| Power (TT, workload) | below 170.5 mW (goal) | 9.75 mW | 166.5 mW with the tiles |
+| Leakage at TT (own check, doc/vt_leakage.rst) | block at most 80 uW | 4.106 uW | 69.61 uW with the 16 tiles |
+| Top's own placed cells (goal) | at most 24,000 | -- | 23,689 |
+| Top's own cell area (goal) | below 3,988 um2 | -- | 3,528 um2 |
+| Tile utilisation | 62 % | 62.1 % placed | -- |
 | Outline (locked goal) | fixed at RTL freeze | 89.154 x 89.100 um | 418.716 x 413.640 um |
 | Vt mix: SLVT | at most 25 % of cells | 0.00 % | 0.00 % |
-| Vt mix: RVT | at least 35 % of cells | 92.25 % | 80.61 % |
+| Vt mix: RVT | at least 35 % of cells | 97.72 % | 99.36 % |
 | Scan chains | tile 48, at most 125 flops; top at most 500 | 48 of 79 to 80 flops | 208 of 57 to 320 flops |
 | Scan shift simulation (own check) | every chain | 48 of 48 | 208 of 208 |
 | No unknown control output after reset (own check) | -- | pass | pass |
 | Abstract pins reachable on their edge and layer (own check) | every pin | 144 of 144 | 876 of 876 |
-| Flat timing across the hierarchy (own check) | met in both modes | -- | `func`: setup +11.9 ps at SS, hold +10.9 ps at FF; `shift` met |
+| Flat timing across the hierarchy (own check) | setup at SS within 15 ps of the top alone, hold at least +10 ps at FF | -- | `func`: setup +49.9 ps at SS (top alone +50.0), hold +12.5 ps at FF; `shift` likewise |
+| clk_core skew across the hierarchy (own check) | at most 100 ps at SS | 47.7 ps inside the tiles | 66.8 ps in all, 59.7 ps inside the top |
+| Hand-off SDC against sign-off (own check) | setup at SS within 15 ps | -- | +50.1 ps against +50.0 ps |
+| Layout timing against sign-off (own check) | within 15 ps | setup 0.1 ps, hold 0.0 ps apart | setup 0.1 ps, hold 0.0 ps apart |
 | Router DRC and sign-off DRC | 0 | 0 / pass | 0 / pass |
-| Placed cells (taps, fill and decap out) | about 412,000; corrected plan about 487,000 | 30,779 | 29,630 own; 522,094 with the 16 tiles |
+| Placed cells (taps, fill and decap out) | about 412,000; corrected plan about 487,000 | 30,572 | 23,689 own; 512,841 with the 16 tiles |
 
-Synthesis gives 27,996 tile cells and 14,772 top cells. The corrected planned
+Synthesis gives 27,996 tile cells and 14,609 top cells. The corrected planned
 size is 16 tiles at the trial synthesis count (29,586 at W = 12) and the top's
 estimate of about 14,000 (Chiffchaff-ICD specification, section "Window length").
 
 ### Clock trees across the hierarchy
 
 Insertion delay from each clock pin to every register, the sixteen tiles' trees
-included, from the flat timing of S6 (the same in S5, and in `func` and `shift`). The hand-off
-Liberty carries these figures in its clock-tree paths.
+included, from the flat timing of S8 (the same in `func` and `shift`). The window runs
+from the earliest early-derated to the latest late-derated arrival, and the hand-off
+Liberty carries its ends in its clock-tree paths. Skew is the spread of the late
+arrivals at SS.
 
-| Clock | Corner | Smallest (ps) | Largest (ps) | Skew (ps) |
-|---|---|---|---|---|
-| clk_core | SS | 599.4 | 782.2 | 182.9 |
-| clk_core | TT | 423.5 | 562.7 | 139.2 |
-| clk_core | FF | 323.0 | 436.5 | 113.5 |
-| clk_cfg | SS | 85.3 | 113.3 | 28.0 |
-| clk_cfg | TT | 59.4 | 78.7 | 19.3 |
-| clk_cfg | FF | 44.8 | 59.0 | 14.2 |
+| Clock | Corner | Earliest (ps) | Latest (ps) | Window (ps) | Skew (ps) |
+|---|---|---|---|---|---|
+| clk_core | SS | 559.2 | 717.6 | 158.4 | 66.8 |
+| clk_core | TT | 400.6 | 508.1 | 107.5 | -- |
+| clk_core | FF | 310.0 | 393.4 | 83.4 | -- |
+| clk_cfg | SS | 80.0 | 105.5 | 25.5 | 6.8 |
+| clk_cfg | TT | 55.8 | 72.5 | 16.7 | -- |
+| clk_cfg | FF | 42.2 | 54.5 | 12.3 | -- |
 
 ## Layout of the repository
 
@@ -162,12 +164,15 @@ built file and is never committed.
 | `make signoff` | Both levels from a clean checkout, `signoff run` on each, the project's own checks, then the hand-off folder |
 | `make handoff` | The hand-off folder `build/handoff/` with its manifest (doc/integration.rst) |
 | `make release` | `signoff run --release` at both levels on the signed-off build, then the hand-off folder |
-| `make own-checks` | The project's own checks on the built layouts |
+| `make own-checks` | The project's own checks on the built layouts, `make check-correlation` (layout timing against sign-off) among them |
+| `make top-sdc` | The top's hand-off constraints of both modes, with each port budget's reference register written out (build/icd_top/sdc) |
+| `make check-handoff-sdc` | The top alone at SS under the hand-off constraints, against its sign-off setup (within 15 ps) |
 | `make ci` | What CI runs (see below) |
 
 Stages save a database each and are redone only when their inputs' content
 changes. The thread count is `THREADS` (8 by default), and a run repeats
-exactly at a fixed count.
+exactly at a fixed count. The count is part of each stage's inputs, so giving
+another one, for a single target too, rebuilds every stage at that count.
 
 ## Testing
 
@@ -185,10 +190,11 @@ CI repeats exactly and takes about seven cores. The top's function run gets four
 cores, and synthesis, layout and the other sign-off runs three. Each sign-off run
 writes its own folder under `build/signoff-runs/ci`.
 
-`.ci/run` passed in a fresh clone with an empty HOME at commit `c58fb6e` in 12.4
-minutes, against the aim of 20, while other runs shared the machine (a mean load
-average of 8.8 on 15 cores, CI's own included). The top's function run took all
-12.4 minutes, and the other checks finished beside it after 4.7. Its mutant check
-spends 5.6 minutes preparing the mutated design for its equivalence proofs on one
-core, then 5.4 trying and simulating the mutants on four. The serial `make ci`
-before this took 21.4 minutes at commit `1836116`, beside the release build S6.
+`.ci/run` passed in a fresh clone with an empty HOME at commit `d8cc5ad` in 13.2
+minutes (789 s), against the aim of 20, while the build S8 ran beside it on eight
+threads (load average about 15 on 15 cores, CI's own included). The top's
+function run takes most of it: its mutant check prepares the mutated design for
+its equivalence proofs on one core, then tries and simulates the mutants on four.
+The serial `make ci` of release 1.0 took 21.4 minutes at commit `1836116`, beside
+the release build S6. The CI rows of the table in runs/README.rst give each
+measurement.
