@@ -7,10 +7,14 @@ checks themselves. It makes the layout stages time the design as sign-off
 does, gives hold repair margins of its own, recovers leakage after routing,
 and removes most of the top's repair buffers. The
 candidate build S8 (``make signoff`` from a clean checkout at commit
-``d8cc5ad``) repeats the layouts of V5 and S7 and gives the figures of this
-record; the release runs are listed in runs/README.rst.
+``d8cc5ad``) repeats S7's figures at every stage (S7's final DEFs were those
+of V5) and gives the figures of this record. At commit ``89c688a``, which holds S8's record and these documents,
+``make signoff`` from a clean checkout (run S9) rebuilt the same final DEF at
+each level, signed off both levels with the record and passed every own check,
+and ``make release`` on S9's build (run R2) passed ``signoff run --release``
+at both levels. Release 1.1 is commit ``89c688a``.
 
-The trials' commits call them T1 to T5; this record names them V1 to V5,
+The commit messages call the trials T1 to T5; this record names them V1 to V5,
 since runs/README.rst already has rows T1 to T4 from the RTL freeze.
 
 Trials
@@ -302,7 +306,8 @@ CI
 (``env -i PATH="$PATH" HOME=$(mktemp -d) bash .ci/run``) and passed in 789 s
 (13.2 minutes), against the aim of 20 and release 1.0's 21.4 minutes. The
 build S8 ran beside it on eight threads, and the load average stood at about
-15 on 15 cores. ``make ci`` now runs as two make jobs: the top's function run
+15 on 15 cores. At the release commit ``89c688a`` it passed the same way in
+897 s (15.0 minutes), beside the release build S9. ``make ci`` now runs as two make jobs: the top's function run
 (four cores), whose mutant check takes most of the time, and the other checks
 in turn beside it (three cores each). The locked bench was not touched.
 
@@ -330,6 +335,51 @@ figures that it wrote to runs/signoff.csv:
 The figures lines are wrapped here. ``record`` is not applicable in a
 recording run, which writes the figures instead of comparing them.
 
+The last lines of R2, the release runs on S9's build at ``89c688a`` (S9's own
+sign-off runs, in build/signoff/NAME, end in the same figures with ``record``
+passed):
+
+.. code-block:: text
+
+   signoff 1.6d: icd_tile (block, asap7); logs in build/release/icd_tile
+   figures: synth_cells=27996 die_area_um2=7943.6 core_area_um2=7563.3 cell_area_um2=4664.5
+     wire_length_um=1.5713e+05 power_mw=9.7463 period_ns=1.111 setup_slack_ns=0.049811
+     hold_slack_ns=0.013316 timed_endpoints=16924 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS icd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   signoff 1.6d: icd_top (block, asap7); logs in build/release/icd_top
+   figures: bench_wordline_cycles=8196 bench_latency_cycles=60 bench_window_steps=12 synth_cells=14609
+     die_area_um2=1.732e+05 core_area_um2=1.714e+05 cell_area_um2=3527.9 wire_length_um=3.8311e+05
+     power_mw=166.54 period_ns=1.111 setup_slack_ns=0.050047 hold_slack_ns=0.012499
+     timed_endpoints=19722 exceptions=14 excepted_endpoints=4632 max_delays_ns=1.111 latency_margin=0
+   SIGNOFF PASS icd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The hand-off manifest that ``make release`` wrote at the end (build/handoff)
+names commit ``89c688a`` and gives PASS for the sign-off and release runs of
+both levels.
+
+
+The new checks seen to fail
+--------------------------
+
+Each new comparison was run once on S8's build with a limit tighter than the
+figure that it judges, into a folder of its own (``CHECKS_OUT=build/checks-tight``):
+
+* ``make check-flat FLAT_MODES=func FLAT_SKEW_LIMIT_PS=50 FLAT_AGREEMENT_PS=0.05
+  FLAT_HOLD_FLOOR_PS=20`` failed on the clk_core skew (66.8 ps, limit 50), the
+  setup agreement at SS (-0.1 ps) and the hold floor at FF (12.5 ps, floor 20),
+  and exited non-zero. The report prints the 0.05 ps agreement as "at most 0".
+* ``make check-handoff-sdc FLAT_MODES=func HANDOFF_AGREEMENT_PS=0.05`` failed on
+  the setup difference of +0.1 ps.
+* flow/correlation.py at ``--agreement 0.05`` on the top failed on the setup
+  difference of +0.1 ps.
+
+The leakage limit and the file and report checks of each are seen to fail in
+the unit tests (tests/test_own_checks.py). In V5, before the flat check read
+the written constraints, it read flat setup +15.8 ps at SS against +50.0 ps
+for the top alone, 34 ps apart, on a real layout.
 
 What was not run
 ----------------

@@ -183,6 +183,11 @@ S8r    both      d8cc5ad  ``signoff run signoff/NAME.toml -r``         PASS at b
 S8c    both      d8cc5ad  ``make top-sdc own-checks handoff``          every own check passes, check-handoff-sdc too
                            ``check-handoff-sdc``
 CI     --        d8cc5ad  ``.ci/run``, fresh clone, empty HOME         pass in 13.2 min, beside S8 (load about 15)
+S9     both      89c688a  ``make signoff`` (clean build)               PASS at both levels with the record, every own
+                                                                       check; S8's layouts (same final DEFs)
+R2     both      89c688a  ``make release`` on S9's build               release 1.1: PASS at both levels
+                                                                       (runs/09-release-1.1.rst)
+CI     --        89c688a  ``.ci/run``, fresh clone, empty HOME         pass in 15.0 min, beside S9
 =====  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

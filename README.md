@@ -18,12 +18,12 @@ along its own segment of the wordline, with a window of W = 12 steps.
 
 ## Status
 
-**Release 1.1 candidate.** One `make signoff` from a clean checkout at commit
-`d8cc5ad` (run S8) signed off the tile and passed every check of the top but
-the record, whose figures were still release 1.0's. Recorded again on S8's build
-(run S8r), both levels pass, and every own check passes on it (S8c). This commit
-holds that record and the documents; the release build and the release runs at
-it are still to run. The figures below come from S8 unless a row names another
+**Release 1.1 is commit `89c688a`.** One `make signoff` from a clean checkout at
+that commit (run S9) signed off both levels, with the record, and passed every own
+check, and `make release` then passed `signoff run --release` at both levels on the
+same build (run R2, runs/09-release-1.1.rst). S9 repeats the layouts of the candidate
+build S8 at `d8cc5ad` exactly (the same final DEF at each level), and every sign-off
+figure is the same in both. The figures below come from S8 unless a row names another
 run. Release 1.0 (commit `1836116`, runs S6 and R1) and its figures stay in
 runs/08-release.rst, and the record runs/09-release-1.1.rst compares the two.
 
@@ -36,10 +36,9 @@ Closed:
   counters were a bit wider than W = 12 needs, so their top flops never changed
   (commit `7854f00`). The outlines are fixed and stand in the locked limits as goals.
   Release 1.1 changes no RTL and no bench.
-- **Release 1.1 candidate, runs S8 and S8r**: `icd_tile` **SIGNOFF PASS** and
-  `icd_top` **SIGNOFF PASS** on a build from an empty build folder, with the
-  record of this commit, followed by every own check (all pass) and the hand-off
-  folder.
+- **Release 1.1, runs S9 and R2**: `icd_tile` **SIGNOFF PASS** and `icd_top`
+  **SIGNOFF PASS** in one `make signoff` from an empty build folder, followed by every
+  own check (all pass) and the hand-off folder, then the release bars at both levels.
   The release targets (setup at least +40 ps at SS and hold at least +10 ps at FF at
   both levels and flat, the top's own cells, cell area and power, the block's
   leakage) are goals of the sign-off configurations or own checks, and all pass.
@@ -190,9 +189,10 @@ CI repeats exactly and takes about seven cores. The top's function run gets four
 cores, and synthesis, layout and the other sign-off runs three. Each sign-off run
 writes its own folder under `build/signoff-runs/ci`.
 
-`.ci/run` passed in a fresh clone with an empty HOME at commit `d8cc5ad` in 13.2
-minutes (789 s), against the aim of 20, while the build S8 ran beside it on eight
-threads (load average about 15 on 15 cores, CI's own included). The top's
+`.ci/run` passed in a fresh clone with an empty HOME at commit `89c688a` in 15.0
+minutes (897 s), against the aim of 20, while the release build S9 ran beside it on
+eight threads, and at `d8cc5ad` in 13.2 minutes beside S8 (load average about 15 on
+15 cores, CI's own included). The top's
 function run takes most of it: its mutant check prepares the mutated design for
 its equivalence proofs on one core, then tries and simulates the mutants on four.
 The serial `make ci` of release 1.0 took 21.4 minutes at commit `1836116`, beside
