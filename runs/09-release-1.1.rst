@@ -362,7 +362,7 @@ both levels.
 
 
 The new checks seen to fail
---------------------------
+---------------------------
 
 Each new comparison was run once on S8's build with a limit tighter than the
 figure that it judges, into a folder of its own (``CHECKS_OUT=build/checks-tight``):
