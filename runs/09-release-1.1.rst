@@ -381,6 +381,58 @@ the unit tests (tests/test_own_checks.py). In V5, before the flat check read
 the written constraints, it read flat setup +15.8 ps at SS against +50.0 ps
 for the top alone, 34 ps apart, on a real layout.
 
+Mutant and DRC draws
+--------------------
+
+The RTL and the benches are those of release 1.0, so the mutant draws were
+repeated to confirm them, and the DRC window draws because the layouts are
+new. Each ran on S9's build at ``89c688a`` into a folder of its own
+(``signoff run signoff/NAME.toml --only mutants --seed 2 --out
+build/draws/LEVEL-mut-s2``, and ``--only drc --seed N --out
+build/draws/LEVEL-drc-sN``). The default draws are those of S9's sign-off
+runs.
+
+========  =======  ============  ================  ==================
+Level     Draw     All (bar 26)  Control (bar 14)  Survivors
+========  =======  ============  ================  ==================
+icd_tile  default  30 of 30      20 of 20          none
+icd_tile  seed 2   30 of 30      20 of 20          none
+icd_top   default  27 of 30      18 of 20          2, 4, 11, 100, 107
+icd_top   seed 2   28 of 30      20 of 20          17, 19
+========  =======  ============  ================  ==================
+
+The survivors are those of release 1.0, worked out in runs/06-mutants.rst.
+
+No DRC draw has a judged marker. The stock markers by rule, counted from each
+run's drc/violations.txt (their sums equal each report's drc_stock_markers):
+
+=======================  =========  =========  =========  =========  =========  =========
+Rule                     Tile S9    Tile s2    Tile s3    Top S9     Top s2     Top s3
+=======================  =========  =========  =========  =========  =========  =========
+V7.M8.AUX.2              --         --         --         90,544     90,558     91,452
+V4.M5.AUX.2              4,868      4,978      4,870      47,002     46,798     47,038
+V5.M6.AUX.2              3,240      2,886      3,239      35,667     35,658     36,251
+V6.M7.AUX.2              --         --         --         31,968     32,813     32,174
+V2.M3.AUX.2              2,434      2,489      2,435      23,501     23,399     23,519
+M1.S.2                   2,068      1,715      1,842      13,678     13,142     14,392
+LIG.S.4-5                1,991      1,670      1,733      12,466     12,055     13,167
+M4.S.5                   667        626        677        5,562      5,440      5,951
+V0.S.1                   413        316        334        2,300      2,193      2,402
+M5.S.5                   128        93         122        1,910      1,974      1,970
+M4.S.3                   17         11         10         94         94         106
+M4.S.4                   5          1          6          18         7          15
+GATE.S.1                 --         --         --         22         --         --
+LIG.LISD.S.7             --         --         --         --         4          --
+Judged markers           0          0          0          0          0          0
+=======================  =========  =========  =========  =========  =========  =========
+
+The rules are those of release 1.0's draws (runs/07-drc-windows.rst), at about
+the same counts, apart from a few with a handful of markers each:
+GATE.ACTIVE.S.4 and M6.S.3 no longer appear, and LIG.LISD.S.7 appears with four
+markers in the top's seed 2 draw. The check counts LIG.LISD.S.7 among the rules
+that stock blocks break too, so the judged count stays 0. The top's two draws
+took about 90 minutes each at two cores.
+
 What was not run
 ----------------
 

@@ -188,6 +188,8 @@ S9     both      89c688a  ``make signoff`` (clean build)               PASS at b
 R2     both      89c688a  ``make release`` on S9's build               release 1.1: PASS at both levels
                                                                        (runs/09-release-1.1.rst)
 CI     --        89c688a  ``.ci/run``, fresh clone, empty HOME         pass in 15.0 min, beside S9
+M5-6   both      89c688a  ``--only mutants --seed 2`` on S9's build    tile 30/30, top 28/30 (runs/09-release-1.1.rst)
+D5-8   both      89c688a  ``--only drc``, seeds 2 and 3, S9's build    no judged marker (runs/09-release-1.1.rst)
 =====  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

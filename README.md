@@ -51,9 +51,10 @@ Closed:
 - **Clock across the hierarchy**: clk_core's registers span 66.8 ps at SS (late
   arrivals), with the tiles' mean 7.6 ps before the top's. Release 1.0's 182.9 ps
   mixed the early and the late derate (runs/09-release-1.1.rst).
-- Mutants: both draws of both levels pass (runs/06-mutants.rst, release 1.0; the
-  release runs repeat the default draw). DRC windows: three draws of each level's
-  windows had no judged marker at release 1.0 (runs/07-drc-windows.rst).
+- Mutants: both draws of both levels pass on S9's build (the default draw in the
+  sign-off runs, seed 2 on its own), with release 1.0's survivors, worked out in
+  runs/06-mutants.rst. DRC windows: three draws of each level's windows (default,
+  seeds 2 and 3) have no judged marker on S9's layouts (runs/09-release-1.1.rst).
 - The top's abstract opens every pin on its edge and layer, and the floorplan check
   holds both abstracts to that.
 - The review findings DR-1 to DR-11 and the second review's cases R2-1 to R2-3 each
@@ -70,8 +71,8 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
   compared with the budgets one by one.
 - The hand-off SDC fixes each budget's reference register as chosen at SS. Sign-off
   chooses it per corner, so at FF the two can differ by a few ps (doc/integration.rst).
-- The top's bench took 9.0 s in S8r's simulation and 15.6 s in S7's (sign-off's
-  rtl_simulation_s figure), but 42 s on a loaded machine at release 1.0, against the
+- The top's bench took 9.0 s in S8r's simulation, 13.0 s in S9's and 15.6 s in
+  S7's (sign-off's rtl_simulation_s figure), but 42 s on a loaded machine at release 1.0, against the
   40 s that the mutant check asks for all runs (runs/06-mutants.rst). The bench is
   locked, so this release leaves it as it is.
 - One tile read-tag reset value (the forward first tag) changes an output only for
