@@ -11,6 +11,24 @@ include tools/flow.mk
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 LEVELS := tile
 
+# Speed grade
+# The released grade runs clk_core at 900 MHz. GRADE=1000 builds the 1.0 GHz grade as
+# levels and build folders of its own (icd_tile_g1000, icd_top_g1000), with the grade's
+# settings read after each level's. The constraints take the grade's period from
+# CLK_CORE_PERIOD (ps).
+GRADE ?= 900
+ifeq ($(GRADE),900)
+GRADE_SUFFIX :=
+GRADE_SETTINGS :=
+else
+GRADE_SUFFIX := _g$(GRADE)
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+export CLK_CORE_PERIOD := $(shell sed -n 's/^set clock_period \([0-9]*\)$$/\1/p' $(GRADE_SETTINGS))
+endif
+CLK_CORE_PERIOD_NS := $(if $(GRADE_SETTINGS),$(shell awk 'BEGIN { printf "%.3f", $(CLK_CORE_PERIOD) / 1000 }'),1.111)
+tile_LEVEL := icd_tile$(GRADE_SUFFIX)
+top_LEVEL := icd_top$(GRADE_SUFFIX)
+
 # Levels
 # Each level names its design, RTL, constraints, settings and its own floorplan scripts.
 # A level with hardened blocks lists their views in NAME_MACRO_VIEWS (every file that its
@@ -21,7 +39,7 @@ tile_MODES := func shift
 tile_SETTINGS := flow/icd_tile.tcl
 tile_FLOOR := $(wildcard flow/tile/*.tcl)
 tile_SCAN_OUTPUTS := scan_out
-tile_VTS := R L
+tile_VTS := $(strip R L $(if $(GRADE_SETTINGS),SL))
 
 -include flow/top.mk
 
@@ -37,21 +55,22 @@ endef
 FORCE:
 .PHONY: FORCE
 
-LAYOUT_COMMON := flow/common.tcl flow/vt_swap.tcl flow/extract.tcl $(PNR_HOOK)
+LAYOUT_COMMON := flow/common.tcl flow/vt_swap.tcl flow/extract.tcl $(PNR_HOOK) $(GRADE_SETTINGS)
 
 # Level rules
 # $(1) is the level's short name, as in tile-place.
 define level_rules
-$(1)_BUILD := build/$$($(1)_DESIGN)
+$(1)_BUILD := build/$$($(1)_LEVEL)
 $(1)_SDC := $$(foreach mode,$$($(1)_MODES),constraints/$$($(1)_DESIGN)_$$(mode).sdc)
 $(1)_SDC_FUNC := constraints/$$($(1)_DESIGN)_func.sdc
 $(1)_LAYOUT_INPUTS := $$(LAYOUT_COMMON) $$($(1)_SETTINGS) $$($(1)_FLOOR) $$($(1)_SDC) $$($(1)_MACRO_VIEWS)
-$(1)_ENV := RESULTS=$$($(1)_BUILD) PLATFORM_DIR=$$(PLATFORM_DIR) SETTINGS=$$($(1)_SETTINGS) THREADS=$$(THREADS)
+$(1)_ENV := RESULTS=$$($(1)_BUILD) PLATFORM_DIR=$$(PLATFORM_DIR) SETTINGS=$$($(1)_SETTINGS) GRADE_SETTINGS=$$(GRADE_SETTINGS) \
+  THREADS=$$(THREADS)
 $(1)_LAYOUT_TEXT := $$(PNR) $$(THREADS) $$(PNR_VERSION)
 
 # Synthesis
 $$($(1)_BUILD)/synth.stamp: $$($(1)_MACRO_LIBS) FORCE
-	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC_FUNC) $$(SYNTH_SCRIPT) $$($(1)_MACRO_LIBS),$$(SYNTH) $$(SYNTH_EFFORT) $$(SYNTH_VERSION))
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC_FUNC) $$(SYNTH_SCRIPT) $$($(1)_MACRO_LIBS) $$(GRADE_SETTINGS),$$(SYNTH) $$(SYNTH_EFFORT) $$(SYNTH_VERSION))
 
 $$($(1)_BUILD)/synth.v: $$($(1)_BUILD)/synth.stamp
 	@mkdir -p $$(dir $$@)
@@ -125,7 +144,7 @@ $$($(1)_BUILD)/equivalence.pass: $$($(1)_BUILD)/equivalence.stamp
 
 # Early sign-off run on the global placement
 $(1)-early: $$($(1)_BUILD)/global_place.odb
-	signoff run signoff/$$($(1)_DESIGN).toml --early $$($(1)_BUILD)/global_place.def
+	signoff run signoff/$$($(1)_LEVEL).toml --early $$($(1)_BUILD)/global_place.def
 
 # Hand-off views
 $$($(1)_BUILD)/handoff.stamp: $$($(1)_BUILD)/final.gds $$($(1)_BUILD)/views/$$($(1)_DESIGN)_ss.lib
@@ -173,7 +192,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Whole builds
 # The block's hand-off folder takes the insertion delays of the closure's clock report,
 # so the flat timing check runs first where its report is missing.
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(GRADE_SUFFIX)
 
 # The written constraints name each port budget's reference register, so the flat timing
 # check reads them too and times the ports as the chip team will.
@@ -191,11 +210,11 @@ handoff: $(addsuffix -handoff,$(LEVELS)) top-handoff top-sdc
 # Release
 # The release bars at both levels on the build that make signoff left, then the hand-off
 # folder again, so that its manifest names the release runs.
-RELEASE_OUT := build/release
+RELEASE_OUT := build/release$(GRADE_SUFFIX)
 
 release:
-	signoff run signoff/icd_tile.toml --release --out $(RELEASE_OUT)/icd_tile
-	signoff run signoff/icd_top.toml --release --out $(RELEASE_OUT)/icd_top
+	signoff run signoff/$(tile_LEVEL).toml --release --out $(RELEASE_OUT)/$(tile_LEVEL)
+	signoff run signoff/$(top_LEVEL).toml --release --out $(RELEASE_OUT)/$(top_LEVEL)
 	$(MAKE) handoff
 
 # The project's own checks
@@ -207,16 +226,16 @@ SIGNOFF_OUT := build/signoff-runs
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 %-function:
-	signoff run signoff/$(call level_design,$*).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$*-function
+	signoff run signoff/$(call level_name,$*).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$*$(GRADE_SUFFIX)-function
 
-level_design = $(if $(filter tile,$(1)),icd_tile,icd_top)
+level_name = $(if $(filter tile,$(1)),$(tile_LEVEL),$(top_LEVEL))
 
 unit-tests:
 	python3 -m pytest -q tests
 
 # Placement gate against the floorplan and scan targets
 tile-floorplan-check: tile-gpl
-	python3 checks/floorplan.py --level icd_tile --def build/icd_tile/global_place.def --settings flow/icd_tile.tcl \
+	python3 checks/floorplan.py --level icd_tile --def $(tile_BUILD)/global_place.def --settings flow/icd_tile.tcl \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
@@ -254,20 +273,27 @@ ci-top-early: $(top_BUILD)/synth.v
 # Both modes of the placement gate write the same grid reports, so they run in turn.
 $(tile_BUILD)/reports/check_shift.rpt: | $(tile_BUILD)/reports/check_func.rpt
 
+# Speed grade 1000: its configurations against the lock and the sources
+CI_GRADES := 1000
+
+ci-grades:
+	$(foreach grade,$(CI_GRADES),$(foreach level,icd_tile icd_top,\
+	  signoff run signoff/$(level)_g$(grade).toml --only lock,design -j $(CI_CORES) --out $(CI_OUT)/$(level)_g$(grade) && )) true
+
 # The top's function run is listed first, so that it starts at once.
 CI_TARGETS += ci-top-function unit-tests ci-tile-function tile-gpl tile-floorplan-check tile-equivalence ci-tile-early \
-  ci-top-early
+  ci-top-early ci-grades
 ci-checks: $(CI_TARGETS)
 
-.PHONY: ci-checks ci-top-function ci-tile-function ci-tile-early ci-top-early
+.PHONY: ci-checks ci-top-function ci-tile-function ci-tile-early ci-top-early ci-grades
 
 # Sign-off of every level from a clean build, then the project's own checks
 signoff-tile: tile-handoff tile-picture
-	signoff run signoff/icd_tile.toml
+	signoff run signoff/$(tile_LEVEL).toml
 
 signoff-top: signoff-tile
 	$(MAKE) top-handoff top-picture
-	signoff run signoff/icd_top.toml
+	signoff run signoff/$(top_LEVEL).toml
 
 signoff: signoff-top
 	$(MAKE) top-sdc

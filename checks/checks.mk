@@ -5,13 +5,15 @@ include tools/checks_tools.mk
 # These targets never become the default goal of the including Makefile.
 checks_default_goal := $(.DEFAULT_GOAL)
 
-CHECKS_OUT := build/checks
+CHECKS_OUT := build/checks$(GRADE_SUFFIX)
 CHECKS_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 CHECK_MODELS = $(CHECKS_PLATFORM)/verilog/stdcell
 CHECK_LIBRARIES = $(CHECKS_PLATFORM)/lib/NLDM
-CHECK_TILE := build/icd_tile
-CHECK_TOP := build/icd_top
+CHECK_TILE := build/$(tile_LEVEL)
+CHECK_TOP := build/$(top_LEVEL)
 CHECK_SIGNOFF := build/signoff
+CHECK_TILE_SIGNOFF := $(CHECK_SIGNOFF)/$(tile_LEVEL)
+CHECK_TOP_SIGNOFF := $(CHECK_SIGNOFF)/$(top_LEVEL)
 
 # Scan shift
 # Chains are stitched after the first global placement, so the final netlist is taken once
@@ -34,12 +36,12 @@ check-scan-top:
 check-reset-tile:
 	python3 checks/reset_unknown.py --netlist $(CHECK_TILE)/synth.v --top icd_tile \
 	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/reset_tile \
-	  --clock clk_core:1.111 --reset ctl_rst:1:clk_core:4:1 --watch llr_valid:clk_core:ctl_rst
+	  --clock clk_core:$(CLK_CORE_PERIOD_NS) --reset ctl_rst:1:clk_core:4:1 --watch llr_valid:clk_core:ctl_rst
 
 check-reset-top:
 	python3 checks/reset_unknown.py --netlist $(CHECK_TOP)/synth.v --netlist $(CHECK_TILE)/synth.v --top icd_top \
 	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/reset_top \
-	  --clock clk_core:1.111 --clock clk_cfg:4.0 \
+	  --clock clk_core:$(CLK_CORE_PERIOD_NS) --clock clk_cfg:4.0 \
 	  --reset rst_core_n:0:clk_core:2:8 --reset rst_cfg_n:0:clk_cfg:2:2 \
 	  --watch sr_ready:clk_core:rst_core_n --watch llr_valid:clk_core:rst_core_n --watch cfg_ack:clk_cfg:rst_cfg_n \
 	  --hold llr_ready=1
@@ -64,9 +66,9 @@ check-flat:
 	@status=0; for mode in $(FLAT_MODES); do \
 	  echo "Flat timing, $$mode mode"; \
 	  FLAT_MODE=$$mode FLAT_SDC=$(CHECK_TOP)/sdc/icd_top_$$mode.sdc FLAT_LIBRARIES=$(CHECK_LIBRARIES) \
-	  FLAT_TOP_NETLIST=$(CHECK_TOP)/final.v FLAT_TOP_PARASITICS=$(CHECK_SIGNOFF)/icd_top/parasitics \
-	  FLAT_TILE_NETLIST=$(CHECK_TILE)/final.v FLAT_TILE_PARASITICS=$(CHECK_SIGNOFF)/icd_tile/parasitics \
-	  FLAT_TOP_REPORT=$(CHECK_SIGNOFF)/icd_top/report.json FLAT_REPORT=$(CHECKS_OUT)/flat_$$mode.rpt \
+	  FLAT_TOP_NETLIST=$(CHECK_TOP)/final.v FLAT_TOP_PARASITICS=$(CHECK_TOP_SIGNOFF)/parasitics \
+	  FLAT_TILE_NETLIST=$(CHECK_TILE)/final.v FLAT_TILE_PARASITICS=$(CHECK_TILE_SIGNOFF)/parasitics \
+	  FLAT_TOP_REPORT=$(CHECK_TOP_SIGNOFF)/report.json FLAT_REPORT=$(CHECKS_OUT)/flat_$$mode.rpt \
 	  FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_AGREEMENT_PS=$(FLAT_AGREEMENT_PS) FLAT_HOLD_FLOOR_PS=$(FLAT_HOLD_FLOOR_PS) \
 	  $(CHECK_TIMER) checks/flat_timing.tcl > $(CHECKS_OUT)/flat_$$mode.log 2>&1 || status=1; \
 	  $(call show_findings,$(CHECKS_OUT)/flat_$$mode.log) || status=1; \
@@ -76,11 +78,11 @@ check-flat:
 # The final stage's own setup at SS and hold at FF must agree with sign-off's within 15 ps.
 check-correlation:
 	@mkdir -p $(CHECKS_OUT)
-	python3 flow/correlation.py --level icd_tile --reports $(CHECK_TILE)/reports --timing $(CHECK_SIGNOFF)/icd_tile/timing \
-	  > $(CHECKS_OUT)/correlation_icd_tile.rst
-	python3 flow/correlation.py --level icd_top --reports $(CHECK_TOP)/reports --timing $(CHECK_SIGNOFF)/icd_top/timing \
-	  > $(CHECKS_OUT)/correlation_icd_top.rst
-	@grep -h "worst" $(CHECKS_OUT)/correlation_icd_tile.rst $(CHECKS_OUT)/correlation_icd_top.rst
+	python3 flow/correlation.py --level $(tile_LEVEL) --reports $(CHECK_TILE)/reports --timing $(CHECK_TILE_SIGNOFF)/timing \
+	  > $(CHECKS_OUT)/correlation_$(tile_LEVEL).rst
+	python3 flow/correlation.py --level $(top_LEVEL) --reports $(CHECK_TOP)/reports --timing $(CHECK_TOP_SIGNOFF)/timing \
+	  > $(CHECKS_OUT)/correlation_$(top_LEVEL).rst
+	@grep -h "worst" $(CHECKS_OUT)/correlation_$(tile_LEVEL).rst $(CHECKS_OUT)/correlation_$(top_LEVEL).rst
 
 # Hand-off constraints
 # The top alone at SS, under each mode's written constraints, must read setup within
@@ -93,7 +95,7 @@ check-handoff-sdc:
 	  echo "Hand-off constraints, $$mode mode"; \
 	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(CHECK_TOP)/sdc/icd_top_$$mode.sdc HANDOFF_LIBRARIES=$(CHECK_LIBRARIES) \
 	  HANDOFF_TILE_LIB=$(CHECK_TILE)/views/icd_tile_ss.lib HANDOFF_NETLIST=$(CHECK_TOP)/final.v \
-	  HANDOFF_SPEF=$(CHECK_TOP)/final.spef HANDOFF_TOP_REPORT=$(CHECK_SIGNOFF)/icd_top/report.json \
+	  HANDOFF_SPEF=$(CHECK_TOP)/final.spef HANDOFF_TOP_REPORT=$(CHECK_TOP_SIGNOFF)/report.json \
 	  HANDOFF_AGREEMENT_PS=$(HANDOFF_AGREEMENT_PS) \
 	  $(CHECK_TIMER) checks/handoff_sdc.tcl > $(CHECKS_OUT)/handoff_sdc_$$mode.log 2>&1 || status=1; \
 	  $(call show_findings,$(CHECKS_OUT)/handoff_sdc_$$mode.log) || status=1; \
@@ -101,8 +103,8 @@ check-handoff-sdc:
 
 # Leakage at TT
 # The top's report counts its sixteen tiles by the tile's own figure. The whole block
-# must stay within 80 uW.
-LEAKAGE_LIMIT_UW := 80
+# must stay within 80 uW, and within 180 uW in speed grade 1000.
+LEAKAGE_LIMIT_UW := $(if $(filter 1000,$(GRADE)),180,80)
 check-leakage:
 	@mkdir -p $(CHECKS_OUT)
 	@echo "Leakage, icd_tile"
@@ -123,7 +125,7 @@ check-leakage:
 IR_LIMIT_PCT := 3.0
 
 check-ir:
-	python3 checks/ir_sum.py --tile $(CHECK_SIGNOFF)/icd_tile/report.json --top $(CHECK_SIGNOFF)/icd_top/report.json \
+	python3 checks/ir_sum.py --tile $(CHECK_TILE_SIGNOFF)/report.json --top $(CHECK_TOP_SIGNOFF)/report.json \
 	  --limit $(IR_LIMIT_PCT)
 
 # Floorplan, scan and abstract targets of the final layouts

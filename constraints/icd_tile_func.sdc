@@ -1,7 +1,12 @@
 # icd_tile, functional mode (times in ps, capacitances in fF)
 
 # clk_core
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+# The speed grade gives clk_core's period in CLK_CORE_PERIOD; 900 MHz by default.
+set core_period 1111
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+  set core_period $::env(CLK_CORE_PERIOD)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -30,19 +35,20 @@ set_load 10 [all_outputs]
 # on both sides, counted from the mean clock arrival at the tile's registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
+set top_share [expr {(6 * $core_period + 9) / 10}]
 
 # Core pipeline and level-table broadcast
-set_input_delay {*}$outside -max 667 $core_inputs
+set_input_delay {*}$outside -max $top_share $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 
 # LLR outputs
-set_output_delay {*}$outside -max 667 $llr_outputs
+set_output_delay {*}$outside -max $top_share $llr_outputs
 set_output_delay {*}$outside -min 0 $llr_outputs
 
 # Scan chains
 # The chains begin and end on functional registers, so their pins keep the functional
 # budget.
-set_input_delay {*}$outside -max 667 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $top_share [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 667 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $top_share [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

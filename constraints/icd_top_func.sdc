@@ -1,7 +1,12 @@
 # icd_top functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+# The speed grade gives clk_core's period in CLK_CORE_PERIOD; 900 MHz by default.
+set core_period 1111
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+  set core_period $::env(CLK_CORE_PERIOD)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg -period 4000 [get_ports clk_cfg]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_cfg}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cfg}]
@@ -49,17 +54,19 @@ set_output_delay {*}$cfg_edge -max 1500 $register_out
 set_output_delay {*}$cfg_edge -min 0 $register_out
 
 # Test ports
-# Chains 0 to 206 shift on clk_core and chain 207 on clk_cfg.
+# Chains 0 to 206 shift on clk_core and chain 207 on clk_cfg. The core chains' ports
+# keep 40 % of the period outside.
 set cfg_chain 207
+set scan_share [expr {(4 * $core_period + 9) / 10}]
 set core_scan_in [list [get_ports scan_en]]
 set core_scan_out {}
 for {set chain 0} {$chain < $cfg_chain} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_edge -max 445 $core_scan_in
+set_input_delay {*}$core_edge -max $scan_share $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 445 $core_scan_out
+set_output_delay {*}$core_edge -max $scan_share $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 set_input_delay {*}$cfg_edge -max 1600 [get_ports "scan_in\[$cfg_chain\]"]
 set_input_delay {*}$cfg_edge -min 0 [get_ports "scan_in\[$cfg_chain\]"]
@@ -72,14 +79,14 @@ set_output_delay {*}$cfg_edge -min 0 [get_ports "scan_out\[$cfg_chain\]"]
 # pin, with no reference pin, starts that count at the pin itself.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # Crossings between clk_core and clk_cfg
 # The clocks are asynchronous. Requests and acknowledges pass two-flop synchronisers, and the address
 # and data they qualify are held stable meanwhile, so every crossing path keeps a bound of one
 # clk_core period on its length and no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]

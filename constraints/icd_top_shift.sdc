@@ -49,18 +49,25 @@ set_output_delay {*}$cfg_edge -max 4000 $cfg_out
 set_output_delay {*}$cfg_edge -min 0 $cfg_out
 
 # Resets
+# The bound on resets and crossings is the functional clk_core period, which the speed
+# grade gives in CLK_CORE_PERIOD; 900 MHz by default.
+set core_period 1111
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+  set core_period $::env(CLK_CORE_PERIOD)
+}
+
 # Each reset pin is asynchronous and enters its domain through a two-flop synchroniser, so its path
 # keeps only a bound on its length, counted from the pin, and no hold check. The delay of 0 at the
 # pin, with no reference pin, starts that count at the pin itself.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # Crossings between clk_core and clk_cfg
 # The clocks stay asynchronous in this mode and no chain crosses between them. Functional crossing
 # paths keep the same bound of one clk_core period as in functional mode and no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]

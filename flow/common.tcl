@@ -7,6 +7,16 @@ file mkdir $reports
 source $::env(SETTINGS)
 set_thread_count $::env(THREADS)
 
+# Speed grade
+# A grade's settings come after the level's and replace what they name. Its period
+# reaches the constraints through CLK_CORE_PERIOD.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+if {[info exists clock_period]} {
+  set ::env(CLK_CORE_PERIOD) $clock_period
+}
+
 # Tool hook
 if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
   source $::env(FLOW_HOOK)
@@ -81,6 +91,51 @@ proc read_libraries {corners} {
     }
   }
   set_dont_use $::dont_use_cells
+  if {[info exists ::reserve_vts]} {
+    foreach vt $::reserve_vts {
+      set_dont_use [reserve_cells $vt]
+    }
+  }
+}
+
+# Reserved Vts
+# The data cells of a Vt in reserve_vts are barred except in the last step of setup
+# repair, which may swap to them where the Vts before did not reach the margin.
+proc reserve_cells {vt} {
+  set cells {}
+  foreach cell [get_lib_cells */*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    set barred 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $name]} {
+        set barred 1
+        break
+      }
+    }
+    if {!$barred} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+# Setup repair
+# With reserve_vts set, a repair that leaves the worst slack under the margin is
+# followed by threshold swaps alone, with each reserved Vt freed in turn.
+proc repair_setup {margin args} {
+  repair_timing -setup -setup_margin $margin {*}$args
+  if {![info exists ::reserve_vts]} {
+    return
+  }
+  foreach vt $::reserve_vts {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $margin} {
+      break
+    }
+    set cells [reserve_cells $vt]
+    unset_dont_use $cells
+    repair_timing -setup -sequence vt_swap -setup_margin $margin
+    set_dont_use $cells
+  }
 }
 
 # Constraints

@@ -19,7 +19,7 @@ estimate_parasitics -placement
 
 # Timing repair
 # Hold is repaired at both corners with a margin for the top's flat timing.
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_hold
 detailed_placement
 check_placement -verbose

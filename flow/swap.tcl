@@ -18,7 +18,7 @@ report_stage route_extracted
 # Setup on the extracted wires
 # Paths that the estimates left under the floor take LVT cells, which keep their
 # footprint, so the routing stands.
-repair_timing -setup -sequence vt_swap -setup_margin $swap_setup_floor
+repair_vt_setup $swap_setup_floor
 report_stage vt_repair
 
 swap_to_rvt $swap_setup_floor $swap_hold_floor $reports/swap_cells.rpt

@@ -13,10 +13,10 @@ top_MODES := func shift
 top_SETTINGS := flow/icd_top.tcl
 top_SCRIPTS := $(wildcard flow/top/*.tcl) flow/top/bumps.py
 top_SCAN_OUTPUTS := scan_out
-top_VTS := R L
-top_BUILD := $(or $(TOP_BUILD),build/icd_top)
-TILE_VIEWS ?= build/icd_tile/views
-TILE_GDS ?= build/icd_tile/final.gds
+top_VTS := $(strip R L $(if $(GRADE_SETTINGS),SL))
+top_BUILD := $(or $(TOP_BUILD),build/$(top_LEVEL))
+TILE_VIEWS ?= build/$(tile_LEVEL)/views
+TILE_GDS ?= build/$(tile_LEVEL)/final.gds
 top_MACRO_VIEWS := $(TILE_VIEWS)/icd_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/icd_tile_$(corner).lib)
 top_MACRO_LIBS := $(TILE_VIEWS)/icd_tile_ss.lib
 TOP_BUMPS ?= $(top_BUILD)/icd_top_bumps.toml
@@ -25,15 +25,15 @@ top_SUPPLY := 0.63
 top_SDC := $(foreach mode,$(top_MODES),constraints/$(top_DESIGN)_$(mode).sdc)
 top_SDC_FUNC := constraints/$(top_DESIGN)_func.sdc
 top_LAYOUT_INPUTS = flow/common.tcl flow/vt_swap.tcl flow/extract.tcl flow/scan.tcl flow/check.tcl flow/views.tcl $(PNR_HOOK) \
-  $(top_SETTINGS) $(top_SCRIPTS) $(top_SDC) $(top_MACRO_VIEWS)
-top_ENV = RESULTS=$(top_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(top_SETTINGS) THREADS=$(THREADS) \
-  TILE_VIEWS=$(TILE_VIEWS)
+  $(top_SETTINGS) $(GRADE_SETTINGS) $(top_SCRIPTS) $(top_SDC) $(top_MACRO_VIEWS)
+top_ENV = RESULTS=$(top_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(top_SETTINGS) GRADE_SETTINGS=$(GRADE_SETTINGS) \
+  THREADS=$(THREADS) TILE_VIEWS=$(TILE_VIEWS)
 top_LAYOUT_TEXT = $(PNR) $(THREADS) $(PNR_VERSION)
 
 # Synthesis
 # The tiles stay black boxes, timed by their slow view.
 $(top_BUILD)/synth.stamp: $(top_MACRO_LIBS) FORCE
-	$(call stamp,$(top_RTL) $(top_SDC_FUNC) $(SYNTH_SCRIPT) $(top_MACRO_LIBS),$(SYNTH) $(SYNTH_EFFORT) $(SYNTH_VERSION))
+	$(call stamp,$(top_RTL) $(top_SDC_FUNC) $(SYNTH_SCRIPT) $(top_MACRO_LIBS) $(GRADE_SETTINGS),$(SYNTH) $(SYNTH_EFFORT) $(SYNTH_VERSION))
 
 $(top_BUILD)/synth.v: $(top_BUILD)/synth.stamp
 	@mkdir -p $(dir $@)
@@ -143,9 +143,9 @@ top-picture: $(top_BUILD)/final.png
 top-handoff: $(top_BUILD)/handoff.stamp
 top-ir: $(top_BUILD)/reports/ir.rpt
 top-early: $(top_BUILD)/synth.v
-	signoff run signoff/$(top_DESIGN).toml --early $(top_BUILD)/synth.v
+	signoff run signoff/$(top_LEVEL).toml --early $(top_BUILD)/synth.v
 top-early-placed: $(top_BUILD)/global_place.odb
-	signoff run signoff/$(top_DESIGN).toml --early $(top_BUILD)/global_place.def
+	signoff run signoff/$(top_LEVEL).toml --early $(top_BUILD)/global_place.def
 top-bumps: $(top_BUILD)/floorplan.odb flow/top/bumps.py $(top_SETTINGS)
 	python3 flow/top/bumps.py --settings $(top_SETTINGS) --floorplan $(top_BUILD)/reports/floorplan.rpt -o $(TOP_BUMPS)
 top-clean:

@@ -25,7 +25,7 @@ read_top_constraints
 estimate_parasitics -placement
 
 # Timing repair
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 hold_allowances
 repair_hold
 detailed_placement

@@ -26,6 +26,16 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Setup repair
+# A grade that sets place_setup_margin repairs setup here already, on ideal clocks, so
+# that its Vt choice is made ahead of the clock tree's hold repair.
+if {[info exists place_setup_margin]} {
+  estimate_parasitics -placement
+  repair_setup $place_setup_margin
+  detailed_placement
+  check_placement -verbose
+}
+
 estimate_parasitics -placement
 report_stage place
 report_strips $reports/place_strips.rpt

@@ -19,7 +19,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 
 # Repair on global routes
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 hold_allowances
 repair_hold
 detailed_placement

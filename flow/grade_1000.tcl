@@ -1,0 +1,27 @@
+# Speed grade 1000 layout settings, read after each level's own
+
+# Clock
+set clock_period 1000
+
+# Libraries
+# Flops, clock gates and the clock tree stay RVT, as in the released grade. Data cells
+# take LVT first. SLVT is held in reserve for threshold swaps where LVT did not reach
+# the margin.
+set layout_vts {R L SL}
+lappend dont_use_cells DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+set reserve_vts {SL}
+lappend fill_cells FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+lappend fill_cells DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+
+# Setup margins
+# Sign-off asks +25 ps. Every setup repair aims at the recovery stage's floor of 35 ps,
+# from placement on, so that the Vt choice is made before the clock tree's hold repair
+# and the stage after routing has little left to move.
+set swap_setup_floor 35
+set setup_margin $swap_setup_floor
+set place_setup_margin $swap_setup_floor
+
+# Faster Vt after routing
+# A cell moved to a faster Vt goes back where its paths fall under the level's hold
+# floor at FF.
+set vt_step_hold_floor $swap_hold_floor
