@@ -25,3 +25,9 @@ set place_setup_margin $swap_setup_floor
 # A cell moved to a faster Vt goes back where its paths fall under the level's hold
 # floor at FF.
 set vt_step_hold_floor $swap_hold_floor
+
+# Pins
+# The grade drops into the released macro's slot, so each level places its pins where
+# release 1.1's layout has them rather than by the pin placer, whose choice follows the
+# netlist.
+set pin_script [dict get {icd_tile flow/tile/released_pins.tcl icd_top flow/top/released_pins.tcl} $design]
