@@ -139,6 +139,14 @@ check-floorplan-top:
 	python3 checks/floorplan.py --level icd_top --def $(CHECK_TOP)/final.def --settings flow/icd_top.tcl \
 	  $(CHECK_CELL_LEFS) --lef $(CHECK_TILE)/views/icd_tile.lef --abstract $(CHECK_TOP)/views/icd_top.lef
 
+# Abstracts against release 1.1's
+# Every grade drops into the released slot: each level's abstract keeps the outline, pin
+# names, layers, shapes and edge order of release 1.1's, whose record checks/released/
+# holds.
+check-lef:
+	python3 checks/lef_match.py --lef $(CHECK_TILE)/views/icd_tile.lef --reference checks/released/icd_tile_lef.json
+	python3 checks/lef_match.py --lef $(CHECK_TOP)/views/icd_top.lef --reference checks/released/icd_top_lef.json
+
 # Vt mix of the placed cells
 check-vt-tile:
 	python3 checks/vt_mix.py --def $(CHECK_TILE)/final.def
@@ -148,7 +156,7 @@ check-vt-top:
 
 # All of them, and the tool commands for the tests
 own-checks: check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top \
-  check-reset-tile check-reset-top check-flat check-leakage check-ir check-correlation
+  check-reset-tile check-reset-top check-flat check-leakage check-ir check-correlation check-lef
 
 check-simulator:
 	@echo '$(CHECK_SIMULATOR)'
@@ -156,7 +164,7 @@ check-simulator:
 check-timer:
 	@echo '$(CHECK_TIMER)'
 
-.PHONY: check-correlation check-handoff-sdc check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir own-checks \
+.PHONY: check-lef check-correlation check-handoff-sdc check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir own-checks \
   check-simulator check-timer
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -51,10 +51,23 @@ def read_lef(path):
     if not lef["pins"]:
         raise SystemExit(f"{path}: no pins")
     for name, entry in lef["pins"].items():
-        entry["shapes"].sort()
         if not entry["shapes"]:
             raise SystemExit(f"{path}: pin {name} has no shape")
     return lef
+
+
+def pin_shape(entry):
+    """The placed pin: the first shape that the abstract writer gives it; all the straps of a supply pin."""
+    if entry["use"] in ("POWER", "GROUND"):
+        return sorted(entry["shapes"])
+    return entry["shapes"][0]
+
+
+def joined_shapes(entry):
+    """The level's own wires that the abstract joins to the pin in its edge band."""
+    if entry["use"] in ("POWER", "GROUND"):
+        return []
+    return sorted(entry["shapes"][1:])
 
 
 def edge_order(lef):
@@ -90,10 +103,15 @@ def compare(reference, lef):
                      f"{len(lef['pins'])} pins; missing {missing[:5]}, extra {extra[:5]}"))
 
     differing = []
+    joined = []
     for name in sorted(set(reference["pins"]) & set(lef["pins"])):
-        if reference["pins"][name] != lef["pins"][name]:
+        first = reference["pins"][name]
+        second = lef["pins"][name]
+        if (first["direction"], first["use"], pin_shape(first)) != (second["direction"], second["use"], pin_shape(second)):
             differing.append(name)
-    findings.append(("pin layers and shapes", not differing,
+        elif joined_shapes(first) != joined_shapes(second):
+            joined.append(name)
+    findings.append(("pin directions, layers and shapes", not differing,
                      f"{len(differing)} pins differ" + (f", first {differing[:5]}" if differing else "")))
 
     reference_edges = edge_order(reference)
@@ -102,7 +120,7 @@ def compare(reference, lef):
         first = reference_edges.get(edge, [])
         second = edges.get(edge, [])
         findings.append((f"{edge} edge order", first == second, f"{len(second)} pins against {len(first)}"))
-    return findings
+    return findings, joined
 
 
 def main():
@@ -111,12 +129,13 @@ def main():
     parser.add_argument("--reference", required=True,
                         help="the released grade's abstract, or the pin record written from it by --write")
     parser.add_argument("--write", action="store_true", help="write the record of --lef to --reference and stop")
+    parser.add_argument("--source", help="where the record's LEF came from, for its first line")
     arguments = parser.parse_args()
 
     lef = read_lef(arguments.lef)
     if arguments.write:
         with open(arguments.reference, "w") as record:
-            record.write(f"# Written by checks/lef_match.py --write from {arguments.lef}\n")
+            record.write(f"# Written by checks/lef_match.py --write from {arguments.source or arguments.lef}\n")
             json.dump(lef, record, indent=1, sort_keys=True)
             record.write("\n")
         return 0
@@ -131,9 +150,11 @@ def main():
     lef["size"] = list(lef["size"])
     lef["origin"] = list(lef["origin"])
 
-    findings = compare(reference, lef)
+    findings, joined = compare(reference, lef)
     for name, passed, detail in findings:
         print(f"{'pass' if passed else 'FAIL'} {name}: {detail}")
+    if joined:
+        print(f"note: the level's own wires joined to {len(joined)} pins in the edge band differ, first {joined[:5]}")
     failed = sum(1 for _, passed, _ in findings if not passed)
     print(f"{len(findings) - failed} passed, {failed} failed")
     return 1 if failed else 0

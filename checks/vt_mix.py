@@ -32,6 +32,40 @@ def count_flavours(def_path):
     return counts, other
 
 
+def clock_cells(def_path):
+    """Standard cells on the clock nets (USE CLOCK), by their Vt, and the other Vts' names."""
+    text = open(def_path, errors="replace").read()
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not components or not nets:
+        raise ValueError(f"{def_path}: no COMPONENTS or NETS section")
+    masters = {}
+    for entry in components.group(1).split(";"):
+        words = entry.split()
+        if len(words) >= 3 and words[0] == "-":
+            masters[words[1]] = words[2]
+    clock_nets = 0
+    instances = set()
+    for entry in nets.group(1).split(";\n"):
+        if not re.search(r"\+ USE CLOCK\b", entry):
+            continue
+        clock_nets += 1
+        for instance, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry):
+            if instance != "PIN" and instance in masters:
+                instances.add(instance)
+    counts = {"SLVT": 0, "LVT": 0, "RVT": 0}
+    faster = []
+    for instance in sorted(instances):
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", masters[instance])
+        if not match:
+            continue
+        flavour = dict(FLAVOURS)[match.group(1)]
+        counts[flavour] += 1
+        if flavour != "RVT":
+            faster.append(f"{instance} ({masters[instance]})")
+    return clock_nets, counts, faster
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -57,7 +91,21 @@ def main():
     print(f"{'pass' if slvt_ok else 'FAIL'}  SLVT {share['SLVT']:.2f} % (at most {arguments.max_slvt})")
     print(f"{'pass' if rvt_ok else 'FAIL'}  RVT {share['RVT']:.2f} % (at least {arguments.min_rvt})")
     failures = (not slvt_ok) + (not rvt_ok)
-    print(f"{2 - failures} passed, {failures} failed")
+
+    # Clock network
+    # Flops, clock gates and tree buffers stay RVT, so that the level's tree scales
+    # between corners as the trees around it do.
+    clock_nets, clock_counts, faster = clock_cells(arguments.def_file)
+    clock_total = sum(clock_counts.values())
+    clock_ok = clock_nets > 0 and clock_total > 0 and not faster
+    detail = f"{clock_total} cells on {clock_nets} clock nets, {clock_counts['RVT']} RVT"
+    if faster:
+        detail += f"; not RVT: {', '.join(faster[:5])}"
+    elif clock_nets == 0:
+        detail += "; no net is marked as a clock, so the tree cannot be judged"
+    print(f"{'pass' if clock_ok else 'FAIL'}  clock network RVT: {detail}")
+    failures += not clock_ok
+    print(f"{3 - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 

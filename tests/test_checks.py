@@ -29,7 +29,8 @@ END BUFx2_ASAP7_75t_SL
 """
 
 
-def tile_def(utilised_flops, pin_x_out=10000, chains=48, flops_per_chain=2, backwards=False, slvt_buffers=0):
+def tile_def(utilised_flops, pin_x_out=10000, chains=48, flops_per_chain=2, backwards=False, slvt_buffers=0,
+             clock_buffer="BUFx4_ASAP7_75t_R"):
     """A 10 x 10 um tile: 37 rows of 10 um, chains of scan flops between scan_in[k] and scan_out[k]."""
     components = []
     nets = []
@@ -49,6 +50,9 @@ def tile_def(utilised_flops, pin_x_out=10000, chains=48, flops_per_chain=2, back
         components.append(f"- extra_{index} SDFHx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;")
     for index in range(slvt_buffers):
         components.append(f"- fast_{index} BUFx2_ASAP7_75t_SL + PLACED ( 0 0 ) N ;")
+    components.append(f"- clock_buffer {clock_buffer} + PLACED ( 0 0 ) N ;")
+    nets.append("- clock_root ( PIN clk_core ) ( clock_buffer A ) + USE CLOCK ;")
+    nets.append("- clock_leaf ( clock_buffer Y ) " + " ".join(f"( f_{k}_0 CLK )" for k in range(chains)) + " + USE CLOCK ;")
     rows = "\n".join(f"ROW row_{r} asap7sc7p5t 0 {r * 270} N DO 1000 BY 1 STEP 10 0 ;" for r in range(37))
     return f"""VERSION 5.8 ;
 DESIGN icd_tile ;
@@ -118,6 +122,22 @@ def test_vt_mix(tmp_path):
     assert subprocess.run(check + [str(good)], capture_output=True).returncode == 0
     result = subprocess.run(check + [str(bad)], capture_output=True, text=True)
     assert result.returncode == 1 and "FAIL  SLVT" in result.stdout
+
+
+def test_vt_mix_clock_network(tmp_path):
+    check = [sys.executable, str(ROOT / "checks/vt_mix.py"), "--def"]
+    good = tmp_path / "good.def"
+    good.write_text(tile_def(229))
+    result = subprocess.run(check + [str(good)], capture_output=True, text=True)
+    assert result.returncode == 0 and "pass  clock network RVT: 49 cells" in result.stdout, result.stdout
+    lvt = tmp_path / "lvt_tree.def"
+    lvt.write_text(tile_def(229, clock_buffer="BUFx4_ASAP7_75t_L"))
+    result = subprocess.run(check + [str(lvt)], capture_output=True, text=True)
+    assert result.returncode == 1 and "FAIL  clock network RVT" in result.stdout and "clock_buffer" in result.stdout
+    untimed = tmp_path / "no_clock.def"
+    untimed.write_text(tile_def(229).replace(" + USE CLOCK", ""))
+    result = subprocess.run(check + [str(untimed)], capture_output=True, text=True)
+    assert result.returncode == 1 and "no net is marked as a clock" in result.stdout
 
 
 def tile_abstract(obstruction_m4, supply_above=False):

@@ -259,3 +259,62 @@ def test_correlation_within_agreement_passes(tmp_path):
 def test_correlation_beyond_agreement_fails(tmp_path):
     code, out = correlation(tmp_path, 0.0837)
     assert code == 1 and "FAIL  small setup: the worst slacks differ by -20.9 ps" in out
+
+
+# Abstracts against the released ones
+LEF = CASES / "lef/small_block.lef"
+
+
+def lef_copy(tmp_path, old, new):
+    text = LEF.read_text()
+    assert old in text
+    copy = tmp_path / "edited.lef"
+    copy.write_text(text.replace(old, new, 1))
+    return copy
+
+
+def test_lef_equal_to_its_reference_passes():
+    status, output = run_python("lef_match.py", ["--lef", LEF, "--reference", LEF], simulator=False)
+    assert status == 0, output
+    assert "0 failed" in output
+
+
+def test_lef_against_its_written_record_passes(tmp_path):
+    record = tmp_path / "record.json"
+    status, output = run_python("lef_match.py", ["--write", "--lef", LEF, "--reference", record], simulator=False)
+    assert status == 0, output
+    status, output = run_python("lef_match.py", ["--lef", LEF, "--reference", record], simulator=False)
+    assert status == 0, output
+
+
+def test_lef_with_a_moved_pin_fails(tmp_path):
+    edited = lef_copy(tmp_path, "RECT  0 3.584 0.8 3.616", "RECT  0 1.184 0.8 1.216")
+    status, output = run_python("lef_match.py", ["--lef", edited, "--reference", LEF], simulator=False)
+    assert status == 1, output
+    assert "FAIL pin directions, layers and shapes" in output
+    assert "FAIL west edge order" in output
+
+
+def test_lef_with_a_pin_on_another_layer_fails(tmp_path):
+    edited = lef_copy(tmp_path, "LAYER M6 ;\n        RECT  19.2", "LAYER M4 ;\n        RECT  19.2")
+    status, output = run_python("lef_match.py", ["--lef", edited, "--reference", LEF], simulator=False)
+    assert status == 1, output
+    assert "FAIL pin directions, layers and shapes" in output
+
+
+def test_lef_with_a_renamed_pin_or_another_outline_fails(tmp_path):
+    edited = lef_copy(tmp_path, "data_out[0]", "data_out[1]")
+    status, output = run_python("lef_match.py", ["--lef", edited, "--reference", LEF], simulator=False)
+    assert status == 1 and "FAIL pin names" in output, output
+    edited = lef_copy(tmp_path, "SIZE 20.0 BY 10.0", "SIZE 20.0 BY 10.8")
+    status, output = run_python("lef_match.py", ["--lef", edited, "--reference", LEF], simulator=False)
+    assert status == 1 and "FAIL outline" in output, output
+
+
+def test_lef_missing_or_without_pins_fails(tmp_path):
+    status, output = run_python("lef_match.py", ["--lef", tmp_path / "none.lef", "--reference", LEF], simulator=False)
+    assert status != 0, output
+    empty = tmp_path / "empty.lef"
+    empty.write_text("MACRO small_block\n  SIZE 20.0 BY 10.0 ;\nEND small_block\n")
+    status, output = run_python("lef_match.py", ["--lef", empty, "--reference", LEF], simulator=False)
+    assert status != 0, output
