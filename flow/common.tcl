@@ -265,3 +265,71 @@ proc tool_options {step} {
   }
   return {}
 }
+
+# Port budgets by corner
+# Every port budget counts from the register whose clock arrival lies nearest the mean.
+# With the slow and the fast corner in one session the constraints take one register
+# for both, which in a top tree can lie tens of ps off the slow corner's mean, while
+# sign-off, which times one corner a session, takes the register nearest that corner's
+# own mean. A grade that sets port_reference_by_corner reads the constraints again once
+# the wires have parasitics, and counts each budget's maximum from the slow corner's
+# register and its minimum from the fast corner's, as sign-off does.
+proc corner_reference {clock corner} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found $corner]} {
+    return ""
+  }
+  set pins [dict get $found $corner]
+  set mean [::clock_arrival::mean $pins]
+  set ranked {}
+  foreach {pin time} $pins {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+  }
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+proc align_port_references {} {
+  global results
+  set file $results/port_references.sdc
+  write_sdc $file
+  set source [open $file]
+  set lines [split [read $source] \n]
+  close $source
+
+  set references [dict create]
+  set moved 0
+  set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(max|min) -add_delay -reference_pin \[get_pins \{[^\}]*\}\] \[get_ports \{([^\}]*)\}\]$}
+  foreach line $lines {
+    if {![regexp $pattern $line -> kind value clock side port]} {
+      if {[string match "*-reference_pin*" $line]} {
+        error "port references: unread line: $line"
+      }
+      continue
+    }
+    set corner [expr {$side eq "max" ? "ss" : "ff"}]
+    if {![dict exists $references $clock $corner]} {
+      dict set references $clock $corner [corner_reference $clock $corner]
+    }
+    set pin [dict get $references $clock $corner]
+    if {$pin eq ""} continue
+    set_${kind}_delay $value -clock [get_clocks $clock] -$side -add_delay -reference_pin $pin [get_ports $port]
+    incr moved
+  }
+  dict for {clock corners} $references {
+    dict for {corner pin} $corners {
+      puts "Port budgets of $clock at $corner count from [get_full_name $pin]"
+    }
+  }
+  puts "Port delays counted by corner: $moved"
+}
+
+proc read_constraints_on_parasitics {reader args} {
+  if {![info exists ::port_reference_by_corner]} {
+    return
+  }
+  $reader
+  if {[llength $args]} {
+    {*}$args
+  }
+  align_port_references
+}

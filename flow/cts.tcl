@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+read_constraints_on_parasitics read_constraints estimate_parasitics -placement
 
 # Timing repair
 # Hold is repaired at both corners with a margin for the top's flat timing.

@@ -25,6 +25,7 @@ write_verilog -include_pwr_gnd $results/final_pg.v
 set spef [extract_layout final]
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+read_constraints_on_parasitics read_constraints
 
 # Final timing
 report_stage final

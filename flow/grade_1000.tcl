@@ -31,3 +31,26 @@ set vt_step_hold_floor $swap_hold_floor
 # release 1.1's layout has them rather than by the pin placer, whose choice follows the
 # netlist.
 set pin_script [dict get {icd_tile flow/tile/released_pins.tcl icd_top flow/top/released_pins.tcl} $design]
+
+# Port budgets
+# Each budget's maximum counts from the slow corner's mean register and its minimum from
+# the fast corner's, as sign-off counts them.
+set port_reference_by_corner 1
+
+# Top clock delays
+# Two RVT buffers (about 45 ps at SS) in front of the clock gates of the LLR port
+# register give llr_ready, whose 550 ps budget does not shrink with the period, the time
+# to reach the gates across the east strip. Two more in front of the level-table
+# registers give the table-write enable, which is broadcast from the south strip up
+# the west strip, the same. Both groups drive only ports or tile pins, with over 150 ps
+# to spare there.
+# Every path into the top's own registers also asks 6 ps more hold of repair, since the
+# scan paths between registers far apart in the tree lost up to 10 ps from global to
+# detailed routing.
+if {$design eq "icd_top"} {
+  set clock_delays {
+    u_collect.llr_data* {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+    u_distribute.lt_* {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+  }
+  set register_hold_uncertainty 14
+}

@@ -14,6 +14,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 
 # Repair on global routes
 estimate_parasitics -global_routing
+read_constraints_on_parasitics read_constraints estimate_parasitics -global_routing
 repair_setup $setup_margin
 repair_hold
 detailed_placement

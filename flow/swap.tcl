@@ -12,6 +12,7 @@ read_constraints
 set spef [extract_layout route]
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+read_constraints_on_parasitics read_constraints
 
 report_stage route_extracted
 

@@ -12,8 +12,12 @@ proc read_top_constraints {} {
 # Hold allowances of the repair stages
 # Paths into a tile take more hold uncertainty than the constraints give, and the core
 # scan inputs a lower minimum input delay, so that repair leaves them the margins that
-# the settings name. Sign-off reads the constraints alone.
+# the settings name. A grade may ask more of every path into the top's own registers
+# too (register_hold_uncertainty). Sign-off reads the constraints alone.
 proc hold_allowances {} {
+  if {[info exists ::register_hold_uncertainty]} {
+    set_clock_uncertainty -hold $::register_hold_uncertainty [all_registers -clock_pins]
+  }
   set tiles [get_cells -filter "ref_name == $::tile_master" *]
   set_clock_uncertainty -hold $::tile_hold_uncertainty [get_pins -of_objects $tiles -filter "name == clk_core"]
   set scan_in [lsearch -all -inline -not -exact $::core_scan_in [get_ports scan_en]]
@@ -47,4 +51,84 @@ proc route_long_nets {} {
     set_net_routing -layers $::long_net_layers [get_nets $names]
   }
   puts "Long nets on $::long_net_layers: [llength $names]"
+}
+
+# Clock delays
+# clock_delays names register patterns and buffer cells. Registers that match, and every
+# clock gate whose registers match, get the buffers in front of their clock pins, one
+# chain for each clock net, so that they are clocked that much later than the tree
+# would clock them. Ports whose budgets do not shrink with the period, and enables
+# broadcast across a strip, then have more time to those registers.
+proc gated_registers {inst} {
+  set names {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        foreach output [$load getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend names [$load getName]
+      }
+    }
+  }
+  return $names
+}
+
+proc delay_clocks {delays file} {
+  set fp [open $file w]
+  set count 0
+  foreach {pattern cells} $delays {
+    # Clock pins to delay, by net
+    set sinks [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set matched 0
+        foreach name [gated_registers $inst] {
+          if {[string match $pattern $name]} {
+            set matched 1
+            break
+          }
+        }
+        if {!$matched} continue
+      } elseif {![string match $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      set net [$clock getNet]
+      if {$net eq "NULL"} continue
+      set gated 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gated 1
+        }
+      }
+      if {$gated} continue
+      dict lappend sinks [$net getName] [$inst getName]
+    }
+
+    # One chain for each net
+    dict for {net names} $sinks {
+      set pins [get_pins [lmap name $names {string cat [string map {[ \\[ ] \\]} $name] /CLK}]]
+      if {[llength $pins] != [llength $names]} {
+        error "clock delays: [llength $names] registers on $net, but [llength $pins] clock pins found"
+      }
+      foreach cell $cells {
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clock_delay -net_name clock_delay_net
+        incr count
+      }
+      puts $fp "$net $pattern [llength $names] [lsort $names]"
+    }
+  }
+  puts $fp "buffers $count"
+  close $fp
 }

@@ -17,12 +17,16 @@ set_opt_config -disable_buffer_pruning 1
 # that much earlier and the tiles' own registers line up with the strips' registers.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] {*}[tool_options cts]
 set_propagated_clock [all_clocks]
+if {[info exists clock_delays]} {
+  delay_clocks $clock_delays $reports/cts_clock_delays.rpt
+}
 
 # Constraints behind the tree
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_top_constraints
 estimate_parasitics -placement
+read_constraints_on_parasitics read_top_constraints estimate_parasitics -placement
 
 # Timing repair
 repair_setup $setup_margin

@@ -27,6 +27,7 @@ write_verilog -include_pwr_gnd $results/final_pg.v
 set spef [extract_layout final]
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+read_constraints_on_parasitics read_top_constraints
 
 # Final timing
 report_stage final

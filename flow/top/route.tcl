@@ -19,6 +19,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 
 # Repair on global routes
 estimate_parasitics -global_routing
+read_constraints_on_parasitics read_top_constraints estimate_parasitics -global_routing
 repair_setup $setup_margin
 hold_allowances
 repair_hold

@@ -13,6 +13,7 @@ read_top_constraints
 set spef [extract_layout route]
 read_spef -corner ss $spef
 read_spef -corner ff $spef
+read_constraints_on_parasitics read_top_constraints
 
 report_stage route_extracted
 
