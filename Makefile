@@ -205,7 +205,8 @@ top-sdc: $(top_BUILD)/sdc/$(top_DESIGN)_func.sdc
 handoff: $(addsuffix -handoff,$(LEVELS)) top-handoff top-sdc
 	test -f $(CHECKS_OUT)/flat_func_clocks.rpt || $(MAKE) check-flat
 	python3 flow/handoff.py --output $(HANDOFF) --top $(top_BUILD) --tile $(tile_BUILD) --sdc $(top_BUILD)/sdc \
-	  --clocks $(CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF) --release $(RELEASE_OUT)
+	  --clocks $(CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF) --release $(RELEASE_OUT) \
+	  --levels $(top_LEVEL) $(tile_LEVEL) --grade "$(if $(GRADE_SETTINGS),$(GRADE) MHz,900 MHz)"
 
 # Release
 # The release bars at both levels on the build that make signoff left, then the hand-off

@@ -325,6 +325,27 @@ if {[catch {
   }
   close $fp
 
+  # Hold into the tiles
+  # Paths that enter a tile, through its core inputs or its scan inputs, at FF. The top's
+  # hold allowances are derived from these against the top's own reading at the tile pins.
+  set fp [open [file rootname $::env(FLAT_REPORT)]_tile_inputs.rpt w]
+  puts $fp "mode group pins flat_hold_ff_ps"
+  foreach {group patterns} {core {ctl_* cr_* lt_*} scan {scan_in*}} {
+    set pins {}
+    foreach instance $tiles {
+      foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet [get_full_name $instance]/$pattern]
+      }
+    }
+    set worst [part_slack min FF -through $pins]
+    if {[llength $pins] == 0 || $worst eq ""} {
+      finding 0 "hold into the tiles, $group inputs" "no path found through [llength $pins] pins"
+      continue
+    }
+    puts $fp [format "%s %s %d %.1f" $mode $group [llength $pins] $worst]
+  }
+  close $fp
+
   # Worst paths
   set paths [file rootname $::env(FLAT_REPORT)]_paths.rpt
   set fp [open $paths w]

@@ -22,6 +22,13 @@ read_constraints_on_parasitics read_constraints estimate_parasitics -placement
 # Hold is repaired at both corners with a margin for the top's flat timing.
 repair_setup $setup_margin
 repair_hold
+
+# Power recovery
+# A grade that sets recover_power_percent gives the setup slack above the margin back
+# as smaller cells, once hold is repaired.
+if {[info exists recover_power_percent]} {
+  repair_timing -recover_power $recover_power_percent -setup_margin $setup_margin
+}
 detailed_placement
 check_placement -verbose
 

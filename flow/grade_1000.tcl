@@ -37,19 +37,37 @@ set pin_script [dict get {icd_tile flow/tile/released_pins.tcl icd_top flow/top/
 # the fast corner's, as sign-off counts them.
 set port_reference_by_corner 1
 
+# Clock trees
+# Leaf clusters of up to 60 registers within 80 um in the tile, and 24 within 60 um at
+# the top. The released grade's clusters took about a sixth of the tile's power at
+# 1 GHz, and the energy of a wordline is capped.
+if {$design eq "icd_tile"} {
+  set cts_cluster_size 60
+  set cts_cluster_diameter 80
+} else {
+  set cts_cluster_size 24
+  set cts_cluster_diameter 60
+}
+
+# Power recovery
+# Once hold is repaired, cells on paths with setup to spare above the margin are made
+# smaller again.
+set recover_power_percent 100
+
 # Top clock delays
-# Two RVT buffers (about 45 ps at SS) in front of the clock gates of the LLR port
-# register give llr_ready, whose 550 ps budget does not shrink with the period, the time
-# to reach the gates across the east strip. Two more in front of the level-table
-# registers give the table-write enable, which is broadcast from the south strip up
-# the west strip, the same. Both groups drive only ports or tile pins, with over 150 ps
-# to spare there.
+# One RVT buffer (about 20 ps at SS) in front of the clock gates of the LLR port register
+# gives llr_ready, whose 550 ps budget does not shrink with the period, more time to
+# reach the gates across the east strip. The port register itself must stay within
+# 50 ps of the mean clock arrival, which two buffers broke. Two buffers in front of the
+# level-table registers give the table-write enable, which is broadcast from the south
+# strip up the west strip, the same; these drive only tile pins, with over 150 ps to
+# spare there.
 # Every path into the top's own registers also asks 6 ps more hold of repair, since the
 # scan paths between registers far apart in the tree lost up to 10 ps from global to
 # detailed routing.
 if {$design eq "icd_top"} {
   set clock_delays {
-    u_collect.llr_data* {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+    u_collect.llr_data* {BUFx4_ASAP7_75t_R}
     u_distribute.lt_* {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
   }
   set register_hold_uncertainty 14

@@ -102,6 +102,9 @@ def main():
     parser.add_argument("--clocks", required=True, help="the closure's clock-tree report")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off reports")
     parser.add_argument("--release", help="folder of the release runs' reports, where they were run")
+    parser.add_argument("--levels", nargs=2, default=["icd_top", "icd_tile"], metavar=("TOP", "TILE"),
+                        help="the sign-off levels of the top and the tile, which name their reports' folders")
+    parser.add_argument("--grade", default="900 MHz", help="the speed grade, for the manifest")
     arguments = parser.parse_args()
 
     views = [
@@ -144,12 +147,12 @@ def main():
         "=============================",
         "",
         f"Commit: {commit}{' (with uncommitted changes)' if dirty else ''}",
-        f"icd_top sign-off: {verdict(os.path.join(arguments.signoff, 'icd_top', 'report.json'))}",
-        f"icd_tile sign-off: {verdict(os.path.join(arguments.signoff, 'icd_tile', 'report.json'))}",
-    ]
+        f"Speed grade: {arguments.grade}",
+    ] + [f"{level} sign-off: {verdict(os.path.join(arguments.signoff, level, 'report.json'))}"
+         for level in arguments.levels]
     if arguments.release:
         lines += [f"{level} release: {verdict(os.path.join(arguments.release, level, 'report.json'))}"
-                  for level in ("icd_top", "icd_tile")]
+                  for level in arguments.levels]
     lines += [
         "",
         "Clock-tree paths moved from the timing model's own to the closure report's figures:",

@@ -116,14 +116,22 @@ proc delay_clocks {delays file} {
       dict lappend sinks [$net getName] [$inst getName]
     }
 
-    # One chain for each net
+    # One chain for each net, at the middle of its sinks
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     dict for {net names} $sinks {
       set pins [get_pins [lmap name $names {string cat [string map {[ \\[ ] \\]} $name] /CLK}]]
       if {[llength $pins] != [llength $names]} {
         error "clock delays: [llength $names] registers on $net, but [llength $pins] clock pins found"
       }
+      set x 0.0
+      set y 0.0
+      foreach name $names {
+        lassign [[[ord::get_db_block] findInst $name] getLocation] left bottom
+        set x [expr {$x + $left / double($dbu) / [llength $names]}]
+        set y [expr {$y + $bottom / double($dbu) / [llength $names]}]
+      }
       foreach cell $cells {
-        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clock_delay -net_name clock_delay_net
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name clock_delay -net_name clock_delay_net
         incr count
       }
       puts $fp "$net $pattern [llength $names] [lsort $names]"

@@ -15,7 +15,11 @@ set_opt_config -disable_buffer_pruning 1
 # The sixteen tile clock pins are sinks of the same tree as the strip flops. Each counts
 # the insertion delay that the tile's timing view gives, so the tree reaches the tile pins
 # that much earlier and the tiles' own registers line up with the strips' registers.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] {*}[tool_options cts]
+set clustering {}
+if {[info exists cts_cluster_size]} {
+  set clustering [list -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter]
+}
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] {*}$clustering {*}[tool_options cts]
 set_propagated_clock [all_clocks]
 if {[info exists clock_delays]} {
   delay_clocks $clock_delays $reports/cts_clock_delays.rpt
@@ -32,6 +36,13 @@ read_constraints_on_parasitics read_top_constraints estimate_parasitics -placeme
 repair_setup $setup_margin
 hold_allowances
 repair_hold
+
+# Power recovery
+# A grade that sets recover_power_percent gives the setup slack above the margin back
+# as smaller cells, once hold is repaired.
+if {[info exists recover_power_percent]} {
+  repair_timing -recover_power $recover_power_percent -setup_margin $setup_margin
+}
 detailed_placement
 check_placement -verbose
 
