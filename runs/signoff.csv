@@ -11,6 +11,18 @@ icd_tile,setup_slack_ns,0.049811
 icd_tile,synth_cells,27996
 icd_tile,timed_endpoints,16924
 icd_tile,wire_length_um,157128
+icd_tile_g1000,cell_area_um2,4766.86
+icd_tile_g1000,core_area_um2,7563.26
+icd_tile_g1000,die_area_um2,7943.62
+icd_tile_g1000,excepted_endpoints,0
+icd_tile_g1000,exceptions,2
+icd_tile_g1000,hold_slack_ns,0.014418
+icd_tile_g1000,period_ns,1
+icd_tile_g1000,power_mw,11.0879
+icd_tile_g1000,setup_slack_ns,0.034029
+icd_tile_g1000,synth_cells,29786
+icd_tile_g1000,timed_endpoints,16924
+icd_tile_g1000,wire_length_um,164428
 icd_top,bench_latency_cycles,60
 icd_top,bench_window_steps,12
 icd_top,bench_wordline_cycles,8196
