@@ -29,10 +29,14 @@ check-scan-top:
 	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/scan_top --clock clk_core --clock clk_cfg
 
 # Reset from all-X
-# The tile's reset is held for four cycles and registered at the pin. The top's resets are
-# held for the two cycles that the interface asks after power-up. Each output is watched
-# from the edge at which its domain leaves reset, which is the eighth clk_core edge after
-# rst_core_n is sampled high and the second clk_cfg edge after rst_cfg_n is.
+# The tile's reset is held for four cycles and registered at the pin. At the top, rst_cfg_n
+# is held for the two clk_cfg cycles that the interface asks after power-up, and rst_core_n
+# for eight clk_core cycles, so that it is still low when rst_cfg_n has been sampled at two
+# clk_cfg edges, as the interface asks too. With rst_core_n held for two cycles, the grade
+# 1000 netlist left reset before the register domain's request flop was reset and took its
+# unknown power-up value as a request. Each output is watched from the edge at which its
+# domain leaves reset, which is the eighth clk_core edge after rst_core_n is sampled high
+# and the second clk_cfg edge after rst_cfg_n is.
 check-reset-tile:
 	python3 checks/reset_unknown.py --netlist $(CHECK_TILE)/synth.v --top icd_tile \
 	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/reset_tile \
@@ -42,7 +46,7 @@ check-reset-top:
 	python3 checks/reset_unknown.py --netlist $(CHECK_TOP)/synth.v --netlist $(CHECK_TILE)/synth.v --top icd_top \
 	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/reset_top \
 	  --clock clk_core:$(CLK_CORE_PERIOD_NS) --clock clk_cfg:4.0 \
-	  --reset rst_core_n:0:clk_core:2:8 --reset rst_cfg_n:0:clk_cfg:2:2 \
+	  --reset rst_core_n:0:clk_core:8:8 --reset rst_cfg_n:0:clk_cfg:2:2 \
 	  --watch sr_ready:clk_core:rst_core_n --watch llr_valid:clk_core:rst_core_n --watch cfg_ack:clk_cfg:rst_cfg_n \
 	  --hold llr_ready=1
 

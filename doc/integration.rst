@@ -111,7 +111,12 @@ Reset sequencing
 rst_core_n and rst_cfg_n are active low and asynchronous at the pins, and each
 is synchronised in its own domain. Every flop resets synchronously, so a reset
 takes effect only while its clock runs. At power-up, assert both resets for at
-least two cycles of their own clock with the clocks running. Edge numbers
+least two cycles of their own clock with the clocks running, and release
+rst_core_n only once rst_cfg_n has been sampled low at two clk_cfg edges. The
+core domain otherwise leaves reset while the register domain's request flag
+still holds its power-up value, and it can take that value for a register
+write. The speed grade 1000 netlist showed this in the reset check, where the
+core domain leaves reset 1.1 ns sooner than at 900 MHz. Edge numbers
 below count the clock edges of the domain after its reset pin is first
 sampled high.
 

@@ -181,7 +181,11 @@ completion flag has been low for four clk_cfg cycles, so cfg_ack rises at the
 earliest at the ninth clk_cfg edge after the register domain leaves reset.
 
 After power-up both resets must be asserted for at least two cycles of their
-own clock while the clock runs.
+own clock while the clock runs, and rst_core_n must stay low until rst_cfg_n
+has been sampled low at two clk_cfg edges. The register domain's request flag
+has no defined value until its domain has been in reset, and the core domain
+takes a high flag as a register access. If the core domain leaves reset first,
+a register can be written with an unknown address and value.
 
 In functional mode clk_core runs at 900 MHz, clk_cfg at 250 MHz and scan_en is
 0. In shift mode both clocks run at 100 MHz and scan_en is 1.
