@@ -58,17 +58,14 @@ set recover_power_percent 100
 # One RVT buffer (about 20 ps at SS) in front of the clock gates of the LLR port register
 # gives llr_ready, whose 550 ps budget does not shrink with the period, more time to
 # reach the gates across the east strip. The port register itself must stay within
-# 50 ps of the mean clock arrival, which two buffers broke. Two buffers in front of the
-# level-table registers give the table-write enable, which is broadcast from the south
-# strip up the west strip, the same; these drive only tile pins, with over 150 ps to
-# spare there.
+# 50 ps of the mean clock arrival, which two buffers broke, and the level-table
+# registers take none, since two buffers there spread clk_core over 190 ps.
 # Every path into the top's own registers also asks 6 ps more hold of repair, since the
 # scan paths between registers far apart in the tree lost up to 10 ps from global to
 # detailed routing.
 if {$design eq "icd_top"} {
   set clock_delays {
     u_collect.llr_data* {BUFx4_ASAP7_75t_R}
-    u_distribute.lt_* {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
   }
   set register_hold_uncertainty 14
 }
