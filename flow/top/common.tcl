@@ -83,6 +83,36 @@ proc gated_registers {inst} {
   return $names
 }
 
+# Whether a clock net lies behind a clock gate, through the tree's buffers. Such a
+# register is delayed with its gate, not by a chain of its own.
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return 0
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
 proc delay_clocks {delays file} {
   set fp [open $file w]
   set count 0
@@ -103,16 +133,8 @@ proc delay_clocks {delays file} {
       } elseif {![string match $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
         continue
       }
-      set clock [$inst findITerm CLK]
-      set net [$clock getNet]
-      if {$net eq "NULL"} continue
-      set gated 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-          set gated 1
-        }
-      }
-      if {$gated} continue
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq "NULL" || ([string match $pattern [$inst getName]] && [behind_gate $net])} continue
       dict lappend sinks [$net getName] [$inst getName]
     }
 
