@@ -8,7 +8,9 @@ pin counts against the floorplan, timing across boundaries and corners, clocks
 and power). Only faults that could be shown with a failing case were kept.
 Findings DR-1 to DR-11 come from that review and R2-1 to R2-3 from a second
 pass over the fixed plan. The plan was then fixed, and the Chiffchaff-ICD
-specification states the result.
+specification states the result. The plan of speed grade 1000 (section "Speed
+grade 1000" of the specification) was reviewed the same way, and its findings
+are SG-1 to SG-3.
 
 Each row names the test or run that covers it. The bench runs belong to the
 top-level testbench (``icd_top_tb``) or to the tile testbench
@@ -178,3 +180,47 @@ of W", and the tile's sign-off run as "Tile sign-off".
      - Tile bench on tile_stream and tile_typical with random advance gaps
        (LLRs and the number of llr_valid cycles checked exactly). ``stalls``
        (two seeds).
+   * - SG-1
+     - Layout repair aims setup at +35 ps, and the stage after routing raises
+       every path under its floor at SS with faster twins and no hold check.
+       At 1.0 GHz hundreds of loop endpoints pass that step, and an LVT state
+       flop launches 7 ps earlier at FF, which takes the tile's worst hold
+       from +13.3 ps to about +6 ps with nothing after it to repair.
+     - high
+     - The Vt choice for setup is made in the layout stages, before the clock
+       tree's hold repair, and every setup repair aims at the recovery
+       stage's floor (35 ps). Flops stay RVT. The faster-Vt step after
+       routing returns every moved cell whose paths fall under the level's
+       hold floor at FF.
+     - Run S10: ``reports/swap_cells.rpt`` of each level (cells moved by the
+       step after routing, cells returned for hold, hold at FF after it) and
+       the correlation tables of ``make check-correlation GRADE=1000`` (setup
+       at SS and hold at FF, five worst endpoints each way).
+   * - SG-2
+     - An LVT tile tree under the top's RVT tree, balanced at SS, clocks the
+       tiles' registers about 7 ps later at FF than the top's, since RVT and
+       LVT buffers scale differently from FF to SS. All 1,264 paths from the
+       top into the tiles lose that much hold, beyond the top's allowances
+       (14 ps into the tiles, 8 ps more at the core scan inputs) that were
+       derived from release 1.1's RVT trees.
+     - high
+     - Both trees stay RVT in both grades, and RVT stays the first Vt named
+       to synthesis, which gives the flops and clock buffers. The allowances
+       are derived again from the grade's flat hold at FF.
+     - The clock-network line of ``make check-vt-tile check-vt-top
+       GRADE=1000`` (every cell on a clock net RVT), and the flat check's hold
+       at FF into the tiles by input group, in run S10.
+   * - SG-3
+     - The plan let an RTL restructure of the loop land in both grades and
+       sign the 900 MHz grade off again, so release 1.1 would no longer
+       rebuild from later commits. The restructure tried at the trial
+       synthesis added about 5,000 cells and missed by 74 to 219 ps, while the
+       frozen tile outline leaves about 144 um2.
+     - high
+     - The grade keeps the released RTL and closes with cells alone. An RTL
+       change that a level would need is an architecture change for a later
+       release of both grades, with its own review.
+     - The grade's design files name the released RTL files (``signoff run
+       --only design``, in CI). ``make signoff`` at the grade's release
+       commit (run S11) rebuilt release 1.1's final DEF at each level and
+       passed the record check.

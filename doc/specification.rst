@@ -624,3 +624,114 @@ The RTL is frozen at commit bbea2ab, with the outlines fixed: the tile at
 89.154 x 89.100 um and the top at 418.716 x 413.640 um. Both levels passed
 sign-off on this RTL (runs S2 and S4 in runs/README.rst). A later RTL change needs
 a reason from a report, the review table or a failing test, named in its commit.
+
+Speed grade 1000
+----------------
+
+The block also comes in a faster speed grade, with clk_core at 1.0 GHz
+(1.000 ns) at SS, 0.63 V, 100 C. It is built from the same RTL and passes
+the same benches with the same latency (60 cycles at W = 12), and it keeps the
+released macro's outlines, pins, pin layers and pin order at both levels, so
+it drops into the 900 MHz macro's slot. The uncertainties, derates, hold
+corner, scan shift at 100 MHz, clk_cfg at 250 MHz and the budgets of the
+macro's ports in absolute time (soft reads 440 ps, LLRs 550 ps, register port
+1.5 ns) are unchanged, since the read buffer's and the decoder's own delays do
+not shrink with the clock. The 900 MHz grade stays as released.
+
+==============================  ==========================  ================================
+Item                            900 MHz (release 1.1)       Speed grade 1000
+==============================  ==========================  ================================
+Levels                          ``icd_tile``, ``icd_top``   ``icd_tile_g1000``, ``icd_top_g1000``
+Build                           ``make signoff``            ``make signoff GRADE=1000``
+clk_core period                 1.111 ns                    1.000 ns
+Crossing and reset bound        1.111 ns                    1.000 ns
+Tile port budgets (60 %)        667 ps                      600 ps
+Top core scan ports (40 %)      445 ps                      400 ps
+Wordline time (8,196 cycles)    9.11 us                     8.20 us (at most 8.27 us)
+Energy per wordline             --                          at most 1.552 uJ
+Block leakage at TT             at most 80 uW               at most 180 uW
+==============================  ==========================  ================================
+
+The constraints take the period from ``CLK_CORE_PERIOD`` (ps) and derive the
+tile budgets and the top's scan and crossing bounds from it. The grade's
+layout settings (``flow/grade_1000.tcl``) are read after each level's own and
+set the period, the Vt lists, the margins and the few steps that only the
+grade takes. No stage script is copied.
+
+The energy of a wordline is the power at TT on the workload, the tiles
+included, times the wordline time. With 8,196 cycles of 1 ns it caps the
+block's power at 189.4 mW, where the 900 MHz grade's 166.5 mW scaled to the
+faster clock would already be 185 mW.
+
+Pins
+~~~~
+
+The pin placer follows the netlist, so it would place the grade's pins
+elsewhere. Each level of the grade places its signal pins exactly where
+release 1.1's final layout has them, from ``flow/tile/released_pins.tcl`` and
+``flow/top/released_pins.tcl``, which ``flow/pin_record.py`` wrote from those
+layouts. The own check ``make check-lef`` holds every abstract, in both
+grades, to the record of release 1.1's (outline, pin names, directions,
+layers, pin shapes and order along each edge). The tile's abstract also joins
+the tile's own wires in its 1 um edge band to their pins, and these follow
+the grade's routing, so the check only lists them.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Flops, clock gates and every clock buffer stay RVT at both levels, as in the
+900 MHz grade. An LVT tree in the tile under the top's RVT tree would scale
+differently from SS to FF, and the tiles' registers would be clocked about
+7 ps later at FF against the top's, which costs hold on every path into the
+tiles. RVT therefore stays the first Vt named to synthesis. Data cells take
+LVT first. SLVT is held back and is used only by threshold swaps where LVT
+has not reached the margin.
+
+The Vt choice for setup is made in the layout stages, before the clock tree's
+hold repair. Every setup repair, from placement on, aims at the recovery
+stage's floor of 35 ps, and sign-off asks +25 ps. The stage after routing
+still moves a cell to a faster Vt where the extracted wires leave a path under
+the floor, but it returns every such cell whose paths then fall under the
+level's hold floor at FF (16 ps in the tile, 12 ps at the top), because a
+faster cell also shortens the hold paths through it. The recovery stage then
+returns to RVT, or from SLVT to LVT, every cell whose paths keep both floors.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+Two groups of the top's registers are clocked later than the tree would clock
+them, by RVT buffers in front of their clock pins:
+
+=====================================  ==========  =================================================
+Registers                              Buffers     Reason
+=====================================  ==========  =================================================
+Clock gates of the LLR port register   1 BUFx4     llr_ready keeps 550 ps of its period and must
+                                                   reach the gates along the east strip
+Level-table registers (``lt_*``)       2 BUFx4     the table-write enable comes from the south
+                                                   strip and climbs the whole west strip
+=====================================  ==========  =================================================
+
+The LLR port register drives the llr_data ports, so sign-off holds it within
+50 ps (5 % of the period) of the mean clock arrival, which two buffers broke.
+The level-table registers drive only tile pins, which keep over 150 ps of
+setup. The tile's leaf clusters hold up to 60 registers within 80 um and the
+top's up to 24 within 60 um, against 40 within 60 um and the tree's own
+choice in the 900 MHz grade. This saves about 0.4 mW in each tile.
+
+Every port budget counts from the register nearest the mean clock arrival. In
+a layout session with the slow and the fast corner loaded, the constraints
+choose one register for both, which at the top lay up to 60 ps from the one
+that sign-off chooses at SS, since sign-off times one corner a session. The
+grade's stages read the constraints again once the wires have parasitics and
+count every budget's maximum from the slow corner's register and every
+minimum from the fast corner's.
+
+Hold allowances
+~~~~~~~~~~~~~~~
+
+Repair gives paths into the tiles 14 ps of hold uncertainty and the core scan
+inputs 8 ps more, as in the 900 MHz grade, and in this grade every path into
+the top's own registers 14 ps as well. Scan paths between registers far apart
+in the top's tree lost up to 10 ps of hold between global and detailed
+routing in the first trials. The allowances were derived again from this
+grade's flat hold at FF (run record "Speed grade 1000").

@@ -71,6 +71,33 @@ S8     top                                                 cts        +37.4    0
 S8     top                                                 route      +27.0    0        +13.5   14 edges  0      131,073
 S8     top                                                 swap       +50.1    0        +12.5   --        --     131,073
 S8     top                                                 final      +50.1    0        +12.5   --        --     131,073
+G1     tile      grade 1000, first build at 3da92dd        place      +76.3    0        ideal   --        --     4,744
+G1     tile                                                cts        +57.3    0        +16.0   --        --     4,821
+G1     tile                                                route      +51.7    0        +14.3   --        0      4,818
+G1     tile                                                final      +33.8    0        +14.1   --        --     4,818
+G1     top       grade 1000, first build at 3da92dd        cts        +1.5     0        +14.0   --        --     130,886
+G1     top                                                 route      -7.2     -28.5    +4.1    --        0      131,042
+G1     top                                                 final      +0.7     0        +3.0    --        --     131,042
+G8     tile      grade 1000 at 693b716                     place      +75.3    0        ideal   --        --     4,744
+G8     tile                                                cts        +55.4    0        +16.0   --        --     4,809
+G8     tile                                                route      +47.4    0        +15.9   --        0      4,811
+G8     tile                                                final      +33.6    0        +13.7   --        --     4,811
+G8     top       grade 1000 at 693b716                     place      +105.1   0        ideal   --        --     130,624
+G8     top                                                 cts        +27.5    0        +14.0   --        --     130,893
+G8     top                                                 route      +34.5    0        +9.1    --        0      131,161
+G8     top                                                 final      +34.7    0        +15.4   --        --     131,161
+G9     tile      grade 1000 at 17278fb                     place      +75.3    0        ideal   --        --     4,744
+G9     tile                                                cts        +50.2    0        +16.0   --        --     4,799
+G9     tile                                                route      +49.1    0        +15.9   --        0      4,800
+G9     tile                                                final      +33.9    0        +14.4   --        --     4,800
+G9     top       grade 1000 at 17278fb                     place      +103.4   0        ideal   --        --     130,702
+G9     top                                                 cts        +35.5    0        +14.0   --        --     130,916
+G9     top                                                 route      +0.5     0        +11.9   4 edges   0      131,073
+G9     top                                                 final      +35.0    0        +15.2   --        --     131,073
+G10    top       grade 1000 at 7324578                     place      +103.4   0        ideal   12 edges  --     130,702
+G10    top                                                 cts        +35.2    0        +13.9   --        --     130,905
+G10    top                                                 route      -6.2     -10.8    +5.1    13 edges  0      131,227
+G10    top                                                 final      +33.6    0        +15.8   --        --     131,227
 =====  ========  ========================================  =========  =======  =======  ======  ========  =====  ============
 
 The overflow column is 0 where global routing finished without being allowed
@@ -143,6 +170,18 @@ The overflow column of these rows counts the gcell edges over their adjusted
 capacity in the router's log (GRT-9010 in place.log and route.log, the last
 global route of the stage). The log adds that every such edge still has free
 tracks. The tile's logs give no such line, so its rows show "--".
+
+Speed grade 1000 trials and builds
+----------------------------------
+
+The G rows are trials of runs/10-grade-1000.rst built in the main build folder at
+eight threads and read from each build's stage reports. The other trials, G2 to
+G7, ran in scratch clones at four threads, and the record gives their final
+figures. The grade's placement stage repairs setup, so its row is read after that
+repair. G10's tile is G9's layout, rebuilt with the same final DEF. The overflow
+of G10 counts GRT-9010 in place.log and route.log. For G9 it counts the entries of
+route's congestion report, since the log was overwritten. G1's place row and its
+top's overflow were not kept.
 
 Sign-off runs
 -------------

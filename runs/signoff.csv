@@ -40,3 +40,22 @@ icd_top,setup_slack_ns,0.050047
 icd_top,synth_cells,14609
 icd_top,timed_endpoints,19722
 icd_top,wire_length_um,383106
+icd_top_g1000,bench_latency_cycles,60
+icd_top_g1000,bench_window_steps,12
+icd_top_g1000,bench_wordline_cycles,8196
+icd_top_g1000,cell_area_um2,3595.6
+icd_top_g1000,core_area_um2,171404
+icd_top_g1000,die_area_um2,173198
+icd_top_g1000,excepted_endpoints,4632
+icd_top_g1000,exceptions,14
+icd_top_g1000,hold_slack_ns,0.012956
+icd_top_g1000,latency_margin,0
+icd_top_g1000,max_delays_ns,1
+icd_top_g1000,period_ns,1
+icd_top_g1000,power_mw,188.725
+icd_top_g1000,setup_slack_ns,0.034549
+icd_top_g1000,synth_cells,15151
+icd_top_g1000,timed_endpoints,19722
+icd_top_g1000,wire_length_um,383648
+icd_top_g1000,wordline_energy_uj,1.54679
+icd_top_g1000,wordline_time_us,8.196
