@@ -699,24 +699,22 @@ returns to RVT, or from SLVT to LVT, every cell whose paths keep both floors.
 Top clock tree
 ~~~~~~~~~~~~~~
 
-Two groups of the top's registers are clocked later than the tree would clock
-them, by RVT buffers in front of their clock pins:
-
-=====================================  ==========  =================================================
-Registers                              Buffers     Reason
-=====================================  ==========  =================================================
-Clock gates of the LLR port register   1 BUFx4     llr_ready keeps 550 ps of its period and must
-                                                   reach the gates along the east strip
-Level-table registers (``lt_*``)       2 BUFx4     the table-write enable comes from the south
-                                                   strip and climbs the whole west strip
-=====================================  ==========  =================================================
+The clock gates of the LLR port register are clocked later than the tree
+would clock them, by one RVT buffer (BUFx4, about 20 ps at SS) in front of
+their clock pins. llr_ready keeps 550 ps of the period and must reach the gates
+along the east strip, and the gates sit early in the tree, where they take
+the clock before the registers behind them. A register behind a gate is
+delayed with its gate only.
 
 The LLR port register drives the llr_data ports, so sign-off holds it within
 50 ps (5 % of the period) of the mean clock arrival, which two buffers broke.
-The level-table registers drive only tile pins, which keep over 150 ps of
-setup. The tile's leaf clusters hold up to 60 registers within 80 um and the
+The same delay in front of the level-table registers would give the
+table-write enable, which climbs the west strip from the south strip, more
+time too, but it spread clk_core over 190 ps across the hierarchy, against a
+limit of 100 ps. The tile's leaf clusters hold up to 60 registers within 80 um and the
 top's up to 24 within 60 um, against 40 within 60 um and the tree's own
-choice in the 900 MHz grade. This saves about 0.4 mW in each tile.
+choice in the 900 MHz grade. In the tile this took the clock tree from 1.93 mW
+to about 1.56 mW on the workload.
 
 Every port budget counts from the register nearest the mean clock arrival. In
 a layout session with the slow and the fast corner loaded, the constraints
@@ -733,5 +731,13 @@ Repair gives paths into the tiles 14 ps of hold uncertainty and the core scan
 inputs 8 ps more, as in the 900 MHz grade, and in this grade every path into
 the top's own registers 14 ps as well. Scan paths between registers far apart
 in the top's tree lost up to 10 ps of hold between global and detailed
-routing in the first trials. The allowances were derived again from this
-grade's flat hold at FF (run record "Speed grade 1000").
+routing in the first trials.
+
+The allowances into the tiles cover the difference between the top's reading
+of a path, through the tile's timing view, and the flat reading through the
+tile's netlist. In this grade the flat check reads hold at FF into the tiles
+within 0.3 ps of the top's own reading at the tile pins (core inputs +35.1 ps
+against +34.8 ps, scan inputs +26.3 ps against +26.4 ps, trial G11), so that
+difference needs none of them. They stay at the released values, which leave
+every path into the tiles 16 ps or more above the 10 ps floor. Lowering them
+would save hold cells at the top and was not tried.
