@@ -234,6 +234,59 @@ The soft-read budget leaves 1,111 - 440 - 30 = 641 ps inside the macro to the
 sr port register, and the LLR budget leaves 1,111 - 550 - 30 = 531 ps from the
 collection register to the pins, after the setup uncertainty of 30 ps.
 
+Speed grade 1000
+----------------
+
+The macro also comes in speed grade 1000, with clk_core at 1.0 GHz. It has the
+same outline, pins, pin layers, supply pins and ports, so it takes the 900 MHz
+macro's slot, and everything in these notes holds for it except what follows.
+``make signoff GRADE=1000`` builds and signs it off, and ``make handoff
+GRADE=1000`` and ``make release GRADE=1000`` write its views to
+``build/handoff_g1000/``, with the same file names and a manifest that names the
+grade and its levels (``icd_top_g1000``, ``icd_tile_g1000``).
+
+The port budgets are the same in absolute time, so the macro keeps less of
+each cycle:
+
+=====================================  ===========  ============  ===============================
+Ports                                  Budget       Period        Left inside the macro
+=====================================  ===========  ============  ===============================
+sr_valid, sr_data, sr_ready            440 ps       1,000 ps      530 ps to the sr port register
+llr_valid, llr_data, llr_ready         550 ps       1,000 ps      420 ps from the LLR registers
+cfg_*                                  1.5 ns       4.0 ns        as at 900 MHz
+scan_en, core scan_in and scan_out     40 %         1,000 ps      400 ps outside
+rst_core_n, rst_cfg_n, crossings       1,000 ps     --            bound on the path length
+=====================================  ===========  ============  ===============================
+
+The insertion delays of the grade, from its flat timing (trial G11, the
+grade's candidate build), with the same derates and in both modes:
+
+=========  ======  =========  ==============  ==============  ===========  =========
+Clock      Corner  Registers  Earliest (ps)   Latest (ps)     Window (ps)  Skew (ps)
+=========  ======  =========  ==============  ==============  ===========  =========
+clk_core   SS      65,075     497.4           668.8           171.4        87.0
+clk_core   TT      65,075     362.1           480.4           118.3        --
+clk_core   FF      65,075     281.9           372.4           90.5         --
+clk_cfg    SS      57         82.4            105.8           23.4         4.1
+clk_cfg    TT      57         57.8            74.0            16.3         --
+clk_cfg    FF      57         43.8            56.1            12.2         --
+=========  ======  =========  ==============  ==============  ===========  =========
+
+At SS the tiles' registers spread over 68.2 ps and the top's over 87.0 ps, and
+the tiles' mean late arrival is 4.6 ps before the top's. The clock gates of the
+LLR port register take one more buffer in front of their clock pins (the
+specification, section "Speed grade 1000"), so the LLR outputs are launched up
+to about 20 ps later than the tree alone would launch them. The macro meets the
+LLR budget with that delay.
+
+The written SDC files of the grade set clk_core's period to 1,000 ps and name
+each budget's reference register as the grade's layout has it. The Liberty
+views' clock-tree paths carry the grade's windows above, as the 900 MHz views
+carry theirs. Power at TT on the workload is 188.7 mW for the whole macro
+(166.5 mW at 900 MHz), and the leakage at TT 108.7 uW (69.6 uW at 900 MHz;
+Chiffchaff-ICD threshold-voltage mix and leakage, section "Speed grade 1000").
+One wordline of 8,196 cycles then takes 1.547 uJ.
+
 What the chip must hold
 -----------------------
 

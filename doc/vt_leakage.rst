@@ -84,3 +84,41 @@ icd_top    +50.0                 +12.5
 Setup and hold are the sign-off figures of run S8 at each level, after the
 recovery stage. At the top they time the tiles by their Liberty views. The
 flat timing of the whole block is in the release record.
+
+Speed grade 1000
+----------------
+
+The 1.0 GHz grade takes data cells in LVT first and in SLVT only by threshold
+swaps where LVT did not reach the margin. Flops, clock gates and clock buffers
+stay RVT at both levels, and the Vt-mix check fails on any clock-network cell
+that is not. The recovery stage returns cells to RVT, and SLVT cells to LVT,
+where their paths keep 35 ps of setup at SS and the level's hold floor at FF.
+The figures come from trial G11, the grade's candidate build (the record
+"S10: speed grade 1000"), beside the 900 MHz grade's from S8.
+
+==============================  ========  =======  ========  =======  ======  =======  ============
+Level                           RVT       Share    LVT       Share    SLVT    Share    RVT, 900 MHz
+==============================  ========  =======  ========  =======  ======  =======  ============
+icd_tile (each copy)            28,668    89.96 %  3,201     10.04 %  0       0 %      97.72 %
+icd_top, own cells              25,134    98.98 %  126       0.50 %   134     0.53 %   99.36 %
+Whole block (16 tiles and top)  483,822   90.38 %  51,342    9.59 %   134     0.03 %   97.79 %
+==============================  ========  =======  ========  =======  ======  =======  ============
+
+Every one of the 4,670 clock-network cells of the tile and the 4,768 of the
+top is RVT. Ahead of the recovery stage the tile held 12,876 LVT cells and
+returned 9,675 of them to RVT (``reports/swap_cells.rpt``). The SLVT cells are
+all the top's, taken by the threshold swaps that ran once LVT had not reached
+the margin, mostly buffers of the long wires and cells of the multipliers and
+the LLR collection.
+
+==============================  ===========  ===========  ============  ===========  ============
+Level                           RVT (uW)     LVT (uW)     SLVT (uW)     Total (uW)   900 MHz (uW)
+==============================  ===========  ===========  ============  ===========  ============
+icd_tile (each copy)            3.290        3.116        0             6.406        4.106
+icd_top, own cells              3.252        0.200        2.639         6.243        3.911
+Whole block                     --           --           --            108.739      69.607
+==============================  ===========  ===========  ============  ===========  ============
+
+The leakage check (``make check-leakage GRADE=1000``) fails the grade above
+180 uW for the block. The top's 134 SLVT cells, half a percent of its cells,
+take 42 % of its own leakage.

@@ -98,6 +98,10 @@ G10    top       grade 1000 at 7324578                     place      +103.4   0
 G10    top                                                 cts        +35.2    0        +13.9   --        --     130,905
 G10    top                                                 route      -6.2     -10.8    +5.1    13 edges  0      131,227
 G10    top                                                 final      +33.6    0        +15.8   --        --     131,227
+G11    top       grade 1000 at a02130e                     place      +103.4   0        ideal   12 edges  --     130,702
+G11    top                                                 cts        +44.9    0        +13.9   --        --     130,913
+G11    top                                                 route      +37.9    0        +10.2   13 edges  0      131,140
+G11    top                                                 final      +34.6    0        +13.0   --        --     131,140
 =====  ========  ========================================  =========  =======  =======  ======  ========  =====  ============
 
 The overflow column is 0 where global routing finished without being allowed
@@ -186,50 +190,69 @@ top's overflow were not kept.
 Sign-off runs
 -------------
 
-=====  ========  =======  ===========================================  ==================================================
-Run    Level     Commit   Command                                      Result
-=====  ========  =======  ===========================================  ==================================================
-S1     tile      f4dae1e  ``signoff run signoff/icd_tile.toml``        PASS, setup +53 ps, hold +10 ps
-S2     tile      bbea2ab  ``signoff run signoff/icd_tile.toml -r``     PASS, same figures as S1 (runs/signoff.csv)
-S3     top       314ce35  ``signoff run signoff/icd_top.toml``         FAIL: gatesim, structure, crossings, drc (28 V6),
-                                                                       levels, record; slack +43.8 / +11.9 ps passes
-S3a    top       bbea2ab  ``--only structure,crossings,gatesim``       PASS on the S3 layout (3 of 3 groups)
-S4     top       bdab167  ``signoff run signoff/icd_top.toml -r``      PASS, setup +41.2 ps, hold +11.9 ps, DRC clean
-C1     both      7854f00  ``make signoff`` (clean build)               tile PASS; top FAIL on record only (cell area
-                                                                       +3.4 %, synthesized cells -2.3 % against S4)
-C1r    both      7854f00  ``signoff run signoff/NAME.toml -r``         PASS at both levels on C1's build; runs/signoff.csv
-S5     both      0b04d2f  ``make signoff`` (clean build)               PASS at both levels, every own check passes
-                                                                       (runs/05-closure.rst)
-M1-4   both      0b04d2f  ``--only mutants``, two draws each           tile 30/30 twice; top 27/30 and 28/30
-                                                                       (runs/06-mutants.rst)
-D1-4   both      7854f00  ``--only drc``, seeds 2 and 3                no judged marker (runs/07-drc-windows.rst)
-R0     both      0b04d2f  ``signoff run --release`` on S5's build      PASS at both levels
-CI     --        1836116  ``.ci/run``, fresh clone, empty HOME         pass in 21.4 min on a loaded machine
-S6     both      1836116  ``make signoff`` (clean build)               PASS at both levels, every own check; S5's layouts
-R1     both      1836116  ``make release`` on S6's build               release 1.0 (runs/08-release.rst)
-A1     both      77fe82a  aim off (scratch), ``--only slack,...``      pass; top hold +2.9 ps (runs/05-closure.rst)
-V1-5   both      --       ``--only slack,clocks,electrical,size,``     trial figures in runs/09-release-1.1.rst
-                           ``power,goals`` on each trial build
-S7     both      9050e1f  ``make signoff`` (clean build)               tile PASS; top FAIL on record only (release
-                                                                       1.0's figures recorded)
-S7r    tile      9050e1f  ``signoff run signoff/icd_tile.toml -r``     PASS; the top's record run was cut off by a
-                                                                       machine stop, which also lost S7's build
-CI     --        9050e1f  ``make ci``                                  FAIL: the tile's floorplan check took a clock
-                                                                       inverter on a scan chain for a break
-S8     both      d8cc5ad  ``make signoff`` (clean build)               tile PASS; top FAIL on record only, as S7
-S8r    both      d8cc5ad  ``signoff run signoff/NAME.toml -r``         PASS at both levels on S8's build;
-                                                                       runs/signoff.csv
-S8c    both      d8cc5ad  ``make top-sdc own-checks handoff``          every own check passes, check-handoff-sdc too
+======  ========  =======  ===========================================  ==================================================
+Run     Level     Commit   Command                                      Result
+======  ========  =======  ===========================================  ==================================================
+S1      tile      f4dae1e  ``signoff run signoff/icd_tile.toml``        PASS, setup +53 ps, hold +10 ps
+S2      tile      bbea2ab  ``signoff run signoff/icd_tile.toml -r``     PASS, same figures as S1 (runs/signoff.csv)
+S3      top       314ce35  ``signoff run signoff/icd_top.toml``         FAIL: gatesim, structure, crossings, drc (28 V6),
+                                                                        levels, record; slack +43.8 / +11.9 ps passes
+S3a     top       bbea2ab  ``--only structure,crossings,gatesim``       PASS on the S3 layout (3 of 3 groups)
+S4      top       bdab167  ``signoff run signoff/icd_top.toml -r``      PASS, setup +41.2 ps, hold +11.9 ps, DRC clean
+C1      both      7854f00  ``make signoff`` (clean build)               tile PASS; top FAIL on record only (cell area
+                                                                        +3.4 %, synthesized cells -2.3 % against S4)
+C1r     both      7854f00  ``signoff run signoff/NAME.toml -r``         PASS at both levels on C1's build; runs/signoff.csv
+S5      both      0b04d2f  ``make signoff`` (clean build)               PASS at both levels, every own check passes
+                                                                        (runs/05-closure.rst)
+M1-4    both      0b04d2f  ``--only mutants``, two draws each           tile 30/30 twice; top 27/30 and 28/30
+                                                                        (runs/06-mutants.rst)
+D1-4    both      7854f00  ``--only drc``, seeds 2 and 3                no judged marker (runs/07-drc-windows.rst)
+R0      both      0b04d2f  ``signoff run --release`` on S5's build      PASS at both levels
+CI      --        1836116  ``.ci/run``, fresh clone, empty HOME         pass in 21.4 min on a loaded machine
+S6      both      1836116  ``make signoff`` (clean build)               PASS at both levels, every own check; S5's layouts
+R1      both      1836116  ``make release`` on S6's build               release 1.0 (runs/08-release.rst)
+A1      both      77fe82a  aim off (scratch), ``--only slack,...``      pass; top hold +2.9 ps (runs/05-closure.rst)
+V1-5    both      --       ``--only slack,clocks,electrical,size,``     trial figures in runs/09-release-1.1.rst
+                            ``power,goals`` on each trial build
+S7      both      9050e1f  ``make signoff`` (clean build)               tile PASS; top FAIL on record only (release
+                                                                        1.0's figures recorded)
+S7r     tile      9050e1f  ``signoff run signoff/icd_tile.toml -r``     PASS; the top's record run was cut off by a
+                                                                        machine stop, which also lost S7's build
+CI      --        9050e1f  ``make ci``                                  FAIL: the tile's floorplan check took a clock
+                                                                        inverter on a scan chain for a break
+S8      both      d8cc5ad  ``make signoff`` (clean build)               tile PASS; top FAIL on record only, as S7
+S8r     both      d8cc5ad  ``signoff run signoff/NAME.toml -r``         PASS at both levels on S8's build;
+                                                                        runs/signoff.csv
+S8c     both      d8cc5ad  ``make top-sdc own-checks handoff``          every own check passes, check-handoff-sdc too
+                            ``check-handoff-sdc``
+CI      --        d8cc5ad  ``.ci/run``, fresh clone, empty HOME         pass in 13.2 min, beside S8 (load about 15)
+S9      both      89c688a  ``make signoff`` (clean build)               PASS at both levels with the record, every own
+                                                                        check; S8's layouts (same final DEFs)
+R2      both      89c688a  ``make release`` on S9's build               release 1.1: PASS at both levels
+                                                                        (runs/09-release-1.1.rst)
+CI      --        89c688a  ``.ci/run``, fresh clone, empty HOME         pass in 15.0 min, beside S9
+M5-6    both      89c688a  ``--only mutants --seed 2`` on S9's build    tile 30/30, top 28/30 (runs/09-release-1.1.rst)
+D5-8    both      89c688a  ``--only drc``, seeds 2 and 3, S9's build    no judged marker (runs/09-release-1.1.rst)
+G1t     top       3da92dd  ``--only timing`` on G1's top                slack passes: setup +25.8 ps, hold +2.9 ps at FF
+G8      both      693b716  ``signoff run`` on each level                tile PASS (-r); top FAIL on clocks (port skew
+                                                                        119 ps) and record
+G9r     tile      17278fb  ``signoff run signoff/icd_tile_g1000.toml    PASS, setup +34.0 ps, hold +14.4 ps;
+                           -r``                                         runs/signoff.csv
+G10     top       7324578  ``signoff run ... -r`` (stopped)             clocks FAIL: port skew 61.7 ps (6 registers)
+G11r    top       a02130e  ``signoff run signoff/icd_top_g1000.toml     PASS, setup +34.5 ps, hold +13.0 ps,
+                           -r``                                         1.547 uJ a wordline; runs/signoff.csv
+G11c    both      a02130e  ``make GRADE=1000 top-sdc own-checks``,      every own check passes, check-handoff-sdc too
                            ``check-handoff-sdc``
-CI     --        d8cc5ad  ``.ci/run``, fresh clone, empty HOME         pass in 13.2 min, beside S8 (load about 15)
-S9     both      89c688a  ``make signoff`` (clean build)               PASS at both levels with the record, every own
-                                                                       check; S8's layouts (same final DEFs)
-R2     both      89c688a  ``make release`` on S9's build               release 1.1: PASS at both levels
-                                                                       (runs/09-release-1.1.rst)
-CI     --        89c688a  ``.ci/run``, fresh clone, empty HOME         pass in 15.0 min, beside S9
-M5-6   both      89c688a  ``--only mutants --seed 2`` on S9's build    tile 30/30, top 28/30 (runs/09-release-1.1.rst)
-D5-8   both      89c688a  ``--only drc``, seeds 2 and 3, S9's build    no judged marker (runs/09-release-1.1.rst)
-=====  ========  =======  ===========================================  ==================================================
+D9-10   tile      17278fb  ``--only drc``, seeds 2 and 3, G9's layout   no judged marker
+D11-12  top       a02130e  ``--only drc``, seeds 2 and 3, G11's         no judged marker (6,198 s and 6,264 s)
+                           layout
+S10     both      35b5c58  ``make signoff GRADE=1000`` (clean build)    PASS at both levels with the record, every own
+                                                                        check; G11's layouts (same final DEFs)
+S11     both      35b5c58  ``make signoff`` (clean build)               PASS at both levels with the record, every own
+                                                                        check; release 1.1's final DEFs
+R3      both      35b5c58  ``make release GRADE=1000`` on S10's build   release 1.2: PASS at both levels
+CI      --        35b5c58  ``.ci/run``, fresh clone, empty HOME         pass in 16.7 min (1,002 s), beside R3, D11-12
+======  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``
 at the commit named; S4's layout has the V6 cut spacing of the router raised to 45 nm.

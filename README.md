@@ -6,7 +6,9 @@ wordline, sixteen cells per cycle, and returns max-log a posteriori LLRs for
 the three bits of every cell. It is one hard macro on ASAP7 at 900 MHz: the top
 `icd_top` holds sixteen copies of one hardened tile `icd_tile` in a 4 x 4 array,
 and no SRAMs. Each tile runs an eight-state sliding-window max-log-MAP trellis
-along its own segment of the wordline, with a window of W = 12 steps.
+along its own segment of the wordline, with a window of W = 12 steps. A second
+speed grade of the same macro, speed grade 1000, runs clk_core at 1.0 GHz with
+the same RTL, outline and pins (`make signoff GRADE=1000`).
 
 ![The tile's routed layout](doc/images/icd_tile.png)
 
@@ -17,6 +19,60 @@ along its own segment of the wordline, with a window of W = 12 steps.
 *The routed top (418.716 x 413.640 um) with its sixteen tiles, drawn from the final layout of run S8.*
 
 ## Status
+
+### Speed grade 1000 (release 1.2)
+
+**Release 1.2 is commit `35b5c58`.** One `make signoff GRADE=1000` from a clean
+checkout at that commit (run S10) signed off `icd_tile_g1000` and `icd_top_g1000`,
+with the record, and passed every own check; `make release GRADE=1000` then
+passed `signoff run --release` at both levels on the same build (run R3). One `make signoff` at the same commit (run
+S11) rebuilt release 1.1's final DEF at each level and passed both levels with
+the record, so the 900 MHz grade stays as released. S10 rebuilt the layouts of
+the candidate trial G11 exactly (the same final DEF at each level), and the
+figures below come from G11, as runs/10-grade-1000.rst gives them.
+
+Closed:
+
+- **Both levels of the grade at 1.0 GHz**: setup +34.0 ps (tile) and +34.5 ps
+  (top) at SS, hold +14.4 and +13.0 ps at FF, against the goals of +25 and
+  +10 ps, with the released RTL, benches and outlines. No RTL changed.
+- **Vt**: data cells take LVT first, SLVT only by threshold swaps where LVT is not
+  enough (134 cells, all at the top). Flops, clock gates and every clock-network
+  cell stay RVT, which the Vt-mix check now checks. The step after routing that
+  moves cells to a faster Vt returns each moved cell whose paths fall under the
+  level's hold floor at FF.
+- **Drop-in**: each level places its pins where release 1.1 has them, and `make
+  check-lef` finds both abstracts equal to release 1.1's in outline, pin names,
+  directions, layers, shapes and edge order.
+- **Energy**: 1.547 uJ a wordline (188.7 mW on the workload times 8,196 cycles
+  of 1 ns), against 1.552 uJ, after the clock trees' leaf clusters were enlarged.
+- **Top closure**: one buffer in front of the LLR port register's clock gates
+  for llr_ready, port budgets counted from each corner's own reference register
+  as sign-off counts them, and 6 ps more hold of repair at the top's registers
+  (runs/10-grade-1000.rst).
+- The review findings SG-1 to SG-3 each have a test or run in
+  doc/design_review.rst.
+
+Open:
+
+- The reset check showed that, at power-up, the core domain can leave reset
+  while the register domain's request flag still holds its power-up value, and
+  write a register. The interface and the integration notes now ask that
+  rst_core_n stay low until rst_cfg_n has been sampled low twice. The hazard is
+  the 900 MHz grade's too; its own reset check had passed by the timing of its
+  edges.
+- The energy margin is 0.3 % (1.547 against 1.552 uJ).
+- The top's last global route leaves 13 edges over their adjusted capacity, at
+  the corner of the south and west strips; detailed routing routes them clean.
+- The grade's hold allowances (14 ps into the tiles, 8 ps more at the core scan
+  inputs) were derived again and found larger than the flat reading needs; they
+  were not lowered.
+- The grade's layout pictures: doc/images/icd_tile_g1000.png and
+  doc/images/icd_top_g1000.png (G11).
+- `.ci/run` passed in a fresh clone with an empty HOME at `35b5c58` in 16.7
+  minutes (1,002 s), beside the release run R3 and the DRC draws D11 and D12.
+
+### Release 1.1 (900 MHz)
 
 **Release 1.1 is commit `89c688a`.** One `make signoff` from a clean checkout at
 that commit (run S9) signed off both levels, with the record, and passed every own
@@ -81,6 +137,36 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
 
 ## Targets and results
 
+### Speed grade 1000
+
+| Target (speed grade 1000) | Limit | icd_tile_g1000 | icd_top_g1000 |
+|---|---|---|---|
+| Clock `clk_core` | 1.0 GHz (1.000 ns) at SS | met | met |
+| Setup at SS, hold at FF (goals) | at least +25 ps, +10 ps | +34.0 ps, +14.4 ps | +34.5 ps, +13.0 ps |
+| Wordline cycles, latency (`FIGURE`) | at most 8,270; 4W + 12 | -- | 8,196; 60 |
+| Wordline time (locked goal) | at most 8.27 us | -- | 8.196 us |
+| Energy per wordline (goal) | at most 1.552 uJ | -- | 1.547 uJ (188.7 mW) |
+| Block leakage at TT (own check) | at most 180 uW | 6.406 uW | 108.7 uW with the 16 tiles |
+| Vt mix: SLVT, RVT | at most 25 %, at least 35 % | 0 %, 89.96 % | 0.53 %, 98.98 % |
+| Clock-network cells RVT (own check) | every one | 4,670 of 4,670 | 4,768 of 4,768 |
+| Top's own placed cells (goal) | at most 26,000 | -- | 25,394 (23,689 at 900 MHz) |
+| Placed cells, cell area | beside 900 MHz | 31,869; 4,766.9 um2 | 25,394; 3,595.6 um2 |
+| Tile utilisation (floorplan check) | 62 % +- 2 | 63.5 % | -- |
+| Outline and pins against release 1.1 (own check) | equal | equal | equal |
+| Flat setup at SS / hold at FF (own check) | within 15 ps of the top alone / at least +10 ps | -- | +33.9 ps (top alone +34.5) / +13.0 ps |
+| clk_core skew across the hierarchy (own check) | at most 100 ps at SS | 68.2 ps inside the tiles | 87.0 ps in all |
+| Layout timing against sign-off (own check) | within 15 ps | 0.2 ps | 0.5 ps |
+| Hand-off SDC against sign-off (own check) | within 15 ps | -- | +34.6 against +34.5 ps |
+| Sum of the levels' IR drop (own check) | at most 3 % per rail | VDD 1.19 %, VSS 1.30 % | |
+| Scan shift, reset, abstract pins (own checks) | every chain, known, reachable | pass | pass |
+| DRC windows, seeds 2 and 3 | no judged marker | none (D9, D10) | none (D11, D12) |
+
+Figures from trial G11 (flow of commit `a02130e`, the same as at `35b5c58`), whose
+final DEFs S10 rebuilt. Leakage, skew and the flat figures come from the own
+checks on G11's build; the DRC draws D9 to D12 ran on G11's layouts.
+
+### 900 MHz (release 1.1)
+
 | Target (requirements, release 1.1) | Limit | icd_tile | icd_top |
 |---|---|---|---|
 | Clock `clk_core` | 900 MHz (1.111 ns) at SS | met: setup +49.8 ps, hold +13.3 ps | met: setup +50.0 ps, hold +12.5 ps |
@@ -141,9 +227,9 @@ arrivals at SS.
 | model/ | The bit-exact reference model and the generator of the test vectors |
 | tests/ | Test vectors (`tests/cases/`, generated or written by the project) and the Python tests |
 | constraints/ | SDC for each level and mode (`func`, `shift`) |
-| flow/ | The layout stages (floorplan, placement with scan, clock tree, routing, finish, views) and the settings of each level |
+| flow/ | The layout stages (floorplan, placement with scan, clock tree, routing, finish, views), the settings of each level and of speed grade 1000 (flow/grade_1000.tcl) |
 | tools/ | Everything that names the team's synthesis, place-and-route, simulation and equivalence tools, with their versions |
-| checks/ | The project's own checks: floorplan and scan targets, Vt mix, scan shift, reset, flat timing, leakage, IR sum |
+| checks/ | The project's own checks: floorplan and scan targets, Vt mix, scan shift, reset, flat timing, leakage, IR sum, abstracts against release 1.1's (with its record in checks/released/) |
 | signoff/ | Sign-off configuration of each level, the locked limits and the open items |
 | doc/ | Specification, interface, design review, integration notes, Vt mix and leakage |
 | runs/ | The table of runs and a record of each run that decided something |
@@ -168,6 +254,8 @@ built file and is never committed.
 | `make top-sdc` | The top's hand-off constraints of both modes, with each port budget's reference register written out (build/icd_top/sdc) |
 | `make check-handoff-sdc` | The top alone at SS under the hand-off constraints, against its sign-off setup (within 15 ps) |
 | `make ci` | What CI runs (see below) |
+| `make signoff GRADE=1000` | The same for speed grade 1000, into `build/icd_tile_g1000` and `build/icd_top_g1000` (`handoff`, `release`, `own-checks` and every level target take `GRADE=1000` too) |
+| `make check-lef` | Each level's abstract against release 1.1's outline and pins |
 
 Stages save a database each and are redone only when their inputs' content
 changes. The thread count is `THREADS` (8 by default), and a run repeats
@@ -181,7 +269,8 @@ uses. It runs the Python tests of the model and the checks, `signoff run
 --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through
 global placement with its placement gate and floorplan check, the tile's
 equivalence against the RTL, and `signoff run --early` on the tile's placement
-and on the top's synthesized netlist. The top's synthesis reads the tile's slow
+and on the top's synthesized netlist, and `signoff run --only lock,design` on
+both levels of speed grade 1000. The top's synthesis reads the tile's slow
 Liberty view, so CI also lays the tile out to its views.
 
 The top's function run takes most of the time, so `make ci` gives it one make job
