@@ -32,6 +32,13 @@ foreach kind {DFFHQx* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL* SDF* ICGx2* IC
   lappend barred ${kind}_ASAP7_75t_*
 }
 lappend barred DFFHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_L
+# A functional change that needs a flop with an asynchronous clear sets SYNTH_ASYNC_CLEAR=1,
+# which admits the kit's only such flop, DFFASRHQNx1, in RVT. It has no scan twin: the scan
+# step puts a multiplexer in front of its D.
+if {[info exists ::env(SYNTH_ASYNC_CLEAR)] && $::env(SYNTH_ASYNC_CLEAR)} {
+  set barred [lsearch -all -inline -not -exact $barred DFFASR*_ASAP7_75t_*]
+  lappend barred DFFASRHQNx1_ASAP7_75t_L
+}
 set_dont_use $barred
 
 # Wire estimate
