@@ -42,6 +42,7 @@ tile_SCAN_OUTPUTS := scan_out
 tile_VTS := $(strip R L $(if $(GRADE_SETTINGS),SL))
 
 -include flow/top.mk
+-include flow/eco.mk
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs' content changes, so a stage is

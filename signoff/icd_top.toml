@@ -45,7 +45,7 @@ reason = "registers are 32-bit words, so address bits 1 and 0 are ignored; writt
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_cfg_n"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchroniser in its own clock"
+reason = "each reset pin reaches only the two-flop synchroniser of its own clock, behind which every flop resets synchronously, so assertion and release are both sampled"
 
 [[crossing]]
 scheme = "synchroniser"
