@@ -50,6 +50,28 @@ check-reset-top:
 	  --watch sr_ready:clk_core:rst_core_n --watch llr_valid:clk_core:rst_core_n --watch cfg_ack:clk_cfg:rst_cfg_n \
 	  --hold llr_ready=1
 
+# Power-up orders of the two resets
+# Each order is a run of its own on the given top and tile netlists. The released levels
+# are known to fail core_first and late_core_clock, since they rely on the rule that
+# rst_core_n outlasts the register domain's entry into reset. Point the netlists at another
+# level to check it, for example RESET_ORDERS_TOP=build/icd_top_eco1/synth.v.
+# A read of PARAM is held from power-up, so an access starts in the first clk_cfg cycle after
+# the register domain leaves reset. With an idle port, a register domain that takes the core's
+# unknown done flag keeps cfg_ack at 0, and a late core clock shows nothing.
+RESET_ORDERS := interface core_first cfg_first late_core_clock
+RESET_ORDERS_TOP = $(CHECK_TOP)/synth.v
+RESET_ORDERS_TILE = $(CHECK_TILE)/synth.v
+RESET_ORDERS_OUT = $(CHECKS_OUT)/reset_orders
+RESET_ORDERS_ACCESS := --hold cfg_req=1 --hold cfg_we=0 --hold cfg_addr=12
+
+check-reset-orders:
+	python3 checks/reset_unknown.py --netlist $(RESET_ORDERS_TOP) --netlist $(RESET_ORDERS_TILE) --top icd_top \
+	  --models $(CHECK_MODELS) --work $(RESET_ORDERS_OUT) $(foreach order,$(RESET_ORDERS),--order $(order)) \
+	  --clock clk_core:$(CLK_CORE_PERIOD_NS) --clock clk_cfg:4.0 \
+	  --reset rst_core_n:0:clk_core:8:8 --reset rst_cfg_n:0:clk_cfg:2:2 \
+	  --watch sr_ready:clk_core:rst_core_n --watch llr_valid:clk_core:rst_core_n --watch cfg_ack:clk_cfg:rst_cfg_n \
+	  --hold llr_ready=1 $(RESET_ORDERS_ACCESS)
+
 # Timer runs
 # show_findings prints a run's findings from its log, and fails when the log has no
 # closing count, as after a crash.
@@ -168,7 +190,7 @@ check-simulator:
 check-timer:
 	@echo '$(CHECK_TIMER)'
 
-.PHONY: check-lef check-correlation check-handoff-sdc check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top check-reset-tile check-reset-top check-flat check-leakage check-ir own-checks \
+.PHONY: check-lef check-correlation check-handoff-sdc check-floorplan-tile check-floorplan-top check-vt-tile check-vt-top check-scan-tile check-scan-top check-reset-tile check-reset-top check-reset-orders check-flat check-leakage check-ir own-checks \
   check-simulator check-timer
 
 .DEFAULT_GOAL := $(checks_default_goal)

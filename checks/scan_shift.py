@@ -14,6 +14,9 @@ KIT_FLAVOUR = "R"
 FLAVOURS = ("R", "L", "SL")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+MUX = re.compile(r"^AO22x")
+MUX_ENABLE_PIN = "A1"
+MUX_SCAN_PIN = "A2"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{},;.:=#]|\S")
 
 
@@ -328,6 +331,34 @@ class Design:
             return "inverter"
         return "logic"
 
+    # A flop with no scan twin (the kit's flop with an asynchronous clear) takes the chain
+    # through a multiplexer in front of D: an AO22 with the enable on A1, the chain on A2,
+    # the inverted enable on B1 and the functional data on B2.
+    def muxed_flop(self, module_name, instance):
+        module = self.modules[module_name]
+        master, connections = module.instances[instance]
+        if not MUX.match(master):
+            return None
+        loads, _ = self.graph(module_name)
+        output = connections.get("Y", [])
+        if len(output) != 1:
+            return None
+        targets = loads.get(output[0], [])
+        if len(targets) != 1 or targets[0][0] == "=" or targets[0][1] != "D":
+            return None
+        flop = targets[0][0]
+        if self.kind(module.instances[flop][0]) != "flop":
+            return None
+        return flop
+
+    def multiplexer_of(self, module_name, flop):
+        _, drivers = self.graph(module_name)
+        data = self.modules[module_name].instances[flop][1].get("D", [])
+        if len(data) != 1 or data[0] not in drivers:
+            return None
+        instance, _ = drivers[data[0]]
+        return instance if self.muxed_flop(module_name, instance) == flop else None
+
     def step(self, module_name, bit, scan_in_prefix, scan_out_prefix):
         """The next element of a chain after net bit: found through buffers, inverters and assigns.
 
@@ -353,6 +384,8 @@ class Design:
                 kind = self.kind(master)
                 if kind == "scan_flop" and pin == "SI":
                     found.append(("flop", instance, inversions))
+                elif kind == "logic" and pin == MUX_SCAN_PIN and self.muxed_flop(module_name, instance):
+                    found.append(("flop", self.muxed_flop(module_name, instance), inversions))
                 elif kind == "module" and pin.startswith(scan_in_prefix):
                     found.append(("module", (instance, pin), inversions))
                 elif kind in ("buffer", "inverter"):
@@ -420,12 +453,14 @@ class Design:
         if module_name in counts:
             return counts[module_name]
         total = {"scan_flop": 0, "flop": 0, "clock_gate": 0}
-        for master, _ in self.modules[module_name].instances.values():
+        for instance, (master, _) in self.modules[module_name].instances.items():
             kind = self.kind(master)
             if kind == "module":
                 inner = self.census(master, counts)
                 for key in total:
                     total[key] += inner[key]
+            elif kind == "flop" and self.multiplexer_of(module_name, instance):
+                total["scan_flop"] += 1
             elif kind in total:
                 total[kind] += 1
         counts[module_name] = total
@@ -454,6 +489,8 @@ class Design:
                 kind = self.kind(master)
                 if kind in reached and pin == "SE":
                     reached[kind] += 1
+                elif kind == "logic" and pin == MUX_ENABLE_PIN and self.muxed_flop(module_name, instance):
+                    reached["scan_flop"] += 1
                 elif kind == "module":
                     inner = self.enabled(master, pin, memo)
                     for name in reached:

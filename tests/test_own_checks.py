@@ -96,6 +96,53 @@ def test_scan_flop_on_the_falling_edge_fails_in_simulation(tmp_path):
     assert "pass  chains traced" in out and "FAIL  shift simulation" in out and "known before cycle 3" in out
 
 
+# A flop with an asynchronous clear and no scan twin joins its chain through a multiplexer
+MUXED_FLOP = """ SDFHx1_ASAP7_75t_R \\b.q[0]$_DFFE_PP_  (.CLK(gclk),
+    .QN(\\b.n0 ),
+    .D(d_in[1]),
+    .SE(se),
+    .SI(scan_in[1]));"""
+
+
+def muxed_copy(tmp_path, enable="se", clear="1'b1"):
+    text = (CASES / "scan/small_tile.v").read_text()
+    assert MUXED_FLOP in text
+    text = text.replace(" wire gclk;\n", " wire gclk;\n wire \\b.se_n ;\n wire \\b.d ;\n", 1)
+    text = text.replace(MUXED_FLOP, f""" INVx1_ASAP7_75t_R \\b.scan_inv  (.A(se),
+    .Y(\\b.se_n ));
+ AO22x1_ASAP7_75t_R \\b.scan_mux  (.A1({enable}),
+    .A2(scan_in[1]),
+    .B1(\\b.se_n ),
+    .B2(d_in[1]),
+    .Y(\\b.d ));
+ DFFASRHQNx1_ASAP7_75t_R \\b.q[0]$_DFF_PN0_  (.CLK(gclk),
+    .QN(\\b.n0 ),
+    .D(\\b.d ),
+    .RESETN({clear}),
+    .SETN(1'b1));""")
+    copy = tmp_path / "small_tile.v"
+    copy.write_text(text)
+    return copy
+
+
+def test_scan_multiplexed_flop_passes(tmp_path):
+    code, out = scan(tmp_path, "small_tile", muxed_copy(tmp_path))
+    assert code == 0, out
+    assert "6 of 6 scan flops on the chains" in out
+
+
+def test_scan_multiplexed_flop_without_enable_fails(tmp_path):
+    code, out = scan(tmp_path, "small_tile", muxed_copy(tmp_path, enable="enable"))
+    assert code == 1
+    assert "FAIL  scan enable" in out
+
+
+def test_scan_multiplexed_flop_held_clear_fails(tmp_path):
+    code, out = scan(tmp_path, "small_tile", muxed_copy(tmp_path, clear="1'b0"))
+    assert code == 1
+    assert "pass  chains traced" in out and "FAIL  shift simulation" in out
+
+
 def test_scan_without_simulator_or_netlist_fails(tmp_path):
     arguments = ["--netlist", CASES / "scan/small_tile.v", "--top", "small_tile", "--models",
                  platform() / "verilog/stdcell", "--work", tmp_path, "--clock", "clk"]
