@@ -97,7 +97,8 @@ proc eco_net {ref} {
       return $net
     }
     port {
-      # An input port's own buffer gives the port's value inside the block.
+      # An input port's own buffer (or the delay cell that hold repair made of it) gives the
+      # port's value inside the block.
       set bterm [$block findBTerm $name]
       if {$bterm eq "NULL"} {
         error "eco: no port $name"
@@ -109,7 +110,8 @@ proc eco_net {ref} {
           lappend loads $iterm
         }
       }
-      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set master [[[[lindex $loads 0] getInst] getMaster] getName]
+      if {[llength $loads] == 1 && ([string match BUF* $master] || [string match HB* $master])} {
         return [output_net [[lindex $loads 0] getInst] Y]
       }
       return $net
