@@ -38,11 +38,11 @@ def kit_model_files(folder):
     return files + [physical]
 
 
-def cell_models(folder, work):
+def cell_models(folder, work, flop_delay=True):
     files = []
     for path in kit_model_files(folder):
         text = path.read_text(errors="replace")
-        sequential = "_SEQ_" in path.name
+        sequential = "_SEQ_" in path.name and flop_delay
         if sequential:
             text = re.sub(r"^(\s*)buf \((QN?),", r"\1buf #0.01 (\2,", text, flags=re.M)
         for flavour in FLAVOURS:

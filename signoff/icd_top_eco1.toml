@@ -29,6 +29,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, clock-gate test enables and the top's own chains are added after synthesis"
 
+# The patch's power-up testbench: the orders of release, a late core clock, unsampled
+# pulses and each reset alone in traffic
+[[extra_bench]]
+top = "icd_top_powerup_tb"
+files = ["build/eco1/tb/icd_top_powerup_tb.sv"]
+plusargs = ["+test=order_core_first", "+test=order_cfg_first", "+test=late_core_clock", "+test=short_pulse", "+test=cfg_reset_alone", "+test=core_reset_alone"]
+
 # Register port: the unused upper half of every register reads 0 and ignores writes, and
 # the port addresses words, so the byte-address bits are not read (interface, register map).
 [[allow]]

@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Run the power-up testbench in four states on an RTL file list or on netlists, and judge each case against its expected verdict."""
+
+import argparse
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+import shlex
+import subprocess
+
+from scan_shift import Findings, Unreadable, cell_models
+
+
+def parse_case(text):
+    name, _, expected = text.partition(":")
+    if expected not in ("pass", "fail"):
+        raise argparse.ArgumentTypeError(f"{text}: give NAME:pass or NAME:fail")
+    return name, expected
+
+
+def simulate(template, top, files, plusargs, folder, timeout):
+    if not template:
+        raise Unreadable("no simulator command: CHECK_SIMULATOR is not set")
+    listing = folder / "files.f"
+    listing.write_text("\n".join(plusargs + [str(Path(name).resolve()) for name in files]) + "\n")
+    command = [word.format(top=top, files=listing, work=folder) for word in shlex.split(template)]
+    try:
+        result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise Unreadable(f"the simulator ran past {timeout} s")
+    except OSError as error:
+        raise Unreadable(f"the simulator did not start: {error}")
+    (folder / "simulation.log").write_text(result.stdout + result.stderr)
+    return result.returncode, result.stdout + result.stderr
+
+
+# A run passes when its last BENCH line is BENCH PASS, the simulator exits 0, and no
+# error or failed assertion is printed.
+def verdict(code, output):
+    lines = [line.strip() for line in output.splitlines()]
+    bench = [line for line in lines if line.startswith("BENCH ")]
+    errors = [line for line in lines if re.search(r"\b(error|assertion failed|BENCH FAIL)\b", line, re.I)]
+    if code == 0 and bench and bench[-1] == "BENCH PASS" and not errors:
+        return "pass", []
+    if not bench and not errors:
+        raise Unreadable(f"the run ended with code {code} and no BENCH line")
+    return "fail", errors[:3] or bench[-1:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--top", default="icd_top_powerup_tb")
+    parser.add_argument("--design", action="append", default=[], help="RTL files or netlists, in order")
+    parser.add_argument("--design-json", help="a design file whose RTL files come before any --design")
+    parser.add_argument("--models", help="the kit's folder of Verilog cell models, for netlists")
+    parser.add_argument("--case", action="append", type=parse_case, required=True, help="NAME:pass or NAME:fail")
+    parser.add_argument("--period-ns", type=float, required=True, help="clk_core's period")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--label", default="design")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds a case")
+    arguments = parser.parse_args()
+
+    findings = Findings()
+    try:
+        if arguments.design_json:
+            with open(arguments.design_json) as source:
+                arguments.design = json.load(source)["files"] + arguments.design
+        work = Path(arguments.work).resolve()
+        work.mkdir(parents=True, exist_ok=True)
+        for path in [arguments.bench] + arguments.design:
+            if not os.path.isfile(path):
+                raise Unreadable(f"{path} is missing")
+        # The testbench checks that each control output changes in the time step of its own
+        # clock edge, so the flops keep the models' zero delay.
+        models = cell_models(arguments.models, work, flop_delay=False) if arguments.models else []
+        template = os.environ.get("CHECK_SIMULATOR", "")
+        for name, expected in arguments.case:
+            folder = work / name
+            folder.mkdir(exist_ok=True)
+            code, output = simulate(template, arguments.top, models + arguments.design + [arguments.bench],
+                                    [f"+test={name}", f"+period_ns={arguments.period_ns}"], folder, arguments.timeout)
+            seen, lines = verdict(code, output)
+            detail = f"{arguments.label}: {seen}, expected {expected}"
+            if lines:
+                detail += ": " + " | ".join(lines)
+            findings.check(f"case {name}", seen == expected, detail)
+    except Unreadable as error:
+        findings.check("run", False, str(error))
+    except Exception as error:
+        findings.check("run", False, f"the check stopped: {type(error).__name__}: {error}")
+    return findings.close()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
