@@ -203,9 +203,19 @@ $(top_BUILD)/sdc/$(top_DESIGN)_func.sdc: $(top_BUILD)/final.odb flow/constraints
 
 top-sdc: $(top_BUILD)/sdc/$(top_DESIGN)_func.sdc
 
-handoff: $(addsuffix -handoff,$(LEVELS)) top-handoff top-sdc
+# The macro that ships is the ECO level's top with the grade's tiles. handoff-start gives
+# the start level's views, as released before the ECO.
+HANDOFF_START := build/handoff$(GRADE_SUFFIX)_start
+
+handoff: $(addsuffix -handoff,$(LEVELS)) eco-handoff eco-sdc
+	test -f $(ECO_CHECKS_OUT)/flat_func_clocks.rpt || $(MAKE) $(ECO_CHECK_VARS) check-flat
+	python3 flow/handoff.py --output $(HANDOFF) --top $(eco_BUILD) --tile $(tile_BUILD) --sdc $(eco_BUILD)/sdc \
+	  --clocks $(ECO_CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF) --release $(RELEASE_OUT) \
+	  --levels $(eco_LEVEL) $(tile_LEVEL) --grade "$(if $(GRADE_SETTINGS),$(GRADE) MHz,900 MHz)"
+
+handoff-start: $(addsuffix -handoff,$(LEVELS)) top-handoff top-sdc
 	test -f $(CHECKS_OUT)/flat_func_clocks.rpt || $(MAKE) check-flat
-	python3 flow/handoff.py --output $(HANDOFF) --top $(top_BUILD) --tile $(tile_BUILD) --sdc $(top_BUILD)/sdc \
+	python3 flow/handoff.py --output $(HANDOFF_START) --top $(top_BUILD) --tile $(tile_BUILD) --sdc $(top_BUILD)/sdc \
 	  --clocks $(CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF) --release $(RELEASE_OUT) \
 	  --levels $(top_LEVEL) $(tile_LEVEL) --grade "$(if $(GRADE_SETTINGS),$(GRADE) MHz,900 MHz)"
 
@@ -217,6 +227,7 @@ RELEASE_OUT := build/release$(GRADE_SUFFIX)
 release:
 	signoff run signoff/$(tile_LEVEL).toml --release --out $(RELEASE_OUT)/$(tile_LEVEL)
 	signoff run signoff/$(top_LEVEL).toml --release --out $(RELEASE_OUT)/$(top_LEVEL)
+	signoff run signoff/$(eco_LEVEL).toml --release --out $(RELEASE_OUT)/$(eco_LEVEL)
 	$(MAKE) handoff
 
 # The project's own checks
@@ -282,12 +293,18 @@ ci-grades:
 	$(foreach grade,$(CI_GRADES),$(foreach level,icd_tile icd_top,\
 	  signoff run signoff/$(level)_g$(grade).toml --only lock,design -j $(CI_CORES) --out $(CI_OUT)/$(level)_g$(grade) && )) true
 
+# ECO 1: the patched copy's lock, design and benches at 900 MHz, and the grade's lock and
+# design
+ci-eco: $(ECO_SRC)/applied
+	signoff run signoff/icd_top_eco1.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/icd_top_eco1
+	signoff run signoff/icd_top_g1000_eco1.toml --only lock,design -j $(CI_CORES) --out $(CI_OUT)/icd_top_g1000_eco1
+
 # The top's function run is listed first, so that it starts at once.
 CI_TARGETS += ci-top-function unit-tests ci-tile-function tile-gpl tile-floorplan-check tile-equivalence ci-tile-early \
-  ci-top-early ci-grades
+  ci-top-early ci-grades ci-eco
 ci-checks: $(CI_TARGETS)
 
-.PHONY: ci-checks ci-top-function ci-tile-function ci-tile-early ci-top-early ci-grades
+.PHONY: ci-checks ci-top-function ci-tile-function ci-tile-early ci-top-early ci-grades ci-eco
 
 # Sign-off of every level from a clean build, then the project's own checks
 signoff-tile: tile-handoff tile-picture
@@ -297,10 +314,18 @@ signoff-top: signoff-tile
 	$(MAKE) top-handoff top-picture
 	signoff run signoff/$(top_LEVEL).toml
 
-signoff: signoff-top
+# The ECO level follows its start, whose final database it edits.
+signoff-eco: signoff-top
+	$(MAKE) eco-handoff eco-picture
+	signoff run signoff/$(eco_LEVEL).toml
+
+signoff: signoff-eco
 	$(MAKE) top-sdc
 	$(MAKE) own-checks
+	$(MAKE) eco-own-checks
+	$(MAKE) handoff-start
 	$(MAKE) handoff
 	$(MAKE) check-handoff-sdc
+	$(MAKE) eco-check-handoff-sdc
 
-.PHONY: top-sdc handoff release ci unit-tests signoff signoff-tile signoff-top tile-floorplan-check
+.PHONY: top-sdc handoff handoff-start release ci unit-tests signoff signoff-tile signoff-top signoff-eco tile-floorplan-check

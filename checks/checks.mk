@@ -10,12 +10,15 @@ CHECKS_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 CHECK_MODELS = $(CHECKS_PLATFORM)/verilog/stdcell
 CHECK_LIBRARIES = $(CHECKS_PLATFORM)/lib/NLDM
 CHECK_TILE := build/$(tile_LEVEL)
-CHECK_TOP := build/$(top_LEVEL)
+CHECK_TOP_LEVEL := $(top_LEVEL)
+CHECK_TOP := build/$(CHECK_TOP_LEVEL)
 CHECK_SIGNOFF := build/signoff
 CHECK_TILE_SIGNOFF := $(CHECK_SIGNOFF)/$(tile_LEVEL)
-CHECK_TOP_SIGNOFF := $(CHECK_SIGNOFF)/$(top_LEVEL)
+CHECK_TOP_SIGNOFF := $(CHECK_SIGNOFF)/$(CHECK_TOP_LEVEL)
 
 # Scan shift
+# CHECK_SCAN_TOP_HOLDS holds inputs at the tester's values while the chains shift (a
+# level whose flops have an asynchronous clear holds both resets high).
 # Chains are stitched after the first global placement, so the final netlist is taken once
 # it exists and the global-placement one before that.
 stitched_netlist = $(firstword $(wildcard $(1)/final.v) $(1)/global_place.v)
@@ -26,7 +29,7 @@ check-scan-tile:
 
 check-scan-top:
 	python3 checks/scan_shift.py --netlist $(call stitched_netlist,$(CHECK_TOP)) --netlist $(call stitched_netlist,$(CHECK_TILE)) --top icd_top \
-	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/scan_top --clock clk_core --clock clk_cfg
+	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/scan_top --clock clk_core --clock clk_cfg $(CHECK_SCAN_TOP_HOLDS)
 
 # Reset from all-X
 # The tile's reset is held for four cycles and registered at the pin. At the top, rst_cfg_n
@@ -106,9 +109,9 @@ check-correlation:
 	@mkdir -p $(CHECKS_OUT)
 	python3 flow/correlation.py --level $(tile_LEVEL) --reports $(CHECK_TILE)/reports --timing $(CHECK_TILE_SIGNOFF)/timing \
 	  > $(CHECKS_OUT)/correlation_$(tile_LEVEL).rst
-	python3 flow/correlation.py --level $(top_LEVEL) --reports $(CHECK_TOP)/reports --timing $(CHECK_TOP_SIGNOFF)/timing \
-	  > $(CHECKS_OUT)/correlation_$(top_LEVEL).rst
-	@grep -h "worst" $(CHECKS_OUT)/correlation_$(tile_LEVEL).rst $(CHECKS_OUT)/correlation_$(top_LEVEL).rst
+	python3 flow/correlation.py --level $(CHECK_TOP_LEVEL) --reports $(CHECK_TOP)/reports --timing $(CHECK_TOP_SIGNOFF)/timing \
+	  > $(CHECKS_OUT)/correlation_$(CHECK_TOP_LEVEL).rst
+	@grep -h "worst" $(CHECKS_OUT)/correlation_$(tile_LEVEL).rst $(CHECKS_OUT)/correlation_$(CHECK_TOP_LEVEL).rst
 
 # Hand-off constraints
 # The top alone at SS, under each mode's written constraints, must read setup within

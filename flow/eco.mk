@@ -124,3 +124,83 @@ check-eco-frozen: $(eco_BUILD)/frozen.toml
 	diff $< $(ECO_FROZEN) && echo "$(ECO_FROZEN) matches the build"
 
 .PHONY: eco-frozen check-eco-frozen
+
+# Stand-alone constraints of the ECO level, one session a mode
+$(eco_BUILD)/sdc/$(top_DESIGN)_func.sdc: $(eco_BUILD)/final.odb flow/constraints_out.tcl $(eco_SDC)
+	$(foreach mode,$(top_MODES),$(eco_ENV) SDC_MODE=$(mode) SDC_OUTPUT=$(eco_BUILD)/sdc/$(top_DESIGN)_$(mode).sdc \
+	  $(call run_pnr,flow/constraints_out.tcl,$(eco_BUILD)/sdc_$(mode).log) && ) true
+
+# Hand-off views of the ECO level
+$(eco_BUILD)/handoff.stamp: $(eco_BUILD)/final.gds $(eco_BUILD)/views/$(top_DESIGN)_ss.lib
+	rm -rf $(eco_BUILD)/handoff && mkdir -p $(eco_BUILD)/handoff
+	cp $(eco_BUILD)/final.gds $(eco_BUILD)/handoff/$(top_DESIGN).gds
+	cp $(eco_BUILD)/views/$(top_DESIGN).lef \
+	  $(eco_BUILD)/views/$(top_DESIGN)_ss.lib $(eco_BUILD)/views/$(top_DESIGN)_tt.lib \
+	  $(eco_BUILD)/views/$(top_DESIGN)_ff.lib $(eco_SDC) $(eco_BUILD)/handoff/
+	cp $(eco_BUILD)/final.v $(eco_BUILD)/handoff/$(top_DESIGN).v
+	cp $(eco_BUILD)/final.spef $(eco_BUILD)/handoff/$(top_DESIGN).spef
+	touch $@
+
+# The project's own checks on the ECO level
+# The same checks as the start's, on the ECO's layout and sign-off reports. The chains
+# shift with both resets high, as the tester holds them, since the up flags clear
+# asynchronously. The power-up orders run on the synthesized and the final netlists.
+ECO_CHECKS_OUT := build/checks_$(eco_LEVEL)
+ECO_CHECK_VARS = CHECK_TOP_LEVEL=$(eco_LEVEL) CHECKS_OUT=$(ECO_CHECKS_OUT) \
+  CHECK_SCAN_TOP_HOLDS="--hold rst_core_n=1 --hold rst_cfg_n=1"
+
+eco-own-checks: $(eco_BUILD)/sdc/$(top_DESIGN)_func.sdc
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-floorplan-top check-vt-top check-scan-top check-flat check-leakage \
+	  check-ir check-correlation check-lef check-eco-frozen
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-reset-orders RESET_ORDERS_TOP=$(eco_BUILD)/synth.v \
+	  RESET_ORDERS_OUT=$(ECO_CHECKS_OUT)/reset_orders_synth
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-reset-orders RESET_ORDERS_TOP=$(eco_BUILD)/final.v \
+	  RESET_ORDERS_TILE=$(tile_BUILD)/final.v RESET_ORDERS_OUT=$(ECO_CHECKS_OUT)/reset_orders_final
+
+eco-check-handoff-sdc: $(eco_BUILD)/sdc/$(top_DESIGN)_func.sdc
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-handoff-sdc
+
+eco-sdc: $(eco_BUILD)/sdc/$(top_DESIGN)_func.sdc
+eco-handoff: $(eco_BUILD)/handoff.stamp
+.PHONY: eco-own-checks eco-check-handoff-sdc eco-sdc eco-handoff
+
+# The power-up testbench in four states
+# On the released top's netlists the orders that the release's rule forbids (the core
+# domain released first, and a late core clock) must fail. The released RTL shows only
+# the late core clock, because the simulator takes an unknown condition of an RTL if as
+# false, so the undefined request writes nothing there. The register domain released
+# first is the release's own order, but the release acknowledges an access held from
+# power-up five clk_cfg edges after the core leaves reset, where the testbench holds the
+# ECO's up flag to eleven at the earliest, so that case fails on the release too. Every
+# other case must pass there. On the patched RTL and the ECO level's netlists every case
+# must pass.
+POWERUP_BENCH := $(ECO_SRC)/tb/icd_top_powerup_tb.sv
+POWERUP_CASES := order_core_first order_cfg_first late_core_clock short_pulse cfg_reset_alone core_reset_alone
+POWERUP_RTL_FAILING := order_cfg_first late_core_clock
+POWERUP_NETLIST_FAILING := order_core_first order_cfg_first late_core_clock
+POWERUP_OUT := build/checks_$(eco_LEVEL)/powerup
+powerup_run = python3 checks/powerup_bench.py --bench $(POWERUP_BENCH) --period-ns $(CLK_CORE_PERIOD_NS) \
+  --work $(POWERUP_OUT)/$(1) --label "$(2)" $(3)
+powerup_netlists = --models $(CHECK_MODELS) --design $(1) --design $(tile_BUILD)/final.v
+powerup_cases = $(foreach case,$(POWERUP_CASES),--case $(case):$(if $(filter $(case),$(1)),fail,pass))
+
+eco-fault: $(ECO_SRC)/applied
+	@status=0; \
+	$(call powerup_run,released_rtl,released RTL,--design-json $(if $(GRADE_SETTINGS),designs/icd_top_g1000.json,design.json) \
+	  $(call powerup_cases,$(POWERUP_RTL_FAILING))) || status=1; \
+	$(call powerup_run,released_synth,released synthesized netlist,$(call powerup_netlists,$(top_BUILD)/synth.v) \
+	  $(call powerup_cases,$(POWERUP_NETLIST_FAILING))) || status=1; \
+	$(call powerup_run,released_final,released final netlist,$(call powerup_netlists,$(top_BUILD)/final.v) \
+	  $(call powerup_cases,$(POWERUP_NETLIST_FAILING))) || status=1; \
+	exit $$status
+
+eco-powerup: $(ECO_SRC)/applied $(eco_BUILD)/final.odb
+	@status=0; \
+	$(call powerup_run,patched_rtl,patched RTL,--design-json designs/$(eco_LEVEL).json $(call powerup_cases,)) || status=1; \
+	$(call powerup_run,eco_synth,ECO synthesized netlist,$(call powerup_netlists,$(eco_BUILD)/synth.v) \
+	  $(call powerup_cases,)) || status=1; \
+	$(call powerup_run,eco_final,ECO final netlist,$(call powerup_netlists,$(eco_BUILD)/final.v) \
+	  $(call powerup_cases,)) || status=1; \
+	exit $$status
+
+.PHONY: eco-fault eco-powerup
