@@ -177,6 +177,8 @@ def check_placed(design, findings):
 
 
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB\dx)")
+MUX = re.compile(r"^AO22x")
+MUX_SCAN_PIN = "A2"
 
 
 def follow_repeaters(design, loads, output_net, net, prefix_out, depth=12):
@@ -191,6 +193,12 @@ def follow_repeaters(design, loads, output_net, net, prefix_out, depth=12):
             step = [inst for inst, pin in loads.get(current, []) if pin == "SI"]
             if step:
                 return ("flop", step[0])
+            # A flop without a scan twin takes the chain through an AO22 in front of its D.
+            for inst, pin in loads.get(current, []):
+                if pin == MUX_SCAN_PIN and MUX.match(design["components"].get(inst, {}).get("master", "")):
+                    flops = [load for load, load_pin in loads.get(output_net.get(inst), []) if load_pin == "D"]
+                    if len(flops) == 1:
+                        return ("flop", flops[0])
             following += [output_net.get(inst) for inst, pin in loads.get(current, [])
                           if REPEATER.match(design["components"].get(inst, {}).get("master", ""))]
         frontier = [item for item in following if item]

@@ -40,6 +40,23 @@ icd_top,setup_slack_ns,0.050047
 icd_top,synth_cells,14609
 icd_top,timed_endpoints,19722
 icd_top,wire_length_um,383106
+icd_top_eco1,bench_latency_cycles,60
+icd_top_eco1,bench_window_steps,12
+icd_top_eco1,bench_wordline_cycles,8196
+icd_top_eco1,cell_area_um2,3531.41
+icd_top_eco1,core_area_um2,171404
+icd_top_eco1,die_area_um2,173198
+icd_top_eco1,excepted_endpoints,4648
+icd_top_eco1,exceptions,14
+icd_top_eco1,hold_slack_ns,0.012499
+icd_top_eco1,latency_margin,0
+icd_top_eco1,max_delays_ns,1.111
+icd_top_eco1,period_ns,1.111
+icd_top_eco1,power_mw,166.543
+icd_top_eco1,setup_slack_ns,0.047946
+icd_top_eco1,synth_cells,14674
+icd_top_eco1,timed_endpoints,19746
+icd_top_eco1,wire_length_um,383670
 icd_top_g1000,bench_latency_cycles,60
 icd_top_g1000,bench_window_steps,12
 icd_top_g1000,bench_wordline_cycles,8196
@@ -59,3 +76,22 @@ icd_top_g1000,timed_endpoints,19722
 icd_top_g1000,wire_length_um,383648
 icd_top_g1000,wordline_energy_uj,1.54679
 icd_top_g1000,wordline_time_us,8.196
+icd_top_g1000_eco1,bench_latency_cycles,60
+icd_top_g1000_eco1,bench_window_steps,12
+icd_top_g1000_eco1,bench_wordline_cycles,8196
+icd_top_g1000_eco1,cell_area_um2,3599
+icd_top_g1000_eco1,core_area_um2,171404
+icd_top_g1000_eco1,die_area_um2,173198
+icd_top_g1000_eco1,excepted_endpoints,4648
+icd_top_g1000_eco1,exceptions,14
+icd_top_g1000_eco1,hold_slack_ns,0.012967
+icd_top_g1000_eco1,latency_margin,0
+icd_top_g1000_eco1,max_delays_ns,1
+icd_top_g1000_eco1,period_ns,1
+icd_top_g1000_eco1,power_mw,188.733
+icd_top_g1000_eco1,setup_slack_ns,0.033252
+icd_top_g1000_eco1,synth_cells,14806
+icd_top_g1000_eco1,timed_endpoints,19746
+icd_top_g1000_eco1,wire_length_um,384680
+icd_top_g1000_eco1,wordline_energy_uj,1.54686
+icd_top_g1000_eco1,wordline_time_us,8.196

@@ -1,5 +1,6 @@
 """The project's own layout checks, each run on a good and a bad layout."""
 
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -111,6 +112,61 @@ def test_long_or_backward_chain_fails(tmp_path):
 def test_missing_chains_fail(tmp_path):
     code, out = run(tmp_path, "few", tile_def(229, chains=40, flops_per_chain=2))
     assert code == 1 and "FAIL  scan chains" in out
+
+
+MUX_LEF = """
+MACRO AO22x1_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 0.5 BY 0.27 ;
+  PIN A1
+    DIRECTION INPUT ;
+  END A1
+  PIN A2
+    DIRECTION INPUT ;
+  END A2
+  PIN B1
+    DIRECTION INPUT ;
+  END B1
+  PIN B2
+    DIRECTION INPUT ;
+  END B2
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END AO22x1_ASAP7_75t_R
+MACRO DFFASRHQNx1_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 1.0 BY 0.27 ;
+  PIN D
+    DIRECTION INPUT ;
+  END D
+  PIN CLK
+    DIRECTION INPUT ;
+  END CLK
+  PIN QN
+    DIRECTION OUTPUT ;
+  END QN
+END DFFASRHQNx1_ASAP7_75t_R
+"""
+
+
+def muxed_tile(scan_pin):
+    """The tile with its first chain's second flop replaced by a flop behind a scan multiplexer."""
+    text = tile_def(229)
+    text = text.replace("- f_0_1 SDFHx1_ASAP7_75t_R + PLACED ( 1000 0 ) N ;",
+                        "- f_0_1 DFFASRHQNx1_ASAP7_75t_R + PLACED ( 1000 0 ) N ;\n- m_0 AO22x1_ASAP7_75t_R + PLACED ( 500 0 ) N ;", 1)
+    text = text.replace("- c_0_0 ( f_0_0 QN ) ( f_0_1 SI ) ;", f"- c_0_0 ( f_0_0 QN ) ( m_0 {scan_pin} ) ;\n- d_0 ( m_0 Y ) ( f_0_1 D ) ;", 1)
+    count = int(re.search(r"COMPONENTS (\d+) ;", text).group(1))
+    text = text.replace(f"COMPONENTS {count} ;", f"COMPONENTS {count + 1} ;", 1)
+    return text
+
+
+def test_chain_through_a_scan_multiplexer(tmp_path):
+    (tmp_path / "mux.lef").write_text(MUX_LEF)
+    code, out = run(tmp_path, "muxed", muxed_tile("A2"), "--lef", str(tmp_path / "mux.lef"))
+    assert code == 0, out
+    code, out = run(tmp_path, "cut", muxed_tile("B2"), "--lef", str(tmp_path / "mux.lef"))
+    assert code == 1 and "1 not reaching a scan output" in out
 
 
 def test_vt_mix(tmp_path):
