@@ -12,7 +12,11 @@ Views
 -----
 
 ``make handoff`` builds the hand-off views into ``build/handoff/``, after the
-layouts of both levels. ``make signoff`` builds them from a clean checkout at
+layouts of both levels. The macro that ships is the ECO 1 top (``icd_top_eco1``,
+or ``icd_top_g1000_eco1`` with ``GRADE=1000``) with the grade's released tiles.
+Its views keep the start's file names, LEF, pins and outline, so they replace
+release 1.1's or 1.2's in place. ``make handoff-start`` builds the start level's
+views, as released before the ECO, into ``build/handoff_start/``. ``make signoff`` builds them from a clean checkout at
 the end of its run, after both levels are signed off. ``make release`` then runs the
 release bars at both levels on that build and writes the folder again.
 ``MANIFEST.rst`` in the folder names each file with its hash, the commit it
@@ -110,13 +114,15 @@ Reset sequencing
 
 rst_core_n and rst_cfg_n are active low and asynchronous at the pins, and each
 is synchronised in its own domain. Every flop resets synchronously, so a reset
-takes effect only while its clock runs. At power-up, assert both resets for at
-least two cycles of their own clock with the clocks running, and release
-rst_core_n only once rst_cfg_n has been sampled low at two clk_cfg edges. The
-core domain otherwise leaves reset while the register domain's request flag
-still holds its power-up value, and it can take that value for a register
-write. The speed grade 1000 netlist showed this in the reset check, where the
-core domain leaves reset 1.1 ns sooner than at 900 MHz. Edge numbers
+takes effect only while its clock runs. With ECO 1 (release 1.3), hold each
+reset low after power-up for at least two cycles of its own clock while that
+clock runs, with the two low periods overlapping. The resets may then be
+released in either order, and either clock may start late, as from a PLL that
+locks after the register domain has left reset. Releases 1.1 and 1.2 need a
+stricter order: release rst_core_n only once rst_cfg_n has been sampled low at
+two clk_cfg edges, with both clocks running. Without it their core domain can
+leave reset while the register domain's request flag still holds its power-up
+value, and take that value for a register write. Edge numbers
 below count the clock edges of the domain after its reset pin is first
 sampled high.
 

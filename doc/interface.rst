@@ -177,15 +177,55 @@ rst_cfg_n has been sampled low until the second clk_cfg edge after it is
 sampled high. While it is in reset cfg_ack is 0. An access that was under way
 is dropped, and a write may or may not have been performed. The controller
 starts it again after the reset. The block then waits until its synchronised
-completion flag has been low for four clk_cfg cycles, so cfg_ack rises at the
-earliest at the ninth clk_cfg edge after the register domain leaves reset.
+completion flag has been low for four clk_cfg cycles, so cfg_ack is first
+sampled high at the ninth clk_cfg edge after the register domain leaves reset
+at the earliest (it is set at the eighth).
 
-After power-up both resets must be asserted for at least two cycles of their
-own clock while the clock runs, and rst_core_n must stay low until rst_cfg_n
-has been sampled low at two clk_cfg edges. The register domain's request flag
-has no defined value until its domain has been in reset, and the core domain
-takes a high flag as a register access. If the core domain leaves reset first,
-a register can be written with an unknown address and value.
+With ECO 1 (release 1.3), each domain also has an up flag, a flop that its
+own reset pin clears without a clock edge and that is set at the first edge
+after the domain leaves reset.
+Each side takes the other side's handshake flag only while it sees the other
+domain's up flag high through a two-flop synchroniser. While the core domain's
+flag is seen low, the register domain holds its count of quiet done cycles at
+0 and starts no access. While the register domain's flag is seen low, the core
+holds both stages of its request synchroniser at 0 and performs nothing. The
+request, acknowledge and done flags and every other flop keep their
+synchronous resets, so cfg_ack, sr_ready and llr_valid change only at edges of
+their own clocks, and each domain enters and leaves reset at the edges given
+above.
+
+After power-up, each reset must be held low for at least two cycles of its own
+clock while that clock runs, and the two low periods must overlap. The resets
+can then be released in either order and at any distance apart,
+and either clock can start late, for example a core clock from a PLL that locks
+after the register domain has left reset. No register is written and no access
+is acknowledged that the controller did not make. An access that the
+controller starts while the core domain is down waits without acknowledge,
+and it is performed a few clk_cfg cycles after the core domain comes up, not
+in the core's first cycle. After power-up such an access is first sampled high
+on cfg_ack at the eleventh clk_cfg edge after the core domain leaves reset at
+the earliest, since the core's up flag crosses two stages and the completion
+flag must then stay low for four cycles. A low pulse on either reset pin that its
+synchroniser does not sample resets nothing, but it can hold up the other
+side's handshake for a few cycles. Every assertion of a reset must last at
+least two cycles of its own clock.
+
+Releases 1.1 and 1.2 have no up flags. Their register domain's request flag
+has no defined value until that domain has been in reset, and the core domain
+takes a high flag as a register access, so if the core domain leaves reset
+first a register can be written with an unknown address and value. They need
+the stricter power-up order in the table.
+
+=============  =========================================================================
+Release        Power-up sequence
+=============  =========================================================================
+1.1 and 1.2    Both resets low for at least two cycles of their own clock with the
+               clocks running, and rst_core_n low until rst_cfg_n has been sampled low
+               at two clk_cfg edges. Both clocks must run before either reset is released.
+1.3 (ECO 1)    Both resets low for at least two cycles of their own clock while that
+               clock runs, with the two low periods overlapping. Either order of release,
+               and either clock may start late.
+=============  =========================================================================
 
 In functional mode clk_core runs at 900 MHz, clk_cfg at 250 MHz and scan_en is
 0. In shift mode both clocks run at 100 MHz and scan_en is 1.

@@ -741,3 +741,64 @@ against +34.8 ps, scan inputs +26.3 ps against +26.4 ps, trial G11), so that
 difference needs none of them. They stay at the released values, which leave
 every path into the tiles 16 ps or more above the 10 ps floor. Lowering them
 would save hold cells at the top and was not tried.
+
+ECO 1: register-domain reset at power-up
+----------------------------------------
+
+The reset check of speed grade 1000 found a power-up hazard that both released
+grades share. The register domain's request flag (``u_cfg_port.request``) has no
+defined value until rst_cfg_n has been sampled low at two clk_cfg edges and the
+flag has seen one more edge, while the core domain leaves reset nine clk_core
+edges after rst_core_n rises. If rst_core_n is released first, the core can take
+the undefined flag as a register access. Releases 1.1 and 1.2 answer this with an
+order that the integrator must keep. A reset controller that releases each domain
+on its own cannot keep it, so release 1.3 changes the block by a functional ECO on
+both grades' routed top databases. The tiles, the outline, the pins and the
+placement stay as released.
+
+Each domain gets an up flag (``u_reset.core_up``, ``u_reset.cfg_up``), cleared by
+its own reset pin without a clock edge and set at the first edge after the domain
+leaves reset. It reaches the other domain through a two-flop synchroniser. The core
+holds both stages of its request synchroniser at 0 (``icd_sync_clear``) while it
+sees ``cfg_up`` low, so it performs no access and its done flag follows at its reset
+value. The register domain holds its count of quiet done cycles at 0 while it sees
+``core_up`` low, so it starts no access, and an undefined done flag cannot leave a
+lasting unknown. The clear of an up flag is released while its D input is still 0,
+since the domain stays in reset for at least two more edges, so a release close to
+an edge leaves the flag at 0 either way. Every other flop keeps its synchronous
+reset, so each domain enters and leaves reset at the released edges, and cfg_ack,
+sr_ready and llr_valid change only at edges of their own clocks.
+
+The kit's only flop with an asynchronous clear, DFFASRHQNx1, has no scan twin, so
+each up flag takes the chain through an AO22 multiplexer in front of D. In shift
+mode the tester holds both resets high, so the clears come from primary inputs
+and stay inactive while the chains shift. No clear comes from a scanned flop.
+
+The change is a patch (``eco/eco1.patch``) that make applies to a copy of the
+frozen RTL in ``build/eco1``. The patched RTL is synthesised with the released
+settings, and ``flow/eco_cones.py`` compares the new netlist with the start's by
+random simulation of every register's and clock gate's inputs, with register
+outputs, ports and tile pins as shared leaves. Six registers are new, and the D
+pins of the request synchroniser's two stages, the D pins of the three quiet-count
+bits and the enable of the count's clock gate have changed. Their cones, 29 cells,
+are copied into the start's final database (``flow/eco/edit.tcl``), the cones that
+they replace are swept, the new flops join the chains of registers on their own
+clock nets, and the new cells are placed with every start cell locked. Only the
+touched nets are rerouted. A new load on a register output that the start already
+buffers is taken after the first buffer, because the core reset synchroniser's
+output is on the grade's worst path.
+
+==============================  ===================================  ===================================
+Item                            900 MHz                              Speed grade 1000
+==============================  ===================================  ===================================
+Start level and database        ``icd_top``, release 1.1 final       ``icd_top_g1000``, release 1.2 final
+ECO level                       ``icd_top_eco1``                     ``icd_top_g1000_eco1``
+Constraints                     ``constraints/eco1/``                ``constraints/eco1/``
+Build                           ``make signoff``                     ``make signoff GRADE=1000``
+==============================  ===================================  ===================================
+
+The reset pins' exceptions stay as released (a bound of one clk_core period
+counted from the pin, and no hold check). The bound now also covers recovery at
+the up flags, and the reason of the hold exception covers their removal, for the
+reason above. The ECO's constraints differ from the released ones only in that
+reason.
