@@ -10,7 +10,10 @@ Findings DR-1 to DR-11 come from that review and R2-1 to R2-3 from a second
 pass over the fixed plan. The plan was then fixed, and the Chiffchaff-ICD
 specification states the result. The plan of speed grade 1000 (section "Speed
 grade 1000" of the specification) was reviewed the same way, and its findings
-are SG-1 to SG-3.
+are SG-1 to SG-3. The plan of ECO 1 (section "ECO 1: register-domain reset at
+power-up" of the specification) was reviewed the same way before the patch was
+written, and its findings are EC-1 to EC-4. Their covers name cases of the patch's
+power-up testbench (``icd_top_powerup_tb``).
 
 Each row names the test or run that covers it. The bench runs belong to the
 top-level testbench (``icd_top_tb``) or to the tile testbench
@@ -224,3 +227,53 @@ of W", and the tile's sign-off run as "Tile sign-off".
        --only design``, in CI). ``make signoff`` at the grade's release
        commit (run S11) rebuilt release 1.1's final DEF at each level and
        passed the record check.
+   * - EC-1
+     - With the synchroniser's two stages on a scan chain ahead of the flags and
+       1010 shifted, every shift edge that gives the second stage a 0 asserts
+       an asynchronous clear of the flags about 0.1 ns later, so the request
+       flag loses every 1 and the chain unloads 0s.
+     - high
+     - No asynchronous clear comes from a scanned flop. Each up flag is cleared
+       by its own reset pin, which the tester holds high in shift, and takes
+       the chain through an AO22 multiplexer in front of D.
+     - ``make eco-own-checks`` and ``make GRADE=1000 eco-own-checks`` (runs E1c
+       and E2c): the scan shift simulation through all 208 chains of each ECO
+       level with both resets held high, both up flags and the four new
+       synchroniser flops on chains.
+   * - EC-2
+     - rst_cfg_n rises at 100 ns while clk_core starts only at 2 us, and the
+       controller writes at 112 ns. The register domain samples the core's
+       done flag, which has seen no clock edge, and can acknowledge a write
+       that is never performed; four states show cfg_ack unknown.
+     - high
+     - The core domain's up flag, cleared by rst_core_n without a clock edge,
+       gates the register domain's starts, and while it is seen low the quiet
+       count of done is held at 0.
+     - ``late_core_clock`` in four states (``make eco-fault``, fails on the
+       release; ``make eco-powerup``, passes on the patched RTL and both ECO
+       levels' netlists), and the reset check's order ``late_core_clock``.
+   * - EC-3
+     - If every register-domain flop cleared at the first edge after the pin
+       fell, a request raised 0.6 ns before rst_cfg_n falls would last about
+       0.65 ns, and a 1 ns low pulse between two clk_cfg edges, which the
+       release ignores, would reset the whole domain.
+     - medium
+     - The request, acknowledge and done flags and every other flop keep their
+       synchronous resets, so each domain enters and leaves reset at the
+       released edges. An unsampled pulse resets nothing and can only delay
+       the other side's handshake.
+     - The locked benches' reset cases on the patched RTL and both ECO levels'
+       netlists (sign-off runs E1 and E2), and ``short_pulse``: unsampled
+       pulses on each reset pin at several phases of an access, idle and in
+       traffic.
+   * - EC-4
+     - With rst_cfg_n falling 3.9 ns after a clk_cfg edge, an asynchronously
+       cleared acknowledge flag drops cfg_ack about 4.0 ns after that edge,
+       while the 1.5 ns output budget needs it stable from 2.5 ns.
+     - low
+     - cfg_ack keeps its synchronous reset and changes only after clk_cfg
+       edges, as released.
+     - Sign-off's port timing of cfg_ack in func at both ECO levels (runs E1
+       and E2), and the testbench's check in every case that cfg_ack, sr_ready
+       and llr_valid change only in the time step of their own clock's rising
+       edge.

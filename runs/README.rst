@@ -102,6 +102,8 @@ G11    top       grade 1000 at a02130e                     place      +103.4   0
 G11    top                                                 cts        +44.9    0        +13.9   --        --     130,913
 G11    top                                                 route      +37.9    0        +10.2   13 edges  0      131,140
 G11    top                                                 final      +34.6    0        +13.0   --        --     131,140
+E1     top       ECO 1 on release 1.1's top (0229e25)      final      +47.6    0        +12.5   --        0      131,076
+E2     top       ECO 1 on release 1.2's top (0229e25)      final      +32.9    0        +13.0   --        0      131,144
 =====  ========  ========================================  =========  =======  =======  ======  ========  =====  ============
 
 The overflow column is 0 where global routing finished without being allowed
