@@ -201,3 +201,42 @@ What failed or went unchecked
   falling edge, show the up flags as unknown; the netlists do not.
 - The 1.0 GHz record run was first killed by the machine running out of memory
   beside the 900 MHz run and the mutant proofs of both, and was run again.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``0c170e4``. ``make signoff`` from a clean checkout there
+(run S12, 107 minutes beside S13, CI and two DRC draws) rebuilt release 1.1's final
+DEF at both start levels and E1's final DEF at ``icd_top_eco1`` (the same hashes),
+signed off all three levels with the record compared, and passed every own check of
+the start and the ECO level. The ECO level's sign-off, from S12's log:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 172 s
+  PASS  rtl          6 of 6 items passed, 635 s
+  PASS  bench        16 of 16 items passed, 672 s
+  PASS  frozen       7 of 7 items passed, 678 s
+  PASS  crossings    7 of 7 items passed, 126 s
+  PASS  mutants      2 of 2 items passed, 2469 s
+  PASS  drc          3 of 3 items passed, 2974 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS icd_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+With the bound on the first acknowledge after power-up in the testbench, mutant 17
+no longer survives at ``icd_top_eco1``; the survivors are the released top's
+(2, 4, 11, 100, and the tile's read-tag reset value).
+``make signoff GRADE=1000`` from another clean checkout at the same commit (run
+S13, 115 minutes) did the same for the grade: release 1.2's final DEFs at the start
+levels, E2's at ``icd_top_g1000_eco1``, SIGNOFF PASS at all three levels with the
+record, and every own check passed.
+
+``make release`` on S12's build (run R4) and ``make release GRADE=1000`` on S13's
+(run R5) passed ``signoff run --release`` at the tile, the start top and the ECO
+level of each grade, and wrote the hand-off folders, whose manifests name the ECO
+level and the tile with their sign-off and release verdicts. At a release only the
+design's own bench counts for the mutant check, so the draw's survivor 17 stands
+there again (26 of 30, the bar), and in R4 the machine's out-of-memory killer ended
+the check's equivalence proofs, so its survivors were not tried for equivalence;
+both notes are in the runs' reports.

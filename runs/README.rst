@@ -254,6 +254,26 @@ S11     both      35b5c58  ``make signoff`` (clean build)               PASS at 
                                                                         check; release 1.1's final DEFs
 R3      both      35b5c58  ``make release GRADE=1000`` on S10's build   release 1.2: PASS at both levels
 CI      --        35b5c58  ``.ci/run``, fresh clone, empty HOME         pass in 16.7 min (1,002 s), beside R3, D11-12
+E1r     top       0229e25  ``signoff run signoff/icd_top_eco1.toml      PASS, setup +47.9 ps, hold +12.5 ps, 33 cells
+                           -r``                                         added; runs/signoff.csv (runs/11-eco1.rst)
+E2r     top       0229e25  ``signoff run                                PASS, setup +33.3 ps, hold +13.0 ps, 1.547 uJ
+                           signoff/icd_top_g1000_eco1.toml -r``         a wordline; runs/signoff.csv (second try: the
+                                                                        first was killed by the machine's memory)
+E1c     top       0229e25  ``make eco-own-checks                        every own check passes
+                           eco-check-handoff-sdc``
+E2c     top       0229e25  the same with ``GRADE=1000``                 every own check passes
+F1      top       0c170e4  ``make eco-fault``, ``make check-reset-      the fault shows on the released RTL and
+                           orders`` on the released netlists, both      netlists at both grades (runs/11-eco1.rst)
+                           grades
+D13-14  top       0c170e4  ``--only drc``, seeds 2 and 3, E1's layout   stopped at 202 and 196 of 353 windows, to
+                                                                        free memory for S12 and S13; no verdict
+CI      --        0c170e4  ``.ci/run``, fresh clone, empty HOME         pass in 18.5 min (1,111 s), beside S12, D13-14
+S12     all       0c170e4  ``make signoff`` (clean build)               PASS at all three levels with the record, every
+                                                                        own check; release 1.1's and E1's final DEFs
+S13     all       0c170e4  ``make signoff GRADE=1000`` (clean build)    PASS at all three levels with the record, every
+                                                                        own check; release 1.2's and E2's final DEFs
+R4      all       0c170e4  ``make release`` on S12's build              release 1.3 at 900 MHz: PASS at all three levels
+R5      all       0c170e4  ``make release GRADE=1000`` on S13's build   release 1.3 at 1.0 GHz: PASS at all three levels
 ======  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

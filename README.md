@@ -8,7 +8,9 @@ the three bits of every cell. It is one hard macro on ASAP7 at 900 MHz: the top
 and no SRAMs. Each tile runs an eight-state sliding-window max-log-MAP trellis
 along its own segment of the wordline, with a window of W = 12 steps. A second
 speed grade of the same macro, speed grade 1000, runs clk_core at 1.0 GHz with
-the same RTL, outline and pins (`make signoff GRADE=1000`).
+the same RTL, outline and pins (`make signoff GRADE=1000`). Release 1.3 ships
+both grades' tops with ECO 1, a functional change to the register domain's
+reset at power-up made on the released layouts.
 
 ![The tile's routed layout](doc/images/icd_tile.png)
 
@@ -19,6 +21,100 @@ the same RTL, outline and pins (`make signoff GRADE=1000`).
 *The routed top (418.716 x 413.640 um) with its sixteen tiles, drawn from the final layout of run S8.*
 
 ## Status
+
+### ECO 1 (release 1.3)
+
+**Release 1.3 is commit `0c170e4`.** It adds ECO 1, a functional change to the
+register domain's reset at power-up, to both grades' released tops as the levels
+`icd_top_eco1` (on release 1.1's `icd_top`) and `icd_top_g1000_eco1` (on release
+1.2's `icd_top_g1000`), which are now the macro that ships (`make handoff`).
+From a clean checkout at that commit, `make signoff` (run S12) and `make signoff
+GRADE=1000` (run S13) each signed off the three levels of their grade with the record
+and passed every own check. They rebuilt release 1.1's and release 1.2's final DEFs at
+the start levels and the recorded ECO layouts (runs E1 and E2) at the ECO levels.
+`make release` (run R4) and `make release GRADE=1000` (run R5) then passed the release
+bars at every level of both grades. The figures below come from E1 and E2.
+
+The change: each domain has an up flag, cleared by its own reset pin and set at
+the first edge out of reset, and each side takes the other side's handshake flag
+only while it sees that flag high through a two-flop synchroniser. The RTL change
+and its power-up testbench are a patch (`eco/eco1.patch`) that make applies to a
+copy of the frozen RTL, and the ECO is a scripted flow on the start's final
+database: the changed registers' cones are copied in, dead gates swept, the new
+cells placed with every start cell locked and only the touched nets rerouted
+(runs/11-eco1.rst). The tiles, outline, pins and placement stay as released.
+
+| Power-up rule | Releases 1.1 and 1.2 | Release 1.3 (ECO 1) |
+|---|---|---|
+| Each reset low with its clock running | at least two cycles | at least two cycles, the two low periods overlapping |
+| Order of release | rst_core_n only after rst_cfg_n has been sampled low at two clk_cfg edges | either order, any distance apart |
+| Late clock (a PLL that locks late) | not allowed | either clock may start late |
+
+Closed:
+
+- **The fault shown first**: the patch's power-up testbench, run in four states,
+  fails on the released RTL (late core clock) and on the released top's netlists
+  (core domain released first, and late core clock) at both grades, and the reset
+  check's new power-up orders fail there too (run F1, failing lines in
+  runs/11-eco1.rst). Both pass on the patched RTL and on both ECO levels'
+  synthesized and final netlists (`make eco-powerup`, and the own checks).
+- **Sign-off**: `icd_top_eco1` and `icd_top_g1000_eco1` SIGNOFF PASS with the
+  record (runs E1 and E2), with equivalence to the patched RTL's synthesized
+  netlist, the RTL check on the patched RTL, the locked benches unchanged, and
+  100 % line and branch coverage.
+- **Frozen**: ports, pins, pin order, outline, placement and clock tree kept
+  against the start's final layout, with only the six new registers and the
+  removed cone gates excepted. 33 cells added at each level (goal 100), 7 and 9
+  removed, none resized or moved, 68 and 98 nets rerouted. Each ECO level's LEF
+  equals release 1.1's record (`make check-lef`).
+- **Timing and size** (start in brackets): at 900 MHz setup +47.9 ps (+50.0) and
+  hold +12.5 ps (+12.5), 23,715 own placed cells (23,689), 3,531.4 um2, 166.5 mW,
+  leakage 69.6 uW. At 1.0 GHz setup +33.3 ps (+34.5), hold +13.0 ps (+13.0), 25,418
+  cells (25,394), 1.547 uJ a wordline, leakage 108.7 uW. Every release 1.1 check
+  passes at both ECO levels: flat setup within 0.4 ps of the top alone, flat hold
+  +12.3 and +13.0 ps, clk_core skew 66.8 and 87.0 ps in func and shift, layout and
+  hand-off timing within 0.6 ps of sign-off, IR-drop sums at most 1.30 %, the Vt
+  mix, every abstract pin reachable.
+- **Scan**: both up flags (through an AO22 in front of D) and the four new
+  synchroniser flops are on chains, the longest chain has 251 flops, the scan
+  ports are unchanged, and the shift simulation passes through all 208 chains of
+  both ECO levels with both resets held high.
+- **Crossings**: the up flags' synchronisers and their asynchronous clears from
+  the reset pins are listed with their reasons, and the reset crossing's reason
+  now states the synchronous resets behind each synchroniser, at the start levels
+  too. Recovery at the up flags is timed under the reset pins' bound (+1,076 ps
+  and +1,102 ps at SS, 900 MHz), and the reset exceptions' reasons cover them.
+- The review findings EC-1 to EC-4 each have a test or run in
+  doc/design_review.rst. `make signoff` and `make signoff GRADE=1000` still rebuild
+  release 1.1's and release 1.2's final DEF at every level.
+- Layout pictures: doc/images/icd_top_eco1.png and doc/images/icd_top_g1000_eco1.png.
+
+Open:
+
+- Removal at the up flags is not timed: the reset pins keep the released hold
+  exception, whose reason now covers the up flags (runs/11-eco1.rst).
+- Sign-off runs the power-up testbench only in its coverage and mutant checks,
+  since the bench check takes the design's own bench, and in Verilator the
+  released RTL passes it. The fault shows only in the project's four-state runs.
+  In RTL the core-first order shows nothing, because the simulator takes an
+  unknown `if` condition as false.
+- The testbench places its short reset pulses at one position per clock, runs
+  one seed and phase a case, and does not compare LLR values.
+- The mutant draws of both ECO levels keep the released top's survivors (2, 4,
+  11, 100 and the tile's read-tag reset value), worked out in runs/06-mutants.rst.
+  The ECO's own survivor (17, core_up set too early) now fails the power-up
+  testbench, but at a release only the locked bench counts, so it stands as a
+  survivor in R4 and R5 (26 of 30, the bar). In R4 the machine's out-of-memory
+  killer ended the mutant check's equivalence proofs, so its survivors were not
+  tried for equivalence.
+- **DRC windows of seeds 2 and 3 at the ECO levels were not drawn to the end.** The
+  900 MHz draws (D13, D14) were stopped at 202 and 196 of 353 windows to free the
+  machine's memory for the release builds, and the 1.0 GHz draws were not started.
+  Sign-off's own draw passed at both ECO levels in every run (E1, E2, S12, S13). This
+  target of the ECO stays open.
+- `.ci/run` passed in a fresh clone with an empty HOME at `0c170e4` in 18.5
+  minutes (1,111 s), beside the clean build S12 and two DRC draws.
+- Release 1.2's open items stand.
 
 ### Speed grade 1000 (release 1.2)
 
@@ -137,6 +233,30 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
 
 ## Targets and results
 
+### ECO 1 (release 1.3)
+
+| Target (ECO 1) | Limit | icd_top_eco1 (start) | icd_top_g1000_eco1 (start) |
+|---|---|---|---|
+| Setup at SS, hold at FF (goals) | +40 / +10 ps; +25 / +10 ps at 1.0 GHz | +47.9 (+50.0), +12.5 (+12.5) ps | +33.3 (+34.5), +13.0 (+13.0) ps |
+| Cells added (goal) | at most 100 | 33 | 33 |
+| Cells removed, resized, moved; nets rerouted | as few as the patch needs | 7, 0, 0; 68 | 9, 0, 0; 98 |
+| Top's own placed cells (goal) | 24,000; 26,000 at 1.0 GHz | 23,715 (23,689) | 25,418 (25,394) |
+| Cell area, power (goals at 900 MHz) | below 3,988 um2 and 170.5 mW | 3,531.4 um2 (3,527.9), 166.5 mW (166.5) | 3,599.0 um2 (3,595.6), 188.7 mW (188.7) |
+| Energy per wordline (goal at 1.0 GHz) | at most 1.552 uJ | -- | 1.5469 uJ (1.5468) |
+| Block leakage at TT (own check) | 80 uW; 180 uW at 1.0 GHz | 69.6 uW (69.6) | 108.7 uW (108.7) |
+| Flat setup / hold (own check) | within 15 ps of the top alone / at least +10 ps | +47.6 (top +47.9) / +12.3 ps | +32.9 (top +33.3) / +13.0 ps |
+| clk_core skew, func and shift (own check) | at most 100 ps | 66.8 ps (66.8) | 87.0 ps (87.0) |
+| Layout and hand-off timing against sign-off | within 15 ps | 0.3 ps, 0.6 ps | 0.4 ps, 0.4 ps |
+| IR-drop sum per rail (own check) | at most 3 % | VDD 1.00 %, VSS 1.15 % | VDD 1.19 %, VSS 1.30 % |
+| Vt mix: SLVT, RVT; clock network | at most 25 %, at least 35 %; every cell RVT | 0 %, 99.35 %; RVT | 0.53 %, 98.97 %; RVT |
+| Scan: chains, longest, shift simulation | at most 500 flops, every chain | 208, 251, pass | 208, 251, pass |
+| LEF against release 1.1's (own check) | equal | equal | equal |
+| Power-up orders, four states (own checks) | every order passes | pass | pass |
+
+Sign-off figures of runs E1 and E2 (0229e25's scripts, the layouts that release 1.3
+rebuilds), own checks on the same builds; the starts' figures are release 1.1's (S8)
+and release 1.2's (G11).
+
 ### Speed grade 1000
 
 | Target (speed grade 1000) | Limit | icd_tile_g1000 | icd_top_g1000 |
@@ -227,7 +347,8 @@ arrivals at SS.
 | model/ | The bit-exact reference model and the generator of the test vectors |
 | tests/ | Test vectors (`tests/cases/`, generated or written by the project) and the Python tests |
 | constraints/ | SDC for each level and mode (`func`, `shift`) |
-| flow/ | The layout stages (floorplan, placement with scan, clock tree, routing, finish, views), the settings of each level and of speed grade 1000 (flow/grade_1000.tcl) |
+| flow/ | The layout stages (floorplan, placement with scan, clock tree, routing, finish, views), the settings of each level and of speed grade 1000 (flow/grade_1000.tcl), and the ECO flow (flow/eco.mk, flow/eco_cones.py, flow/eco/) |
+| eco/ | The patch of ECO 1 (RTL and its power-up testbench), which make applies to a copy in build/eco1 |
 | tools/ | Everything that names the team's synthesis, place-and-route, simulation and equivalence tools, with their versions |
 | checks/ | The project's own checks: floorplan and scan targets, Vt mix, scan shift, reset, flat timing, leakage, IR sum, abstracts against release 1.1's (with its record in checks/released/) |
 | signoff/ | Sign-off configuration of each level, the locked limits and the open items |
@@ -249,13 +370,16 @@ built file and is never committed.
 | `make tile-picture top-picture` | Pictures of the layouts |
 | `make signoff` | Both levels from a clean checkout, `signoff run` on each, the project's own checks, then the hand-off folder |
 | `make handoff` | The hand-off folder `build/handoff/` with its manifest (doc/integration.rst) |
-| `make release` | `signoff run --release` at both levels on the signed-off build, then the hand-off folder |
+| `make release` | `signoff run --release` at every level (tile, top, ECO level) on the signed-off build, then the hand-off folder |
 | `make own-checks` | The project's own checks on the built layouts, `make check-correlation` (layout timing against sign-off) among them |
 | `make top-sdc` | The top's hand-off constraints of both modes, with each port budget's reference register written out (build/icd_top/sdc) |
 | `make check-handoff-sdc` | The top alone at SS under the hand-off constraints, against its sign-off setup (within 15 ps) |
 | `make ci` | What CI runs (see below) |
 | `make signoff GRADE=1000` | The same for speed grade 1000, into `build/icd_tile_g1000` and `build/icd_top_g1000` (`handoff`, `release`, `own-checks` and every level target take `GRADE=1000` too) |
 | `make check-lef` | Each level's abstract against release 1.1's outline and pins |
+| `make signoff`, ECO part | After the start levels: the ECO on the start's final database (`make eco-finish`), `signoff run` on `icd_top_eco1`, its own checks (`make eco-own-checks`) |
+| `make eco-fault`, `make eco-powerup` | The power-up testbench in four states: it must fail on the released RTL and netlists, and pass on the patched RTL and the ECO level's netlists |
+| `make handoff-start` | The start level's hand-off views, as released before the ECO, into `build/handoff_start/` |
 
 Stages save a database each and are redone only when their inputs' content
 changes. The thread count is `THREADS` (8 by default), and a run repeats
@@ -269,8 +393,10 @@ uses. It runs the Python tests of the model and the checks, `signoff run
 --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through
 global placement with its placement gate and floorplan check, the tile's
 equivalence against the RTL, and `signoff run --early` on the tile's placement
-and on the top's synthesized netlist, and `signoff run --only lock,design` on
-both levels of speed grade 1000. The top's synthesis reads the tile's slow
+and on the top's synthesized netlist, `signoff run --only lock,design` on
+both levels of speed grade 1000, `signoff run --only lock,design,bench` on
+`icd_top_eco1` (make applies the patch first) and `--only lock,design` on
+`icd_top_g1000_eco1`. The top's synthesis reads the tile's slow
 Liberty view, so CI also lays the tile out to its views.
 
 The top's function run takes most of the time, so `make ci` gives it one make job
@@ -279,7 +405,9 @@ CI repeats exactly and takes about seven cores. The top's function run gets four
 cores, and synthesis, layout and the other sign-off runs three. Each sign-off run
 writes its own folder under `build/signoff-runs/ci`.
 
-`.ci/run` passed in a fresh clone with an empty HOME at commit `89c688a` in 15.0
+`.ci/run` passed in a fresh clone with an empty HOME at commit `0c170e4` (release
+1.3) in 18.5 minutes (1,111 s), beside the clean build S12 and two DRC draws. It passed
+at commit `89c688a` in 15.0
 minutes (897 s), against the aim of 20, while the release build S9 ran beside it on
 eight threads, and at `d8cc5ad` in 13.2 minutes beside S8 (load average about 15 on
 15 cores, CI's own included). The top's
