@@ -240,3 +240,29 @@ design's own bench counts for the mutant check, so the draw's survivor 17 stands
 there again (26 of 30, the bar), and in R4 the machine's out-of-memory killer ended
 the check's equivalence proofs, so its survivors were not tried for equivalence;
 both notes are in the runs' reports.
+
+DRC windows of seeds 2 and 3
+----------------------------
+
+The first draws at ``icd_top_eco1`` (D13, D14) were stopped part of the way, and the
+1.0 GHz draws had not run, when release 1.3 was declared. At commit ``5fd45b8``, whose
+flow and sources are those of ``0c170e4``, ``make tile-handoff`` and ``make eco-gds``
+(and the same with ``GRADE=1000``) rebuilt each grade's tile, start top and ECO level
+from empty build folders: the final DEFs have the hashes of release 1.1 and 1.2
+(tile ``c5c65500``, ``c092adfa``; top ``ac368043``, ``174eef0e``) and of E1 and E2
+(``02345bc8552f``, ``b748469ad951``). Each grade's tile sign-off passed on that build,
+and the four draws then ran side by side with three jobs each, about 3 GB each:
+
+::
+
+  signoff run signoff/icd_top_eco1.toml --only drc --seed 2 -j 3 --out build/drc-seed2/icd_top_eco1
+  PASS  drc          3 of 3 items passed, 4050 s            (D15)
+  PASS  drc          3 of 3 items passed, 4150 s            (D16, --seed 3)
+  signoff run signoff/icd_top_g1000_eco1.toml --only drc --seed 2 -j 3 --out build/drc-seed2/icd_top_g1000_eco1
+  PASS  drc          3 of 3 items passed, 4105 s            (D17)
+  PASS  drc          3 of 3 items passed, 4155 s            (D18, --seed 3)
+
+Each ran the deck's 258 rules on 353 of the die's 1,764 windows, with no judged
+marker, and found no wire, via, pin or cell of the database missing from the GDS.
+The markers that the draws leave unjudged (264,182 to 268,692) lie in the 15 to 18
+rules that stock blocks break too, which sign-off does not judge.

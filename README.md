@@ -88,6 +88,10 @@ Closed:
   doc/design_review.rst. `make signoff` and `make signoff GRADE=1000` still rebuild
   release 1.1's and release 1.2's final DEF at every level.
 - Layout pictures: doc/images/icd_top_eco1.png and doc/images/icd_top_g1000_eco1.png.
+- **DRC windows of seeds 2 and 3** at both ECO levels: no judged marker in any of
+  the four draws (runs D15 to D18, 353 windows each, at `5fd45b8` on a rebuild from
+  empty build folders whose final DEFs are E1's and E2's; runs/11-eco1.rst). The
+  first 900 MHz draws (D13, D14) had been stopped part of the way.
 
 Open:
 
@@ -107,11 +111,6 @@ Open:
   survivor in R4 and R5 (26 of 30, the bar). In R4 the machine's out-of-memory
   killer ended the mutant check's equivalence proofs, so its survivors were not
   tried for equivalence.
-- **DRC windows of seeds 2 and 3 at the ECO levels were not drawn to the end.** The
-  900 MHz draws (D13, D14) were stopped at 202 and 196 of 353 windows to free the
-  machine's memory for the release builds, and the 1.0 GHz draws were not started.
-  Sign-off's own draw passed at both ECO levels in every run (E1, E2, S12, S13). This
-  target of the ECO stays open.
 - `.ci/run` passed in a fresh clone with an empty HOME at `0c170e4` in 18.5
   minutes (1,111 s), beside the clean build S12 and two DRC draws.
 - Release 1.2's open items stand.
@@ -251,11 +250,13 @@ Open (known weaknesses; signoff/pending has no rows, since no sign-off check fai
 | Vt mix: SLVT, RVT; clock network | at most 25 %, at least 35 %; every cell RVT | 0 %, 99.35 %; RVT | 0.53 %, 98.97 %; RVT |
 | Scan: chains, longest, shift simulation | at most 500 flops, every chain | 208, 251, pass | 208, 251, pass |
 | LEF against release 1.1's (own check) | equal | equal | equal |
+| DRC windows, seeds 2 and 3 | no judged marker | none (D15, D16) | none (D17, D18) |
 | Power-up orders, four states (own checks) | every order passes | pass | pass |
 
 Sign-off figures of runs E1 and E2 (0229e25's scripts, the layouts that release 1.3
 rebuilds), own checks on the same builds; the starts' figures are release 1.1's (S8)
-and release 1.2's (G11).
+and release 1.2's (G11). The DRC draws D15 to D18 ran at `5fd45b8` on rebuilds of E1's
+and E2's layouts (the same final DEFs).
 
 ### Speed grade 1000
 
