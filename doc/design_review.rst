@@ -260,12 +260,16 @@ of W", and the tile's sign-off run as "Tile sign-off".
      - medium
      - The request, acknowledge and done flags and every other flop keep their
        synchronous resets, so each domain enters and leaves reset at the
-       released edges. An unsampled pulse resets nothing and can only delay
-       the other side's handshake.
+       released edges. An unsampled pulse resets nothing and delays the other
+       side's handshake. On rst_cfg_n during an access it can also make the
+       core perform the access a second time with the same address and data,
+       as a core reset can; the interface states this.
      - The locked benches' reset cases on the patched RTL and both ECO levels'
        netlists (sign-off runs E1 and E2), and ``short_pulse``: unsampled
        pulses on each reset pin at several phases of an access, idle and in
-       traffic.
+       traffic. ``make eco-perform-probe`` counts the repeated performs under
+       that case on the patched RTL: 3 of 101 at 900 MHz and 4 of 101 at
+       1.0 GHz, none under ``cfg_reset_alone`` and ``core_reset_alone``.
    * - EC-4
      - With rst_cfg_n falling 3.9 ns after a clk_cfg edge, an asynchronously
        cleared acknowledge flag drops cfg_ack about 4.0 ns after that edge,

@@ -205,10 +205,15 @@ and it is performed a few clk_cfg cycles after the core domain comes up, not
 in the core's first cycle. After power-up such an access is first sampled high
 on cfg_ack at the eleventh clk_cfg edge after the core domain leaves reset at
 the earliest, since the core's up flag crosses two stages and the completion
-flag must then stay low for four cycles. A low pulse on either reset pin that its
+flag must then stay low for four cycles. Every assertion of a reset must last
+at least two cycles of its own clock. A shorter low pulse that the pin's
 synchroniser does not sample resets nothing, but it can hold up the other
-side's handshake for a few cycles. Every assertion of a reset must last at
-least two cycles of its own clock.
+side's handshake for a few cycles. On rst_cfg_n during an access it can also
+make the core perform that access a second time, with the same address and
+data, as a core reset can. A repeated read has no side effect, and a repeated
+write writes the same value, except that a write to an idle register that the
+first perform refused is taken by the second if STATUS.busy has fallen in
+between, while STATUS.refused stays set.
 
 Releases 1.1 and 1.2 have no up flags. Their register domain's request flag
 has no defined value until that domain has been in reset, and the core domain

@@ -763,9 +763,15 @@ holds both stages of its request synchroniser at 0 (``icd_sync_clear``) while it
 sees ``cfg_up`` low, so it performs no access and its done flag follows at its reset
 value. The register domain holds its count of quiet done cycles at 0 while it sees
 ``core_up`` low, so it starts no access, and an undefined done flag cannot leave a
-lasting unknown. The clear of an up flag is released while its D input is still 0,
-since the domain stays in reset for at least two more edges, so a release close to
-an edge leaves the flag at 0 either way. Every other flop keeps its synchronous
+lasting unknown. After a reset that the domain's synchroniser samples, the clear
+of an up flag is released while its D input is still 0, since the domain stays in
+reset for at least two more edges, so a release close to an edge leaves the flag at
+0 either way. After a low pulse too short to be sampled, D is 1, and a release close
+to an edge can only keep the flag low for one more cycle or not, as a slightly
+longer or shorter pulse would. Such a pulse on rst_cfg_n during an access holds the
+core's request synchroniser at 0 for a few cycles, which clears done, so the core
+can perform the access a second time with the same address and data (``make
+eco-perform-probe``), as after a core reset. Every other flop keeps its synchronous
 reset, so each domain enters and leaves reset at the released edges, and cfg_ack,
 sr_ready and llr_valid change only at edges of their own clocks.
 

@@ -56,7 +56,7 @@ scheme = "other"
 modes = ["func"]
 from = ["rst_core_n", "rst_cfg_n"]
 to = ["u_reset.core_up*", "u_reset.cfg_up*"]
-reason = "each reset pin clears its domain's up flag asynchronously; the clear is released while D is 0, since the domain stays in reset for at least two more edges, so a release near an edge leaves the flag at 0, and the flag reaches the other domain only through a two-flop synchroniser"
+reason = "each reset pin clears its domain's up flag asynchronously, and the flag reaches the other domain only through a two-flop synchroniser. After a reset that the domain's synchroniser samples, the clear is released while D is 0, since the domain stays in reset for at least two more edges, so a release near an edge leaves the flag at 0. After a low pulse too short to be sampled, D is 1, and a release near an edge can only keep the flag low for one more cycle or not, as a slightly longer or shorter pulse would"
 
 [[crossing]]
 scheme = "reset"

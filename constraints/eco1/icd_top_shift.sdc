@@ -60,8 +60,11 @@ if {[info exists ::env(CLK_CORE_PERIOD)]} {
 # every flop resets synchronously, and it clears its domain's up flag (u_reset.core_up, u_reset.cfg_up)
 # directly. Its paths keep only a bound on their length, counted from the pin, which bounds recovery
 # at the up flags too, and no hold or removal check. At the synchroniser the second stage resolves a
-# late sample. At an up flag the clear is released while D is still 0, because the domain stays in
-# reset for at least two more edges, so a release close to an edge leaves the flag at 0 either way.
+# late sample. At an up flag, after a reset that its synchroniser samples, the clear is released while
+# D is still 0, because the domain stays in reset for at least two more edges, so a release close to
+# an edge leaves the flag at 0 either way. After a low pulse too short to be sampled, D is 1, and a
+# release close to an edge can only keep the flag low for one more cycle or not, as a slightly longer
+# or shorter pulse would. The flag reaches the other domain only through a two-flop synchroniser.
 # The delay of 0 at the pin, with no reference pin, starts the count at the pin itself.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
