@@ -184,10 +184,15 @@ What failed or went unchecked
 -----------------------------
 
 - Removal at the up flags is not timed. The reset pins keep the released hold
-  exception, whose reason now covers the up flags: the clear is released while D
-  is still 0. With the pins' input delay of 0 and no reference pin, removal would
-  read about the clock's insertion delay short, so the exception was not narrowed.
-  Recovery is timed under the pins' bound of one clk_core period.
+  exception, whose reason now covers the up flags: after a sampled reset the clear
+  is released while D is still 0, and after an unsampled pulse a release near an
+  edge only keeps the flag low one more cycle or not (see below). With the pins'
+  input delay of 0 and no reference pin, removal would read about the clock's
+  insertion delay short, so the exception was not narrowed. Recovery is timed
+  under the pins' bound of one clk_core period.
+- An unsampled pulse on rst_cfg_n during an access can make the core perform the
+  access a second time (``make eco-perform-probe``; see below). The testbench does
+  not count performs.
 - The power-up testbench runs in sign-off only in the coverage and mutant checks,
   which take extra benches. Its own verdicts come from the four-state runs above.
 - The first draw's mutant 17 (``core_up`` set too early) survived the first
@@ -202,11 +207,83 @@ What failed or went unchecked
 - The 1.0 GHz record run was first killed by the machine running out of memory
   beside the 900 MHz run and the mutant proofs of both, and was run again.
 
+Unsampled pulses: the up flags' reasons and a repeated perform
+--------------------------------------------------------------
+
+After release 1.3 was first declared at ``0c170e4``, the reasons of the reset pins'
+hold exception (``constraints/eco1/``) and of the up flags' ``other`` crossing were
+read again against the testbench's ``short_pulse`` case. They said that the clear of
+an up flag is always released while D is 0. That holds after a reset that the
+domain's synchroniser samples, which keeps the domain in reset for two more edges.
+After a low pulse too short to be sampled, the domain never enters reset, so D is 1:
+the flag is low from the pulse to the next edge, and a release close to that edge
+can only keep it low for one more cycle or not, as a slightly longer or shorter
+pulse would. Both reasons now say so (commit ``043e446``); the constraints' commands
+did not change, and the ECO's edit and finish stages, redone for the new text, gave
+E1's final DEF again (``02345bc8552f``).
+
+The same reading raised a question about the handshake. While the core sees
+``cfg_up`` low, both stages of its request synchroniser are held at 0, and its done
+flag follows the synchronised request, so a pulse on rst_cfg_n during an access
+clears done while the register domain still holds the request up; when the flag is
+seen high again the core can perform the access a second time. ``make
+eco-perform-probe`` (``eco/perform_probe.sv``, a monitor around the testbench that
+counts the core's performs between a request's rise and the fall of both the
+request and its synchronised copy) ran the testbench's three reset cases on the
+patched RTL:
+
+::
+
+  short_pulse:       101 performs, 3 of them repeats (900 MHz); 101 and 4 (1.0 GHz)
+  PROBE: access performed again at 1459.500 ns, address 0214, write 1
+  PROBE: access performed again at 1542.900 ns, address 0008, write 1
+  PROBE: access performed again at 2239.012 ns, address 0294, write 0
+  cfg_reset_alone:   88 performs, 0 repeats (both grades)
+  core_reset_alone:  107 performs, 0 repeats (both grades)
+
+A repeat uses the held address and data, so a read is read again (no register has
+a read side effect) and a write writes the same value. The one case that differs:
+a write to an idle register that the first perform refused, because STATUS.busy was
+1, is taken by the second if busy has fallen in between, while STATUS.refused stays
+set. The testbench checks register values and acknowledges, not performs, so it
+passes in all three cases. Such pulses break the interface's rule that every
+assertion of a reset lasts at least two cycles of its own clock, and a core reset
+in the released design can repeat an access in the same way. The interface, the
+specification and review row EC-3 now state the behaviour. It is listed as a
+weakness, and the design is not changed for it in release 1.3.
+
 Release 1.3
 -----------
 
-Release 1.3 is commit ``0c170e4``. ``make signoff`` from a clean checkout there
-(run S12, 107 minutes beside S13, CI and two DRC draws) rebuilt release 1.1's final
+Release 1.3 is commit ``043e446``. At that commit, from two clean checkouts run side
+by side, ``make signoff`` (run S14, 96 minutes) and ``make signoff GRADE=1000`` (run
+S15, 100 minutes) rebuilt every level's final DEF with the hashes of release 1.1,
+release 1.2, E1 and E2, signed off all three levels of each grade with the record
+compared (SIGNOFF PASS; the ECO levels 31 passed, with setup +47.9 and +33.3 ps, hold
++12.5 and +13.0 ps, 33 cells added, 7 and 9 removed, 68 and 98 nets rerouted), and
+passed every own check. ``make release`` (run R6, 75 minutes) and ``make release
+GRADE=1000`` (run R7, 78 minutes), again side by side, then passed the release bars
+at the tile, the start top and the ECO level of each grade and wrote the hand-off
+folders. At a release the mutant check counts the design's own bench, so survivor 17
+stands at both ECO levels (26 of 30, the bar). With two top runs side by side the
+machine's out-of-memory killer ended the mutant check's equivalence proofs at
+``icd_top`` and ``icd_top_eco1`` in S14 and R6, and the proof of unused differences
+at ``icd_top_g1000`` in S15, so those survivors were not tried for equivalence; each
+report notes it, and the counts alone met the bars. The verdicts of R6 and R7
+(``signoff run --release``), from their logs:
+
+::
+
+  SIGNOFF PASS icd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS icd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS icd_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS icd_tile_g1000: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS icd_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS icd_top_g1000_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The first declaration of release 1.3 was commit ``0c170e4``, with the runs below. The
+later commit changes the reasons above, the documents and the probe only.
+``make signoff`` from a clean checkout at ``0c170e4`` (run S12, 107 minutes beside S13, CI and two DRC draws) rebuilt release 1.1's final
 DEF at both start levels and E1's final DEF at ``icd_top_eco1`` (the same hashes),
 signed off all three levels with the record compared, and passed every own check of
 the start and the ECO level. The ECO level's sign-off, from S12's log:

@@ -278,6 +278,12 @@ D15-16  top       5fd45b8  ``--only drc``, seeds 2 and 3, at            no judge
                            ``icd_top_eco1``, E1's layout rebuilt        4,150 s) (runs/11-eco1.rst)
 D17-18  top       5fd45b8  the same at ``icd_top_g1000_eco1``, E2's     no judged marker, 353 windows each (4,105 s and
                            layout rebuilt                               4,155 s)
+S14     all       043e446  ``make signoff`` (clean build)               PASS at all three levels with the record, every
+                                                                        own check; release 1.1's and E1's final DEFs
+S15     all       043e446  ``make signoff GRADE=1000`` (clean build)    PASS at all three levels with the record, every
+                                                                        own check; release 1.2's and E2's final DEFs
+R6      all       043e446  ``make release`` on S14's build              release 1.3 at 900 MHz: PASS at all three levels
+R7      all       043e446  ``make release GRADE=1000`` on S15's build   release 1.3 at 1.0 GHz: PASS at all three levels
 ======  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

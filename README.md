@@ -24,16 +24,23 @@ reset at power-up made on the released layouts.
 
 ### ECO 1 (release 1.3)
 
-**Release 1.3 is commit `0c170e4`.** It adds ECO 1, a functional change to the
+**Release 1.3 is commit `043e446`.** It adds ECO 1, a functional change to the
 register domain's reset at power-up, to both grades' released tops as the levels
 `icd_top_eco1` (on release 1.1's `icd_top`) and `icd_top_g1000_eco1` (on release
 1.2's `icd_top_g1000`), which are now the macro that ships (`make handoff`).
-From a clean checkout at that commit, `make signoff` (run S12) and `make signoff
-GRADE=1000` (run S13) each signed off the three levels of their grade with the record
+From a clean checkout at that commit, `make signoff` (run S14) and `make signoff
+GRADE=1000` (run S15) each signed off the three levels of their grade with the record
 and passed every own check. They rebuilt release 1.1's and release 1.2's final DEFs at
 the start levels and the recorded ECO layouts (runs E1 and E2) at the ECO levels.
-`make release` (run R4) and `make release GRADE=1000` (run R5) then passed the release
+`make release` (run R6) and `make release GRADE=1000` (run R7) then passed the release
 bars at every level of both grades. The figures below come from E1 and E2.
+
+Release 1.3 was first declared at `0c170e4` (runs S12, S13, R4, R5, the same
+layouts). `043e446` corrects the reason of the up flags' reset exception and
+crossing for reset pulses too short to be sampled, states in the interface that
+such a pulse on rst_cfg_n can make the core perform an access again, and adds a
+probe that counts those repeats (runs/11-eco1.rst); the constraints' commands, the
+RTL, the patch and the layouts did not change.
 
 The change: each domain has an up flag, cleared by its own reset pin and set at
 the first edge out of reset, and each side takes the other side's handshake flag
@@ -96,7 +103,18 @@ Closed:
 Open:
 
 - Removal at the up flags is not timed: the reset pins keep the released hold
-  exception, whose reason now covers the up flags (runs/11-eco1.rst).
+  exception, whose reason now covers the up flags, after sampled resets and after
+  unsampled pulses (runs/11-eco1.rst).
+- **A reset pulse too short to be sampled repeats an access.** On rst_cfg_n
+  during an access it holds the core's request synchroniser at 0 for a few
+  cycles, which clears done, and the core can perform the access again with the
+  same address and data (`make eco-perform-probe`: 3 of 101 performs in the
+  testbench's `short_pulse` case at 900 MHz, 4 of 101 at 1.0 GHz, none in the
+  reset cases that keep the interface's rule). A write to an idle register that
+  the first perform refused is then taken by the second if STATUS.busy has fallen
+  in between, while STATUS.refused stays set. Such pulses break the rule that
+  every reset assertion lasts two cycles of its clock; the interface states the
+  behaviour, and the testbench does not count performs.
 - Sign-off runs the power-up testbench only in its coverage and mutant checks,
   since the bench check takes the design's own bench, and in Verilator the
   released RTL passes it. The fault shows only in the project's four-state runs.
@@ -108,11 +126,15 @@ Open:
   11, 100 and the tile's read-tag reset value), worked out in runs/06-mutants.rst.
   The ECO's own survivor (17, core_up set too early) now fails the power-up
   testbench, but at a release only the locked bench counts, so it stands as a
-  survivor in R4 and R5 (26 of 30, the bar). In R4 the machine's out-of-memory
-  killer ended the mutant check's equivalence proofs, so its survivors were not
-  tried for equivalence.
+  survivor in R6 and R7 (26 of 30, the bar), as in R4 and R5. With two top runs
+  side by side, the machine's out-of-memory killer ended the mutant check's
+  equivalence proofs at `icd_top` and `icd_top_eco1` in S14 and R6 (and in R4),
+  and the proof of unused differences at `icd_top_g1000` in S15, so those
+  survivors were not tried for equivalence; the reports note it.
 - `.ci/run` passed in a fresh clone with an empty HOME at `0c170e4` in 18.5
-  minutes (1,111 s), beside the clean build S12 and two DRC draws.
+  minutes (1,111 s), beside the clean build S12 and two DRC draws. It was not run
+  here at `043e446`, whose changes to what CI runs are the ECO configurations'
+  crossing reasons and a new make target that CI does not call.
 - Release 1.2's open items stand.
 
 ### Speed grade 1000 (release 1.2)
@@ -380,6 +402,7 @@ built file and is never committed.
 | `make check-lef` | Each level's abstract against release 1.1's outline and pins |
 | `make signoff`, ECO part | After the start levels: the ECO on the start's final database (`make eco-finish`), `signoff run` on `icd_top_eco1`, its own checks (`make eco-own-checks`) |
 | `make eco-fault`, `make eco-powerup` | The power-up testbench in four states: it must fail on the released RTL and netlists, and pass on the patched RTL and the ECO level's netlists |
+| `make eco-perform-probe` | A probe, not a check: counts how often the core performs each register access under the testbench's reset cases on the patched RTL |
 | `make handoff-start` | The start level's hand-off views, as released before the ECO, into `build/handoff_start/` |
 
 Stages save a database each and are redone only when their inputs' content
@@ -407,7 +430,7 @@ cores, and synthesis, layout and the other sign-off runs three. Each sign-off ru
 writes its own folder under `build/signoff-runs/ci`.
 
 `.ci/run` passed in a fresh clone with an empty HOME at commit `0c170e4` (release
-1.3) in 18.5 minutes (1,111 s), beside the clean build S12 and two DRC draws. It passed
+1.3's first declaration) in 18.5 minutes (1,111 s), beside the clean build S12 and two DRC draws. It passed
 at commit `89c688a` in 15.0
 minutes (897 s), against the aim of 20, while the release build S9 ran beside it on
 eight threads, and at `d8cc5ad` in 13.2 minutes beside S8 (load average about 15 on
