@@ -284,6 +284,7 @@ S15     all       043e446  ``make signoff GRADE=1000`` (clean build)    PASS at 
                                                                         own check; release 1.2's and E2's final DEFs
 R6      all       043e446  ``make release`` on S14's build              release 1.3 at 900 MHz: PASS at all three levels
 R7      all       043e446  ``make release GRADE=1000`` on S15's build   release 1.3 at 1.0 GHz: PASS at all three levels
+CI      --        95c1aa5  ``.ci/run``, fresh clone, empty HOME         pass in 13.3 min (797 s), machine otherwise idle
 ======  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

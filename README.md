@@ -132,9 +132,9 @@ Open:
   and the proof of unused differences at `icd_top_g1000` in S15, so those
   survivors were not tried for equivalence; the reports note it.
 - `.ci/run` passed in a fresh clone with an empty HOME at `0c170e4` in 18.5
-  minutes (1,111 s), beside the clean build S12 and two DRC draws. It was not run
-  here at `043e446`, whose changes to what CI runs are the ECO configurations'
-  crossing reasons and a new make target that CI does not call.
+  minutes (1,111 s), beside the clean build S12 and two DRC draws, and at
+  `95c1aa5` (release 1.3's documents, on `043e446`) in 13.3 minutes (797 s) on an
+  otherwise idle machine.
 - Release 1.2's open items stand.
 
 ### Speed grade 1000 (release 1.2)
@@ -429,8 +429,10 @@ CI repeats exactly and takes about seven cores. The top's function run gets four
 cores, and synthesis, layout and the other sign-off runs three. Each sign-off run
 writes its own folder under `build/signoff-runs/ci`.
 
-`.ci/run` passed in a fresh clone with an empty HOME at commit `0c170e4` (release
-1.3's first declaration) in 18.5 minutes (1,111 s), beside the clean build S12 and two DRC draws. It passed
+`.ci/run` passed in a fresh clone with an empty HOME at commit `95c1aa5` (release
+1.3's documents) in 13.3 minutes (797 s) with nothing else running, and at `0c170e4`
+(release 1.3's first declaration) in 18.5 minutes (1,111 s), beside the clean build S12
+and two DRC draws. It passed
 at commit `89c688a` in 15.0
 minutes (897 s), against the aim of 20, while the release build S9 ran beside it on
 eight threads, and at `d8cc5ad` in 13.2 minutes beside S8 (load average about 15 on
