@@ -43,6 +43,9 @@ tile_VTS := $(strip R L $(if $(GRADE_SETTINGS),SL))
 
 -include flow/top.mk
 -include flow/eco.mk
+-include flow/spare_tile.mk
+-include flow/spare_top.mk
+-include flow/eco2.mk
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs' content changes, so a stage is
