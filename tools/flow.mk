@@ -25,6 +25,12 @@ run_synth = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
 run_pnr = FLOW_HOOK=$(PNR_HOOK) $(PNR) -exit $(1) > $(2) 2>&1
 run_picture = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit $(1) > $(2) 2>&1
 
+# Synthesis of a metal-only patch onto the spare cells' masters: module $(1), source $(2),
+# netlist $(3), masters $(4), log $(5)
+SPARE_SYNTH_SCRIPT := tools/synth_spares.tcl
+run_spare_synth = SPARE_TOP=$(1) SPARE_RTL=$(2) SPARE_NETLIST=$(3) SPARE_MASTERS="$(4)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(SYNTH) $(SPARE_SYNTH_SCRIPT) > $(5) 2>&1
+
 # Equivalence
 # run_equivalence: design $(1), RTL $(2), netlist $(3), folder $(4), outputs left out
 # $(5), synthesis stages $(6).
