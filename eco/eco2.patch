@@ -11,7 +11,7 @@ diff -ruN a/rtl/icd_top_regfile.sv b/rtl/icd_top_regfile.sv
  module icd_top_regfile
    import icd_pkg::*;
  (
-@@ -74,10 +75,25 @@
+@@ -74,10 +75,26 @@
  
    assign perform = request_sync && !done && !core_reset;
  
@@ -19,8 +19,9 @@ diff -ruN a/rtl/icd_top_regfile.sv b/rtl/icd_top_regfile.sv
 +  // A low pulse on rst_cfg_n that the register domain does not sample still clears the up flag
 +  // for a cycle, and the request synchroniser then reads 0 although the request stayed high.
 +  // done keeps its value until the synchroniser again holds a sample taken after cfg_up was
-+  // seen high, so the core never takes that fall as the end of an access. The core reset still
-+  // clears done at every edge.
++  // seen high, so the core never takes that fall as the end of an access. A perform in the
++  // cycle the flag is lost still raises done, or the access would be performed again once
++  // the hold ends. The core reset still clears done at every edge.
 +  logic [1:0] cfg_up_delay;
 +  logic       done_hold;
 +
@@ -34,7 +35,7 @@ diff -ruN a/rtl/icd_top_regfile.sv b/rtl/icd_top_regfile.sv
      if (core_reset) begin
        done <= 1'b0;
 -    end else begin
-+    end else if (!done_hold) begin
++    end else if (!done_hold || perform) begin
        done <= request_sync && (done || perform);
      end
    end
