@@ -36,3 +36,131 @@ $(eco2_BUILD)/synth.v: $(eco2_BUILD)/synth.stamp
 eco2-patch: $(ECO2_SRC)/applied
 eco2-synth: $(eco2_BUILD)/synth.v
 .PHONY: eco2-patch eco2-synth
+
+# Metal-only patch on the spare top
+#
+# make eco2-worst        nets of the spare top's worst paths, which the patch leaves alone
+# make eco2-cut          the changed cones, cut at nets that the layout has
+# make eco2-map          the cut cones synthesised onto the spare masters
+# make eco2-bind         the mapped cones bound to free spare cells, as pin edits
+# make eco2-edit         the edits and the incremental routing on the spare top's database
+# make eco2-final        extraction and the final reports
+eco2_START := build/$(top_LEVEL)_spare
+eco2_TILE_VIEWS := build/$(tile_LEVEL)_spare/views
+eco2_TILE_GDS := build/$(tile_LEVEL)_spare/final.gds
+eco2_PREFIX := eco2_
+eco2_WORST_PATHS := 20
+eco2_SPARE_MASTERS := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R \
+  OR2x2_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R
+# The delay flops share the ungated leaf that clocks the register domain's up-flag synchroniser.
+eco2_CLOCK_LIKE := u_regfile.u_cfg_up_sync.q$$_DFF_P_
+eco2_LIBERTY := $(PLATFORM_DIR)/lib/NLDM
+eco2_LAYOUT_INPUTS = $(top_LAYOUT_INPUTS) $(eco_SETTINGS) $(eco_SDC)
+eco2_ENV = $(top_ENV) RESULTS=$(eco2_BUILD) SETTINGS=$(eco_SETTINGS) TILE_VIEWS=$(eco2_TILE_VIEWS) \
+  ECO_START=$(eco2_START) ECO_PREFIX=$(eco2_PREFIX) ECO_PATCH_TCL=$(eco2_BUILD)/patch.tcl \
+  ECO_WORST_NETS=$(eco2_BUILD)/reports/worst_nets.rpt
+eco2_SPARE_PATCH = python3 flow/eco2/spare_patch.py
+
+# Worst paths of the start
+$(eco2_BUILD)/worst.stamp: $(eco2_START)/final.odb FORCE
+	$(call stamp,$(eco2_START)/final.def $(eco2_START)/final.spef flow/eco2/worst_nets.tcl $(eco2_LAYOUT_INPUTS),$(top_LAYOUT_TEXT) $(eco2_WORST_PATHS))
+
+$(eco2_BUILD)/reports/worst_nets.rpt: $(eco2_BUILD)/worst.stamp
+	@mkdir -p $(dir $@)
+	$(eco2_ENV) WORST_PATHS=$(eco2_WORST_PATHS) WORST_NETS=$@ $(call run_pnr,flow/eco2/worst_nets.tcl,$(eco2_BUILD)/worst_nets.log) \
+	  || { tail -20 $(eco2_BUILD)/worst_nets.log; exit 1; }
+	@tail -1 $(eco2_BUILD)/worst_nets.log
+
+# Cut
+$(eco2_BUILD)/cut/cut.json: $(eco2_BUILD)/synth.v $(eco_BUILD)/synth.v $(eco2_START)/final.odb $(eco2_BUILD)/reports/worst_nets.rpt \
+    flow/eco2/spare_patch.py flow/eco_cones.py
+	$(eco2_SPARE_PATCH) cut --start $(eco_BUILD)/synth.v --new $(eco2_BUILD)/synth.v --layout $(eco2_START)/final.v \
+	  --def $(eco2_START)/final.def --liberty $(eco2_LIBERTY) --worst-nets $(eco2_BUILD)/reports/worst_nets.rpt \
+	  --module eco2_cone --output $(eco2_BUILD)/cut
+	cp $(eco2_BUILD)/cut/cut.rpt $(eco2_BUILD)/reports/cut.rpt
+
+# Synthesis onto the spare masters
+$(eco2_BUILD)/cut/mapped.v: $(eco2_BUILD)/cut/cut.json $(SPARE_SYNTH_SCRIPT)
+	$(call run_spare_synth,eco2_cone,$(eco2_BUILD)/cut/cone.sv,$@,$(eco2_SPARE_MASTERS),$(eco2_BUILD)/cut/mapped.log) \
+	  || { tail -5 $(eco2_BUILD)/cut/mapped.log; exit 1; }
+	@grep -c '_ASAP7_75t_' $@ | sed 's/^/spare cells in the mapped cones: /'
+
+# Binding to free spares
+$(eco2_BUILD)/patch.tcl: $(eco2_BUILD)/cut/mapped.v flow/eco2/spare_patch.py
+	$(eco2_SPARE_PATCH) bind --cut $(eco2_BUILD)/cut/cut.json --mapped $< --start $(eco_BUILD)/synth.v \
+	  --new $(eco2_BUILD)/synth.v --layout $(eco2_START)/final.v --def $(eco2_START)/final.def --liberty $(eco2_LIBERTY) \
+	  --clock-like '$(eco2_CLOCK_LIKE)' --prefix $(eco2_PREFIX) --output $@ --report $(eco2_BUILD)/reports/bind.rpt
+
+# Edit and incremental routing on the start's final database
+$(eco2_BUILD)/edit.stamp: $(eco2_BUILD)/patch.tcl $(eco2_START)/final.odb FORCE
+	$(call stamp,$(eco2_BUILD)/patch.tcl $(eco2_BUILD)/reports/worst_nets.rpt $(eco2_START)/final.def flow/eco2/edit.tcl \
+	  $(eco2_LAYOUT_INPUTS),$(top_LAYOUT_TEXT))
+
+$(eco2_BUILD)/eco_route.odb: $(eco2_BUILD)/edit.stamp
+	$(eco2_ENV) $(call run_pnr,flow/eco2/edit.tcl,$(eco2_BUILD)/edit.log) || { tail -20 $(eco2_BUILD)/edit.log; exit 1; }
+	@grep '^ECO:' $(eco2_BUILD)/edit.log
+
+# Extraction and final timing
+$(eco2_BUILD)/finish.stamp: $(eco2_BUILD)/eco_route.odb FORCE
+	$(call stamp,$< flow/eco2/finish.tcl $(eco2_LAYOUT_INPUTS),$(top_LAYOUT_TEXT))
+
+$(eco2_BUILD)/final.odb: $(eco2_BUILD)/finish.stamp $(top_BUILD)/bumps_VDD.vsrc $(top_BUILD)/bumps_VSS.vsrc
+	cp $(top_BUILD)/bumps_VDD.vsrc $(top_BUILD)/bumps_VSS.vsrc $(eco2_BUILD)/
+	$(eco2_ENV) $(call run_pnr,flow/eco2/finish.tcl,$(eco2_BUILD)/finish.log) || { tail -20 $(eco2_BUILD)/finish.log; exit 1; }
+	@cat $(eco2_BUILD)/reports/final.rpt
+
+# Views, one session a corner
+$(eco2_BUILD)/views.stamp: $(eco2_BUILD)/final.odb FORCE
+	$(call stamp,$< $(eco2_BUILD)/final.spef flow/views.tcl $(eco2_LAYOUT_INPUTS) $(eco2_TILE_VIEWS)/icd_tile_ss.lib,$(top_LAYOUT_TEXT))
+
+$(eco2_BUILD)/views/$(top_DESIGN)_ss.lib: $(eco2_BUILD)/views.stamp
+	$(foreach corner,SS TT FF,$(eco2_ENV) VIEW_CORNER=$(corner) $(call run_pnr,flow/views.tcl,$(eco2_BUILD)/views_$(corner).log) && ) true
+
+# GDS and picture
+$(eco2_BUILD)/gds.stamp: $(eco2_BUILD)/final.odb $(eco2_TILE_GDS) FORCE
+	$(call stamp,$(eco2_BUILD)/final.def flow/gds.py $(eco2_TILE_GDS) $(eco2_TILE_VIEWS)/icd_tile.lef,$(top_VTS))
+
+$(eco2_BUILD)/final.gds: $(eco2_BUILD)/gds.stamp
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(eco2_BUILD)/final.def --top $(top_DESIGN) --output $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,$(top_VTS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	  --cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --lef $(abspath $(eco2_TILE_VIEWS)/icd_tile.lef) --cells $(abspath $(eco2_TILE_GDS))
+
+$(eco2_BUILD)/picture.stamp: $(eco2_BUILD)/final.odb FORCE
+	$(call stamp,$(eco2_BUILD)/final.def flow/top/picture.tcl $(eco2_TILE_VIEWS)/icd_tile.lef,$(top_VTS))
+
+$(eco2_BUILD)/final.png: $(eco2_BUILD)/picture.stamp
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_VTS="$(top_VTS)" PICTURE_LEFS="$(eco2_TILE_VIEWS)/icd_tile.lef" \
+	  PICTURE_DEF=$(eco2_BUILD)/final.def PICTURE_FILE=$@ $(call run_picture,flow/top/picture.tcl,$(eco2_BUILD)/picture.log)
+
+# Stand-alone constraints, one session a mode
+$(eco2_BUILD)/sdc/$(top_DESIGN)_func.sdc: $(eco2_BUILD)/final.odb flow/constraints_out.tcl $(eco_SDC)
+	$(foreach mode,$(top_MODES),$(eco2_ENV) SDC_MODE=$(mode) SDC_OUTPUT=$(eco2_BUILD)/sdc/$(top_DESIGN)_$(mode).sdc \
+	  $(call run_pnr,flow/constraints_out.tcl,$(eco2_BUILD)/sdc_$(mode).log) && ) true
+
+# Hand-off views
+$(eco2_BUILD)/handoff.stamp: $(eco2_BUILD)/final.gds $(eco2_BUILD)/views/$(top_DESIGN)_ss.lib
+	rm -rf $(eco2_BUILD)/handoff && mkdir -p $(eco2_BUILD)/handoff
+	cp $(eco2_BUILD)/final.gds $(eco2_BUILD)/handoff/$(top_DESIGN).gds
+	cp $(eco2_BUILD)/views/$(top_DESIGN).lef \
+	  $(eco2_BUILD)/views/$(top_DESIGN)_ss.lib $(eco2_BUILD)/views/$(top_DESIGN)_tt.lib \
+	  $(eco2_BUILD)/views/$(top_DESIGN)_ff.lib $(eco_SDC) $(eco2_BUILD)/handoff/
+	cp $(eco2_BUILD)/final.v $(eco2_BUILD)/handoff/$(top_DESIGN).v
+	cp $(eco2_BUILD)/final.spef $(eco2_BUILD)/handoff/$(top_DESIGN).spef
+	touch $@
+
+eco2-worst: $(eco2_BUILD)/reports/worst_nets.rpt
+eco2-cut: $(eco2_BUILD)/cut/cut.json
+eco2-map: $(eco2_BUILD)/cut/mapped.v
+eco2-bind: $(eco2_BUILD)/patch.tcl
+eco2-edit: $(eco2_BUILD)/eco_route.odb
+eco2-final: $(eco2_BUILD)/final.odb
+eco2-views: $(eco2_BUILD)/views/$(top_DESIGN)_ss.lib
+eco2-gds: $(eco2_BUILD)/final.gds
+eco2-picture: $(eco2_BUILD)/final.png
+eco2-sdc: $(eco2_BUILD)/sdc/$(top_DESIGN)_func.sdc
+eco2-handoff: $(eco2_BUILD)/handoff.stamp
+eco2-clean:
+	rm -rf $(eco2_BUILD)
+.PHONY: $(addprefix eco2-,worst cut map bind edit final views gds picture sdc handoff clean)
