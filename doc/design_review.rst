@@ -13,13 +13,17 @@ grade 1000" of the specification) was reviewed the same way, and its findings
 are SG-1 to SG-3. The plan of ECO 1 (section "ECO 1: register-domain reset at
 power-up" of the specification) was reviewed the same way before the patch was
 written, and its findings are EC-1 to EC-4. Their covers name cases of the patch's
-power-up testbench (``icd_top_powerup_tb``).
+power-up testbench (``icd_top_powerup_tb``). The plan of spare cells and ECO 2
+(section "Spare cells and ECO 2 (release 1.4)" of the specification) was reviewed
+the same way in its first form, with the released RTL, the ECO 1 patch and its
+record, and its findings are SP-1 to SP-5. They are open: the plan was changed for
+each, but the tests and runs that are to cover them do not exist yet.
 
-Each row names the test or run that covers it. The bench runs belong to the
-top-level testbench (``icd_top_tb``) or to the tile testbench
-(``icd_tile_tb``). Every bench run named below passes in the sign-off bench
-check of both levels at W = 12, and the same runs were also simulated at
-W = 16 with only the window length changed and vectors written for it. The
+Each row names the test or run that covers it. The bench runs of rows DR-1 to
+R2-3 belong to the top-level testbench (``icd_top_tb``) or to the tile testbench
+(``icd_tile_tb``). Each of them passes in the sign-off bench check of both
+levels at W = 12, and the same runs were also simulated at W = 16 with only the
+window length changed and vectors written for it. The
 trial synthesis is recorded in runs/ as "Tile trial synthesis and the choice
 of W", and the tile's sign-off run as "Tile sign-off".
 
@@ -281,3 +285,74 @@ of W", and the tile's sign-off run as "Tile sign-off".
        and E2), and the testbench's check in every case that cfg_ack, sr_ready
        and llr_valid change only in the time step of their own clock's rising
        edge.
+   * - SP-1
+     - Near the register file almost every clk_core leaf is behind the clock
+       gate of an enable (LEVEL, TRD, TNB, COEF and SEG_LEN, of which TRD, TNB
+       and LEVEL have no reset). A delay flop of the fix on LEVEL[a]'s gated
+       leaf keeps its power-up value. At 0 done is held and the first access (a
+       read of PARAM) is never acknowledged, at 1 done is never held and the
+       repeat comes back, and equivalence fails on the new enable.
+     - high
+     - Every spare flop is joined to an ungated leaf of its clock, and the
+       fix's two flops to the one that clocks ``u_regfile.u_cfg_up_sync``.
+     - Open, not run yet. The ECO 2 edit's report of the clock gates between
+       the root and each spare flop that it uses (none), and equivalence of
+       ``icd_top_eco2`` and ``icd_top_g1000_eco2`` to the patched RTL.
+   * - SP-2
+     - In the core-first power-up order at 900 MHz, cfg_up is 0 from 0 ns and
+       the core is in reset until about 11.7 ns with the synchronised cfg_up
+       still 0. If done holds whenever that flag is low, its power-up value is
+       never cleared, the register domain's quiet count goes unknown from
+       23.6 ns, and the first access leaves start, request, done and cfg_ack
+       unknown in the netlists. The RTL passes, since the simulator takes an
+       unknown condition as false.
+     - high
+     - The core reset still clears done at every edge, and the hold applies
+       only out of reset.
+     - Open, not run yet. The power-up testbench's core-first and late-clock
+       cases, and the four-state reset check with its power-up orders, on both
+       ECO 2 tops' synthesised and final netlists.
+   * - SP-3
+     - The 1.0 GHz top's worst path runs from ``u_reset.u_core_sync.q`` through
+       the core reset and perform to ``u_distribute.lt_we[14]``, at +32.9 ps in
+       the ECO 1 layout against the +25 ps goal. A new condition on perform,
+       made in metal, puts a spare RVT AND2 behind the present gate (28 to
+       48 ps at SS), so the slack falls to between +5 and -15 ps, and ECO 2 may
+       not resize, buffer or move a cell.
+     - high
+     - perform stays as it is. ECO 1's cleared request synchroniser already
+       keeps perform off old values, so the new condition goes on done alone,
+       and the edit leaves the worst paths' nets untouched.
+     - Open, not run yet. Both ECO 2 tops' setup at SS against their goals,
+       and the record's worst paths against the spare tops'. The power-up
+       testbench must also place a pulse so that the synchronised cfg_up falls
+       at the edge at which the synchronised request rises: the patch's first
+       form (``2039c7a``) performed the access in a cycle in which done was held
+       and then performed it again. Since ``55b1e6c`` a perform raises done in
+       the hold too (specification, section "Spare cells and ECO 2 (release
+       1.4)").
+   * - SP-4
+     - The timer reports every register clock pin that no clock reaches, tied
+       pins included, so spare flops with tied clocks give 16 unclocked pins
+       in each spare tile and about ten in each spare top, in both modes. No
+       listing of the sign-off command covers them, and the command is right,
+       so this is no tool fault. A failing tile report also fails each top's
+       levels check.
+     - high
+     - Spare flops are clocked from an ungated leaf when they are placed, with
+       D, SI and SE tied, and are few (about four a tile and up to ten at the
+       top), because about 270 clocked spare flops would take about 0.3 mW of
+       the 0.62 mW left under 1.552 uJ at 1.0 GHz.
+     - Open, not run yet. Sign-off's constrained and clocks checks at every
+       spare and ECO 2 level, and the 1.0 GHz energy goal.
+   * - SP-5
+     - ECO 1's configurations hold at most 100 added cells, and the first form
+       of the plan had every new level carry its start's goals. Ten to
+       thirteen groups with their ties add 150 to 200 cells, so the frozen goal
+       fails at both spare tops, and the ECO 2 tops inherit it again.
+     - medium
+     - A spare level replaces ECO 1's goal with its own (every added cell a
+       spare or a tie, at the planned count), and the ECO 2 levels carry only
+       their own goals of 0 cells added, removed, resized and moved.
+     - Open, not run yet. Sign-off's goals check at the spare and ECO 2
+       levels.

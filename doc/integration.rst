@@ -293,6 +293,33 @@ carry theirs. Power at TT on the workload is 188.7 mW for the whole macro
 Chiffchaff-ICD threshold-voltage mix and leakage, section "Speed grade 1000").
 One wordline of 8,196 cycles then takes 1.547 uJ.
 
+Spare cells and ECO 2 views (release 1.4)
+-----------------------------------------
+
+Release 1.4 adds spare cells to the base layers of every hardened level and makes
+ECO 2 in metal only on the spare tops (Chiffchaff-ICD specification, section
+"Spare cells and ECO 2 (release 1.4)"). Its macro is the ECO 2 top with the
+grade's spare tiles, and ``make handoff`` is to write its views under the same
+file names, with the same outline, pins and LEF as release 1.3's, so they replace
+release 1.3's in place.
+
+The listing is not here yet. No release 1.4 level has been signed off, so no
+spare cell position and no ECO 2 view is recorded, and release 1.3's views above
+remain the macro's. Once each level is signed off, this section gives its spare
+cells with their kinds and positions, from the level's own report, the spare
+cells that ECO 2 uses, and the ECO 2 views with their manifest.
+
+=========================  ==================================================  ==================
+Level                      Source of the listing                               Listing
+=========================  ==================================================  ==================
+``icd_tile_spare``         ``build/icd_tile_spare/reports/spares.rpt``         not yet
+``icd_tile_g1000_spare``   ``build/icd_tile_g1000_spare/reports/spares.rpt``   not yet
+``icd_top_spare``          ``build/icd_top_spare/reports/spares.rpt``          not yet
+``icd_top_g1000_spare``    ``build/icd_top_g1000_spare/reports/spares.rpt``    not yet
+``icd_top_eco2``           hand-off folder of ``make handoff``                 not yet
+``icd_top_g1000_eco2``     hand-off folder of ``make handoff GRADE=1000``      not yet
+=========================  ==================================================  ==================
+
 What the chip must hold
 -----------------------
 

@@ -208,12 +208,13 @@ the earliest, since the core's up flag crosses two stages and the completion
 flag must then stay low for four cycles. Every assertion of a reset must last
 at least two cycles of its own clock. A shorter low pulse that the pin's
 synchroniser does not sample resets nothing, but it can hold up the other
-side's handshake for a few cycles. On rst_cfg_n during an access it can also
-make the core perform that access a second time, with the same address and
-data, as a core reset can. A repeated read has no side effect, and a repeated
-write writes the same value, except that a write to an idle register that the
-first perform refused is taken by the second if STATUS.busy has fallen in
-between, while STATUS.refused stays set.
+side's handshake for a few cycles. In release 1.3, such a pulse on rst_cfg_n
+during an access can also make the core perform that access a second time,
+with the same address and data, as a core reset can. A repeated read has no
+side effect, and a repeated write writes the same value, except that a write
+to an idle register that the first perform refused is taken by the second if
+STATUS.busy has fallen in between, while STATUS.refused stays set. Release 1.4
+removes the repeat (see "Unsampled reset pulses in release 1.4").
 
 Releases 1.1 and 1.2 have no up flags. Their register domain's request flag
 has no defined value until that domain has been in reset, and the core domain
@@ -230,10 +231,47 @@ Release        Power-up sequence
 1.3 (ECO 1)    Both resets low for at least two cycles of their own clock while that
                clock runs, with the two low periods overlapping. Either order of release,
                and either clock may start late.
+1.4 (ECO 2)    As 1.3. Planned, and not signed off yet.
 =============  =========================================================================
 
 In functional mode clk_core runs at 900 MHz, clk_cfg at 250 MHz and scan_en is
 0. In shift mode both clocks run at 100 MHz and scan_en is 1.
+
+Unsampled reset pulses in release 1.4
+-------------------------------------
+
+This section gives the rule of release 1.4 (ECO 2) as planned. It becomes the
+macro's rule once release 1.4 is signed off. Until then release 1.3 ships, and
+the behaviour stated for it above holds.
+
+A low pulse on rst_core_n or rst_cfg_n that no edge of its own domain's clock
+samples, of any width and at any position relative to either clock, never
+makes the core perform an access twice, never loses an access, and never
+acknowledges an access that was not performed. It resets nothing, and it can
+delay the handshake. Everything else stays as in release 1.3: the power-up
+rule, either order of release, a late clock, each reset alone, a sampled
+register-domain reset that drops an access under way (a write may or may not
+have been performed, but never after the register domain has left reset), and
+a core reset during an access, after which the access is performed as
+released.
+
+For example, take a write that the core has performed, with done raised but
+not yet seen by the register domain, and a 2 ns low pulse on rst_cfg_n between
+two clk_cfg edges. In release 1.3 the core sees the register domain's up flag
+low for a few clk_core cycles and lets done fall. The request is still high, so
+once the flag is seen high again the core performs the write a second time. In
+release 1.4 done keeps its value while the flag is seen low and for two more
+clk_core edges, until the request synchroniser again holds a sample taken after
+the flag came back. The register domain then sees done and acknowledges the
+write, which was performed once. Depending on where it falls, such a pulse
+delays the perform, and with it cfg_ack, or the fall of done, and with it the
+start of the next access.
+
+The bound on that delay is not derived here. It is to be stated in this
+section from the ECO 2 power-up testbench, which places unsampled pulses on
+each reset pin at eight or more positions across each clock period and at
+several widths, idle and in mid-traffic, and counts the core's performs of
+every access.
 
 Ports of icd_tile
 -----------------

@@ -808,3 +808,139 @@ counted from the pin, and no hold check). The bound now also covers recovery at
 the up flags, and the reason of the hold exception covers their removal, for the
 reason above. The ECO's constraints differ from the released ones only in that
 reason.
+
+Spare cells and ECO 2 (release 1.4)
+-----------------------------------
+
+Release 1.3 ships without spare cells, so any later change to it needs new base
+layers. Release 1.4 puts spare cells into the base layers of every hardened level
+and then makes ECO 2 in metal only on the spare tops, as a change after tape-out
+would be made. ECO 2 removes the repeated access that an unsampled low pulse on
+rst_cfg_n can cause in release 1.3 (section "ECO 1: register-domain reset at
+power-up"). None of the levels below has been signed off yet, and the counts in
+this section are the plan's, not the result of a run.
+
+==================  ==========================================  ==========================================
+Level               900 MHz (start)                             Speed grade 1000 (start)
+==================  ==========================================  ==========================================
+Spare tile          ``icd_tile_spare`` (``icd_tile``,           ``icd_tile_g1000_spare``
+                    release 1.1 final)                          (``icd_tile_g1000``, release 1.2 final)
+Spare top           ``icd_top_spare`` (``icd_top_eco1``,        ``icd_top_g1000_spare``
+                    release 1.3 final)                          (``icd_top_g1000_eco1``, release 1.3 final)
+ECO 2 top           ``icd_top_eco2`` (``icd_top_spare``)        ``icd_top_g1000_eco2`` (``icd_top_g1000_spare``)
+==================  ==========================================  ==========================================
+
+Each spare top takes its grade's spare tile views, and so does each ECO 2 top.
+The macro that ships in release 1.4 is the ECO 2 top with the spare tiles. Every
+new level keeps its start's LEF.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group is a small cluster of RVT cells of the kinds that synthesis already
+uses in the block: inverters and a buffer, two-input NAND, NOR, AND and OR,
+AOI21, OAI21, AOI22, OAI22 and an XOR, with a tie-low and a tie-high cell of its
+own. Some groups also hold one scan flop (SDFHx1). Every spare input is tied and
+every output is left open, so a combinational spare draws only leakage, well
+under 1 uW for all of them.
+
+=========================  ===============================  =====================  ===============================================
+Level                      Groups                           Spare flops            Where
+=========================  ===============================  =====================  ===============================================
+Tile (both grades)         about 16                         about 4                A regular grid over the core, so that no row is
+                                                                                   more than about 15 um from a group
+Top (both grades)          150 to 200 cells with their      up to 10               Weighted toward the control logic (reset,
+                           ties                                                    register port, stall, LLR collection) and along
+                                                                                   the input and output strips
+=========================  ===============================  =====================  ===============================================
+
+The spares are placed on the routed, signed-off start database in place of fill,
+with every start cell locked. Only the tie nets and the spare flops' clock
+connections are new. The tile must stay in its utilisation band of 62 % +- 2 at
+both grades. The 1.0 GHz tile is at 63.5 %, so its spares can add at most about
+35 um2. Sixteen groups of the cells above come to about 21.7 um2, about 0.5 % of
+the tile's cell area, which moves the tile from 62.1 to 62.4 % at 900 MHz and from
+63.5 to 63.8 % at 1.0 GHz (planning estimates, not a run). The top's own placed
+cells must stay within 24,000 at 900 MHz (release 1.3 places 23,715) and 26,000
+at 1.0 GHz (25,418).
+
+A spare flop cannot have its clock pin tied. The timer reports such a pin as an
+unclocked register, and sign-off's constrained check fails on it. Nor may it sit
+on a gated leaf. Near the register file almost every clk_core leaf is behind the
+clock gate of a register's enable (LEVEL, TRD, TNB, COEF and SEG_LEN), so a flop
+there is clocked only when that register is written and keeps its power-up value
+otherwise. Each spare flop's clock pin is therefore joined to an ungated leaf net
+of its clock when it is placed (no clock gate between the root and that net),
+with D, SI and SE tied and the flop off the chains. Its clock power, about 1 uW,
+counts against the 1.0 GHz energy margin of 0.62 mW (1.552 against 1.5469 uJ over
+8.196 us). A spare flop in every group of the sixteen tiles and the top, about
+270, would take about 0.3 mW of it, so there are few. A fix that uses a spare
+flop keeps its clock and stitches it into the nearest chain of the same clock in
+metal. Release 1.3's longest chain at the top has 251 flops, against the limit of
+500.
+
+The positions of every level's spare cells will be listed in the Chiffchaff-ICD
+integration notes, section "Spare cells and ECO 2 views (release 1.4)", once they
+are placed.
+
+ECO 2
+~~~~~
+
+In release 1.3 the core clears both stages of its request synchroniser while it
+sees the register domain's up flag low, and done follows the synchronised
+request. An unsampled pulse on rst_cfg_n clears ``cfg_up`` until the next
+clk_cfg edge or the one after, so during an access the core can see the flag low
+for a few cycles, let done fall while the register domain still holds its
+request, and perform the access again once the flag is seen high.
+
+ECO 2 changes ``u_regfile`` (``icd_top_regfile``) only. Two new flops
+(``cfg_up_delay``) delay the synchronised ``cfg_up`` by two clk_core edges. done
+keeps its value while the synchronised ``cfg_up`` or either delayed copy is low
+(``done_hold``), that is, until the request synchroniser again holds a sample
+taken after the flag was seen high. The core reset still clears done at every
+edge, because a done held through the core reset would keep its power-up value
+in the core-first power-up order and leave the handshake unknown in a four-state
+simulation of the netlists. perform is unchanged. The change is a second patch
+(``eco/eco2.patch``) that make applies after ``eco/eco1.patch`` to a copy of the
+frozen RTL in ``build/eco2``. The rule that it gives at the ports is in the
+Chiffchaff-ICD interface, section "Unsampled reset pulses in release 1.4".
+
+perform stays as it is because it lies on the 1.0 GHz top's worst path, from
+``u_reset.u_core_sync.q`` through the core reset and perform to
+``u_distribute.lt_we[14]``, at +32.9 ps in the ECO 1 layout against a goal of
++25 ps. A new condition on it, made in metal, would put a spare RVT AND2 behind
+the present gate, 28 to 48 ps at SS, and ECO 2 may not resize, buffer or move a
+cell to win that back. perform needs no new condition anyway, since the request
+synchroniser is already cleared while the flag is seen low, so perform never acts
+on an old sample.
+
+The two delay flops must see every clk_core edge from power-up. On a gated leaf
+they would keep their power-up value, so done would either be held for ever (the
+first access would never be acknowledged) or never be held (and the repeat would
+come back), and equivalence with the patched RTL would fail on the gate's
+enable. They are therefore taken from spare flops on the ungated leaf that clocks
+``u_regfile.u_cfg_up_sync``. On that leaf they take the same edges as the
+synchroniser whose output they delay, with no skew between them, so the two-edge
+delay lines up with the request synchroniser's two stages.
+
+The ECO is a scripted flow on the spare top's final database. The patched RTL is
+synthesised with the released settings and is the reference netlist for
+equivalence. The difference of the changed cones is mapped onto the nearest free
+spare cells, and the gates that it displaces are disconnected, with their inputs
+tied, and stay in place as new spares. The change is made by connecting and
+disconnecting pins, destroying the touched nets' wires and routing them again
+incrementally. No cell is added, removed, resized or moved, fill stays in place,
+and the nets of the worst paths are not touched. Timing must hold without repair,
+or with repair by spare cells only.
+
+The first form of the patch (``2039c7a``) still repeated an access in one case.
+``done_hold`` follows the synchronised ``cfg_up`` at once, while perform does not
+look at it. If the synchronised ``cfg_up`` fell at the same clk_core edge at which
+the synchronised request rose, perform was high for one cycle in which done was
+held at 0. The access was performed, done stayed 0, the request synchroniser was
+cleared, and once the hold ended the core saw the request again with done low and
+performed the access a second time. We found this by reading the RTL and saw it in
+a simulation of the patched register file alone, which is not part of the
+project. Since ``55b1e6c`` done also loads when perform is high, so a perform in the
+cycle the flag is lost raises done and the hold then keeps it. The ECO 2 testbench
+must place a pulse so that the two synchronised flags change at that edge.
