@@ -233,7 +233,7 @@ clk_cfg skew, SS            6.8 ps                same                  28.0 ps 
 
 The check fails above 100 ps of skew, above 15 ps between flat and top-alone
 setup at SS, and below +10 ps of hold at FF; it passes in both modes. The
-window columns of each corner are in the README's clock table and in
+window columns of each corner are in the clock table of the release history (runs/releases.rst) and in
 doc/integration.rst. The skew inside the tiles (47.7 ps) is the floor that
 the tile's own tree and its clock gates set; the top's own registers span
 59.7 ps, and the two levels' means lie 7.6 ps apart, so most of the skew is
