@@ -1,0 +1,32 @@
+// Start layout: the start with scan flops, a buffered input and one spare group
+module top (clk, a, b, c, y, scan_en, scan_in, scan_out);
+  input clk;
+  input a;
+  input b;
+  input c;
+  input scan_en;
+  input scan_in;
+  output y;
+  output scan_out;
+  wire n1;
+  wire q;
+  wire cb;
+  wire clk_leaf;
+  wire spare_g00_tie0;
+  wire spare_g00_tie1;
+  BUFx2_ASAP7_75t_R clkbuf (.A(clk), .Y(clk_leaf));
+  BUFx2_ASAP7_75t_R cbuf (.A(c), .Y(cb));
+  AND2x2_ASAP7_75t_R g1 (.A(a), .B(b), .Y(n1));
+  SDFHx1_ASAP7_75t_R \r$_DFF_P_  (.CLK(clk_leaf), .D(n1), .SE(scan_en), .SI(scan_in), .QN(q));
+  INVx1_ASAP7_75t_R g2 (.A(q), .Y(y));
+  BUFx2_ASAP7_75t_R scanbuf (.A(q), .Y(scan_out));
+  TIELOx1_ASAP7_75t_R spare_g00_tielo (.L(spare_g00_tie0));
+  TIEHIx1_ASAP7_75t_R spare_g00_tiehi (.H(spare_g00_tie1));
+  OR2x2_ASAP7_75t_R spare_g00_or2 (.A(spare_g00_tie0), .B(spare_g00_tie0), .Y());
+  AND2x2_ASAP7_75t_R spare_g00_and2 (.A(spare_g00_tie0), .B(spare_g00_tie0), .Y());
+  INVx1_ASAP7_75t_R spare_g00_inv0 (.A(spare_g00_tie0), .Y());
+  INVx1_ASAP7_75t_R spare_g00_inv1 (.A(spare_g00_tie0), .Y());
+  BUFx2_ASAP7_75t_R spare_g00_buf (.A(spare_g00_tie0), .Y());
+  AOI21x1_ASAP7_75t_R spare_g00_aoi21 (.A1(spare_g00_tie0), .A2(spare_g00_tie0), .B(spare_g00_tie0), .Y());
+  SDFHx1_ASAP7_75t_R spare_g00_flop (.CLK(clk_leaf), .D(spare_g00_tie0), .SE(spare_g00_tie0), .SI(spare_g00_tie0), .QN());
+endmodule

@@ -1,0 +1,65 @@
+"""The metal-only patch's cut and binding on a small layout written for it."""
+
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests/cases/spare_patch"
+
+
+def kit_liberty():
+    path = Path(os.environ.get("FLOW_HOME") or "/opt/orfs/flow") / "platforms/asap7/lib/NLDM"
+    assert path.is_dir(), f"{path} does not exist, so the kit's cell functions cannot be read"
+    return path
+
+
+def spare_patch(*arguments):
+    command = [sys.executable, str(ROOT / "flow/eco2/spare_patch.py"), *map(str, arguments)]
+    return subprocess.run(command, capture_output=True, text=True, timeout=300)
+
+
+def cut(tmp_path, worst="worst.txt"):
+    return spare_patch("cut", "--start", CASES / "start.v", "--new", CASES / "new.v", "--layout", CASES / "layout.v",
+                       "--def", CASES / "layout.def", "--liberty", kit_liberty(), "--worst-nets", CASES / worst,
+                       "--output", tmp_path / "cut")
+
+
+def bind(tmp_path, mapped="mapped.v"):
+    return spare_patch("bind", "--cut", tmp_path / "cut/cut.json", "--mapped", CASES / mapped, "--start", CASES / "start.v",
+                       "--new", CASES / "new.v", "--layout", CASES / "layout.v", "--def", CASES / "layout.def",
+                       "--liberty", kit_liberty(), "--clock-like", "r$_DFF_P_", "--prefix", "eco_t_",
+                       "--output", tmp_path / "patch.tcl", "--report", tmp_path / "bind.rpt")
+
+
+def test_patch_is_cut_mapped_and_bound(tmp_path):
+    result = cut(tmp_path)
+    assert result.returncode == 0, result.stderr
+    report = (tmp_path / "cut/cut.rpt").read_text()
+    assert "renamed         r$_DFFE_PP_ -> r$_DFF_P_" in report
+    assert "root            s$_DFF_P_/D (new register)" in report
+    # n1 lies on a worst path, so the cut goes back to the ports
+    assert "layout net n1" not in report
+
+    result = bind(tmp_path)
+    assert result.returncode == 0, result.stderr
+    patch = (tmp_path / "patch.tcl").read_text()
+    assert "{{r$_DFF_P_} D {eco_t_o0}}" in patch
+    assert "{{spare_g00_flop} {s$_DFF_P_}}" in patch
+    assert "{{spare_g00_aoi21} A1 {a}}" in patch
+    assert "self-check      2 next states equal" in (tmp_path / "bind.rpt").read_text()
+
+
+def test_wrong_mapping_fails_the_self_check(tmp_path):
+    assert cut(tmp_path).returncode == 0
+    result = bind(tmp_path, "mapped_wrong.v")
+    assert result.returncode == 1
+    assert "the bound patch differs from the new netlist at r$_DFF_P_/D" in result.stderr
+    assert not (tmp_path / "patch.tcl").exists()
+
+
+def test_leaf_only_on_worst_paths_fails(tmp_path):
+    result = cut(tmp_path, "worst_c.txt")
+    assert result.returncode == 1
+    assert "has no usable net in the layout" in result.stderr
