@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Run the power-up testbench in four states on an RTL file list or on netlists, and judge each case against its expected verdict."""
+"""Run the power-up testbench in four states on an RTL file list or on netlists, and judge each case against its expected verdict.
+
+A case is NAME:pass or NAME:fail, or NAME@SEED:pass to run it with +seed=SEED. RTL is simulated
+with POWERUP_RTL defined and netlists with POWERUP_NETLIST, so that the bench takes its observables
+inside the design from the right names."""
 
 import argparse
 import json
@@ -10,22 +14,27 @@ from pathlib import Path
 
 import shlex
 import subprocess
+import time
 
 from scan_shift import Findings, Unreadable, cell_models
 
 
 def parse_case(text):
-    name, _, expected = text.partition(":")
-    if expected not in ("pass", "fail"):
-        raise argparse.ArgumentTypeError(f"{text}: give NAME:pass or NAME:fail")
-    return name, expected
+    case, _, expected = text.partition(":")
+    name, at, seed = case.partition("@")
+    if expected not in ("pass", "fail") or not re.fullmatch(r"\w+", name):
+        raise argparse.ArgumentTypeError(f"{text}: give NAME:pass, NAME:fail or NAME@SEED:pass")
+    if at and not re.fullmatch(r"[1-9][0-9]*", seed):
+        raise argparse.ArgumentTypeError(f"{text}: a seed is a whole number above 0")
+    return case, name, seed, expected
 
 
-def simulate(template, top, files, plusargs, folder, timeout):
+def simulate(template, top, files, plusargs, folder, timeout, defines=()):
     if not template:
         raise Unreadable("no simulator command: CHECK_SIMULATOR is not set")
     listing = folder / "files.f"
-    listing.write_text("\n".join(plusargs + [str(Path(name).resolve()) for name in files]) + "\n")
+    options = [f"+define+{name}" for name in defines] + plusargs
+    listing.write_text("\n".join(options + [str(Path(name).resolve()) for name in files]) + "\n")
     command = [word.format(top=top, files=listing, work=folder) for word in shlex.split(template)]
     try:
         result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=timeout)
@@ -57,7 +66,8 @@ def main():
     parser.add_argument("--design", action="append", default=[], help="RTL files or netlists, in order")
     parser.add_argument("--design-json", help="a design file whose RTL files come before any --design")
     parser.add_argument("--models", help="the kit's folder of Verilog cell models, for netlists")
-    parser.add_argument("--case", action="append", type=parse_case, required=True, help="NAME:pass or NAME:fail")
+    parser.add_argument("--case", action="append", type=parse_case, required=True,
+                        help="NAME:pass, NAME:fail, or NAME@SEED:pass to run with +seed=SEED")
     parser.add_argument("--period-ns", type=float, required=True, help="clk_core's period")
     parser.add_argument("--work", required=True)
     parser.add_argument("--label", default="design")
@@ -78,16 +88,19 @@ def main():
         # clock edge, so the flops keep the models' zero delay.
         models = cell_models(arguments.models, work, flop_delay=False) if arguments.models else []
         template = os.environ.get("CHECK_SIMULATOR", "")
-        for name, expected in arguments.case:
-            folder = work / name
+        defines = ["POWERUP_NETLIST"] if arguments.models else ["POWERUP_RTL"]
+        for case, name, seed, expected in arguments.case:
+            folder = work / case
             folder.mkdir(exist_ok=True)
-            code, output = simulate(template, arguments.top, models + arguments.design + [arguments.bench],
-                                    [f"+test={name}", f"+period_ns={arguments.period_ns}"], folder, arguments.timeout)
+            plusargs = [f"+test={name}"] + ([f"+seed={seed}"] if seed else []) + [f"+period_ns={arguments.period_ns}"]
+            started = time.monotonic()
+            code, output = simulate(template, arguments.top, models + arguments.design + [arguments.bench], plusargs,
+                                    folder, arguments.timeout, defines)
             seen, lines = verdict(code, output)
-            detail = f"{arguments.label}: {seen}, expected {expected}"
+            detail = f"{arguments.label}: {seen}, expected {expected}, {time.monotonic() - started:.1f} s"
             if lines:
                 detail += ": " + " | ".join(lines)
-            findings.check(f"case {name}", seen == expected, detail)
+            findings.check(f"case {case}", seen == expected, detail)
     except Unreadable as error:
         findings.check("run", False, str(error))
     except Exception as error:

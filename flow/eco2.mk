@@ -164,3 +164,40 @@ eco2-handoff: $(eco2_BUILD)/handoff.stamp
 eco2-clean:
 	rm -rf $(eco2_BUILD)
 .PHONY: $(addprefix eco2-,worst cut map bind edit final views gds picture sdc handoff clean)
+
+# The power-up testbench of ECO 2 in four states
+# It counts the core's performs of every access. On release 1.3 (the ECO 1 patched RTL and
+# the ECO 1 level's netlists) the cases with unsampled rst_cfg_n pulses in traffic must
+# fail, since an access can be performed twice there. On the ECO 2 patched RTL and the ECO 2
+# level's netlists every case must pass.
+ECO2_POWERUP_BENCH := $(ECO2_SRC)/tb/icd_top_powerup_tb.sv
+ECO2_POWERUP_CASES := $(POWERUP_CASES) cfg_pulse_sweep@1 cfg_pulse_sweep@2 core_pulse_sweep@1 core_pulse_sweep@2 \
+  busy_edge_write@1 busy_edge_write@2
+ECO2_RELEASED_FAILING := short_pulse cfg_pulse_sweep@1 cfg_pulse_sweep@2 busy_edge_write@1 busy_edge_write@2
+ECO2_POWERUP_OUT := build/checks_$(eco2_LEVEL)/powerup
+eco2_powerup_run = python3 checks/powerup_bench.py --bench $(ECO2_POWERUP_BENCH) --period-ns $(CLK_CORE_PERIOD_NS) \
+  --work $(ECO2_POWERUP_OUT)/$(1) --label "$(2)" $(3)
+eco2_powerup_cases = $(foreach case,$(ECO2_POWERUP_CASES),--case $(case):$(if $(filter $(case),$(1)),fail,pass))
+eco2_netlists = --models $(CHECK_MODELS) --design $(1) --design $(2)
+
+eco2-fault: $(ECO2_SRC)/applied $(ECO_SRC)/applied
+	@status=0; \
+	$(call eco2_powerup_run,released_rtl,release 1.3 RTL,--design-json designs/$(eco_LEVEL).json \
+	  $(call eco2_powerup_cases,$(ECO2_RELEASED_FAILING))) || status=1; \
+	$(call eco2_powerup_run,released_synth,release 1.3 synthesized netlist,$(call eco2_netlists,$(eco_BUILD)/synth.v,$(tile_BUILD)/final.v) \
+	  $(call eco2_powerup_cases,$(ECO2_RELEASED_FAILING))) || status=1; \
+	$(call eco2_powerup_run,released_final,release 1.3 final netlist,$(call eco2_netlists,$(eco_BUILD)/final.v,$(tile_BUILD)/final.v) \
+	  $(call eco2_powerup_cases,$(ECO2_RELEASED_FAILING))) || status=1; \
+	exit $$status
+
+eco2-powerup: $(ECO2_SRC)/applied $(eco2_BUILD)/synth.v $(eco2_BUILD)/final.odb
+	@status=0; \
+	$(call eco2_powerup_run,patched_rtl,ECO 2 patched RTL,--design-json designs/$(eco2_LEVEL).json $(call eco2_powerup_cases,)) \
+	  || status=1; \
+	$(call eco2_powerup_run,eco2_synth,ECO 2 synthesized netlist,$(call eco2_netlists,$(eco2_BUILD)/synth.v,$(spare_tile_BUILD)/final.v) \
+	  $(call eco2_powerup_cases,)) || status=1; \
+	$(call eco2_powerup_run,eco2_final,ECO 2 final netlist,$(call eco2_netlists,$(eco2_BUILD)/final.v,$(spare_tile_BUILD)/final.v) \
+	  $(call eco2_powerup_cases,)) || status=1; \
+	exit $$status
+
+.PHONY: eco2-fault eco2-powerup
