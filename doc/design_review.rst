@@ -271,9 +271,10 @@ of W", and the tile's sign-off run as "Tile sign-off".
      - The locked benches' reset cases on the patched RTL and both ECO levels'
        netlists (sign-off runs E1 and E2), and ``short_pulse``: unsampled
        pulses on each reset pin at several phases of an access, idle and in
-       traffic. ``make eco-perform-probe`` counts the repeated performs under
+       traffic. Release 1.3's perform probe counted the repeated performs under
        that case on the patched RTL: 3 of 101 at 900 MHz and 4 of 101 at
        1.0 GHz, none under ``cfg_reset_alone`` and ``core_reset_alone``.
+       ``make eco2-fault`` now asserts on every perform and fails there.
    * - EC-4
      - With rst_cfg_n falling 3.9 ns after a clk_cfg edge, an asynchronously
        cleared acknowledge flag drops cfg_ack about 4.0 ns after that edge,

@@ -771,7 +771,7 @@ to an edge can only keep the flag low for one more cycle or not, as a slightly
 longer or shorter pulse would. Such a pulse on rst_cfg_n during an access holds the
 core's request synchroniser at 0 for a few cycles, which clears done, so the core
 can perform the access a second time with the same address and data (``make
-eco-perform-probe``), as after a core reset. Every other flop keeps its synchronous
+eco2-fault`` shows it), as after a core reset. Every other flop keeps its synchronous
 reset, so each domain enters and leaves reset at the released edges, and cfg_ack,
 sr_ready and llr_valid change only at edges of their own clocks.
 

@@ -203,14 +203,4 @@ eco-powerup: $(ECO_SRC)/applied $(eco_BUILD)/final.odb
 	  $(call powerup_cases,)) || status=1; \
 	exit $$status
 
-# Probe: how often the core performs one register access, under the testbench's reset
-# cases on the patched RTL. It prints counts and judges nothing.
-PROBE_CASES := short_pulse cfg_reset_alone core_reset_alone
-
-eco-perform-probe: $(ECO_SRC)/applied
-	@python3 checks/powerup_bench.py --bench $(POWERUP_BENCH) --period-ns $(CLK_CORE_PERIOD_NS) \
-	  --top icd_top_perform_probe --work $(POWERUP_OUT)/perform_probe --label "patched RTL with the probe" \
-	  --design-json designs/$(eco_LEVEL).json --design eco/perform_probe.sv $(foreach case,$(PROBE_CASES),--case $(case):pass)
-	@$(foreach case,$(PROBE_CASES),echo "$(case):"; grep '^PROBE:' $(POWERUP_OUT)/perform_probe/$(case)/simulation.log;) true
-
-.PHONY: eco-fault eco-powerup eco-perform-probe
+.PHONY: eco-fault eco-powerup

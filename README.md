@@ -77,8 +77,9 @@ tables and the clock trees are in [runs/releases.rst](runs/releases.rst).
   `55b1e6c` a perform raises done during the hold too. The ECO 2 power-up testbench
   is still to show the fix on the patched RTL and netlists.
 - **In release 1.3 an unsampled low pulse on rst_cfg_n can repeat an access**
-  (`make eco-perform-probe`: 3 of 101 performs at 900 MHz, 4 of 101 at 1.0 GHz,
-  none in the reset cases that keep the interface's rule). ECO 2 is to remove it.
+  (3 of 101 performs at 900 MHz and 4 of 101 at 1.0 GHz in the ECO 1 testbench's
+  short_pulse case, counted by release 1.3's probe; `make eco2-fault` now shows it as
+  failing assertions on release 1.3's RTL and netlists at both grades). ECO 2 is to remove it.
 - Removal at the up flags is not timed. The reset pins keep the released hold
   exception, whose reason covers the up flags (runs/11-eco1.rst).
 - Sign-off runs the power-up testbench only in its coverage and mutant checks,
@@ -140,7 +141,7 @@ clocks".
 | `make check-lef` | Each level's abstract against release 1.1's outline and pins |
 | `make signoff`, ECO part | After the start levels: the ECO on the start's final database (`make eco-finish`), `signoff run` on `icd_top_eco1`, its own checks (`make eco-own-checks`) |
 | `make eco-fault`, `make eco-powerup` | The power-up testbench in four states: it must fail on the released RTL and netlists, and pass on the patched RTL and the ECO level's netlists |
-| `make eco-perform-probe` | A probe, not a check: counts how often the core performs each register access under the testbench's reset cases on the patched RTL |
+| `make eco2-fault`, `make eco2-powerup` | ECO 2's power-up testbench, which counts the core's performs of every access, in four states: it must fail on release 1.3's RTL and netlists, and pass on the ECO 2 patched RTL and the ECO 2 level's netlists |
 | `make handoff-start` | The start level's hand-off views, as released before the ECO, into `build/handoff_start/` |
 
 `build/` holds every built file and is never committed. Stages save a database
