@@ -60,6 +60,9 @@ def test_wrong_mapping_fails_the_self_check(tmp_path):
 
 
 def test_leaf_only_on_worst_paths_fails(tmp_path):
+    # The decoy equals c on random patterns but not on all 21 of its leaves, so it must not
+    # stand in for c.
     result = cut(tmp_path, "worst_c.txt")
     assert result.returncode == 1
     assert "has no usable net in the layout" in result.stderr
+    assert "1 nets on more than 20 leaves" in result.stderr

@@ -158,6 +158,32 @@ def changed_registers(start, new, comparison):
     return changed, new_registers
 
 
+# Exhaustive comparison
+# Random patterns miss a difference that needs many leaves at once (a decoded address, say),
+# so every reused net and every bound patch is also compared on all patterns of its leaves.
+EXHAUSTIVE_LIMIT = 20
+
+
+def support(design, nets):
+    leaves = set()
+    for net in nets:
+        _cells, found = design.cone(net)
+        leaves |= {leaf for leaf in found if leaf[0] != "constant"}
+    return leaves
+
+
+def equal_everywhere(first, first_net, second, second_net, invert):
+    """Whether two nets of two designs agree (or are complements) on every pattern of their
+    leaves; None where the leaves are too many."""
+    leaves = support(first, [first_net]) | support(second, [second_net])
+    if len(leaves) > EXHAUSTIVE_LIMIT:
+        return None
+    leaf_value, mask = cones.exhaustive_values(leaves)
+    one, = first.evaluate([first_net], leaf_value, mask, {})
+    two, = second.evaluate([second_net], leaf_value, mask, {})
+    return one == (two ^ mask if invert else two)
+
+
 # Cut
 
 def worst_nets(path):
@@ -259,12 +285,16 @@ def run_cut(arguments):
         value = comparison.value(new, net)
         choices = [(0, other) for other in layout_nets.get(value, [])]
         choices += [(1, other) for other in layout_nets.get(value ^ mask, [])]
-        if not choices:
-            return None
         choices.sort(key=lambda choice: (choice[0], distance(choice[1]), choice[1]))
-        return choices[0]
+        for polarity, other in choices:
+            verdict = equal_everywhere(new, net, layout, other, polarity)
+            if verdict:
+                return polarity, other
+            rejected[verdict is None] += 1
+        return None
 
     # Cut each root's cone at the first nets that the layout has
+    rejected = {False: 0, True: 0}
     inputs = {}
     cells = []
     seen_cells = set()
@@ -294,8 +324,9 @@ def run_cut(arguments):
             expressions[net] = ("~" if polarity else "") + port_for(layout_net)
             return expressions[net]
         if driver[0] == "leaf":
-            raise PatchError(f"leaf {driver[1]} of the new cone has no usable net in the layout "
-                             "(it is on a worst path or missing)")
+            raise PatchError(f"leaf {driver[1]} of the new cone has no usable net in the layout: it is on a "
+                             f"worst path or missing, and {rejected[True]} nets on more than {EXHAUSTIVE_LIMIT} leaves "
+                             f"and {rejected[False]} equal on random patterns only were rejected")
         instance = driver[1]
         master, pins = new.element_pins[instance]
         wire = f"w{len(expressions)}"
@@ -358,6 +389,8 @@ def run_cut(arguments):
         for port, register in document["new_registers"].items():
             stream.write(f"input           {port}_* = outputs of the new register {register}\n")
         stream.write(f"cells above cut {len(cells)}\n")
+        stream.write(f"rejected nets   {rejected[False]} equal on the random patterns only, "
+                     f"{rejected[True]} on more than {EXHAUSTIVE_LIMIT} leaves\n")
         for note in notes:
             stream.write(f"note            {note}\n")
     print(f"spare_patch cut: {len(roots)} roots, {len(inputs)} layout nets, {len(new_registers)} new registers, "
@@ -505,6 +538,31 @@ def run_bind(arguments):
     if failures:
         raise PatchError(f"the bound patch differs from the new netlist at {', '.join(failures)}")
 
+    # Every root is ungated, so its next state is its data pin's function, which is compared on
+    # every pattern of the leaves of both sides.
+    register_leaves = {("element", register, pin): f"{port}_{pin}"
+                       for port, register in cut["new_registers"].items() for pin in cut["new_register_pins"][register]}
+    for root in cut["roots"]:
+        want_net = new.element_pins[root["element"]][1][root["pin"]]
+        leaves_used = support(new, [want_net]) | support(layout, list(cut["inputs"].values()))
+        if len(leaves_used) > EXHAUSTIVE_LIMIT:
+            raise PatchError(f"{root['element']}/{root['pin']} depends on {len(leaves_used)} leaves, too many to "
+                             "compare on every pattern")
+        leaf_value, exhaustive_mask = cones.exhaustive_values(leaves_used | set(register_leaves))
+        layout_values = {port: layout.evaluate([net], leaf_value, exhaustive_mask, {})[0]
+                         for port, net in cut["inputs"].items()}
+        for key, name in register_leaves.items():
+            layout_values[name] = leaf_value(key)
+        got, = mapped.evaluate([root["port"]], lambda key: (exhaustive_mask if key[1] else 0) if key[0] == "constant"
+                               else layout_values[key[1]], exhaustive_mask, {})
+        want, = new.evaluate([want_net], leaf_value, exhaustive_mask, {})
+        if got != want:
+            failures.append(f"{root['element']}/{root['pin']}")
+    if failures:
+        raise PatchError(f"the bound patch differs from the new netlist at {', '.join(failures)} on an exhaustive "
+                         "comparison")
+    exhaustive_note = f"and on every pattern of at most {EXHAUSTIVE_LIMIT} leaves"
+
     with open(arguments.output, "w") as stream:
         stream.write(f"# Generated by flow/eco2/spare_patch.py bind from {arguments.cut} and {arguments.mapped}; do not edit.\n")
         stream.write("set eco_edits {\n")
@@ -529,7 +587,8 @@ def run_bind(arguments):
             stream.write(f"connect         {instance}/{pin} -> {net}\n")
         for element, pin, net in roots:
             stream.write(f"rewire          {element}/{pin} -> {net}\n")
-        stream.write(f"self-check      {len(cut['roots'])} next states equal the new netlist's on {arguments.patterns} random patterns\n")
+        stream.write(f"self-check      {len(cut['roots'])} next states equal the new netlist's on {arguments.patterns} "
+                     f"random patterns {exhaustive_note}\n")
     print(f"spare_patch bind: {len(binding)} spares, {len(edits)} pin edits, {len(roots)} rewired register pins, "
           f"{time.time() - began:.1f} s")
 
