@@ -201,3 +201,38 @@ eco2-powerup: $(ECO2_SRC)/applied $(eco2_BUILD)/synth.v $(eco2_BUILD)/final.odb
 	exit $$status
 
 .PHONY: eco2-fault eco2-powerup
+
+# The project's own checks on the ECO 2 level
+# The spare top's checks on the patched layout, with the spare tile below it. The chains
+# shift with both resets high, as at ECO 1. The power-up orders run on the synthesized and
+# the final netlists, and the ECO 2 testbench on the patched RTL and both netlists.
+ECO2_CHECKS_OUT := build/checks_$(eco2_LEVEL)
+eco2_TILE := build/$(tile_LEVEL)_spare
+ECO2_CHECK_VARS = CHECK_TOP_LEVEL=$(eco2_LEVEL) CHECKS_OUT=$(ECO2_CHECKS_OUT) CHECK_TILE=$(eco2_TILE) \
+  CHECK_TILE_SIGNOFF=$(CHECK_SIGNOFF)/$(notdir $(eco2_TILE)) CHECK_SCAN_TOP_HOLDS="--hold rst_core_n=1 --hold rst_cfg_n=1"
+
+# The abstract must be the spare top's.
+eco2-lef: $(eco2_BUILD)/views/$(top_DESIGN)_ss.lib
+	cmp $(eco2_START)/views/$(top_DESIGN).lef $(eco2_BUILD)/views/$(top_DESIGN).lef
+	@echo "$(eco2_BUILD)/views/$(top_DESIGN).lef equals $(eco2_START)/views/$(top_DESIGN).lef"
+
+eco2-floorplan: $(eco2_BUILD)/views/$(top_DESIGN)_ss.lib
+	python3 checks/floorplan.py --level icd_top --def $(eco2_BUILD)/final.def --settings flow/icd_top.tcl \
+	  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(eco2_TILE_VIEWS)/icd_tile.lef --abstract $(eco2_BUILD)/views/$(top_DESIGN).lef --spares
+
+eco2-own-checks: $(eco2_BUILD)/sdc/$(top_DESIGN)_func.sdc
+	$(MAKE) --no-print-directory eco2-floorplan eco2-lef
+	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) check-vt-top check-scan-top check-flat check-leakage \
+	  check-ir check-correlation check-handoff-sdc check-lef
+	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) check-reset-orders RESET_ORDERS_TOP=$(eco2_BUILD)/synth.v \
+	  RESET_ORDERS_TILE=$(tile_BUILD)/synth.v RESET_ORDERS_OUT=$(ECO2_CHECKS_OUT)/reset_orders_synth
+	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) check-reset-orders RESET_ORDERS_TOP=$(eco2_BUILD)/final.v \
+	  RESET_ORDERS_TILE=$(eco2_TILE)/final.v RESET_ORDERS_OUT=$(ECO2_CHECKS_OUT)/reset_orders_final
+	$(MAKE) --no-print-directory eco2-powerup
+
+# Sign-off of the ECO 2 level, after the spare top's
+signoff-eco2: eco2-handoff eco2-picture
+	signoff run signoff/$(eco2_LEVEL).toml
+
+.PHONY: eco2-lef eco2-floorplan eco2-own-checks signoff-eco2
