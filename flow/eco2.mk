@@ -150,12 +150,17 @@ $(eco2_BUILD)/handoff.stamp: $(eco2_BUILD)/final.gds $(eco2_BUILD)/views/$(top_D
 	cp $(eco2_BUILD)/final.spef $(eco2_BUILD)/handoff/$(top_DESIGN).spef
 	touch $@
 
+# Nets and layers that the change touched, against the spare top's layout
+$(eco2_BUILD)/reports/changed_layers.rpt: $(eco2_BUILD)/final.odb flow/eco2/changed_layers.py
+	python3 flow/eco2/changed_layers.py --start $(eco2_START)/final.def --final $(eco2_BUILD)/final.def --output $@
+
 eco2-worst: $(eco2_BUILD)/reports/worst_nets.rpt
 eco2-cut: $(eco2_BUILD)/cut/cut.json
 eco2-map: $(eco2_BUILD)/cut/mapped.v
 eco2-bind: $(eco2_BUILD)/patch.tcl
 eco2-edit: $(eco2_BUILD)/eco_route.odb
 eco2-final: $(eco2_BUILD)/final.odb
+eco2-layers: $(eco2_BUILD)/reports/changed_layers.rpt
 eco2-views: $(eco2_BUILD)/views/$(top_DESIGN)_ss.lib
 eco2-gds: $(eco2_BUILD)/final.gds
 eco2-picture: $(eco2_BUILD)/final.png
@@ -163,7 +168,7 @@ eco2-sdc: $(eco2_BUILD)/sdc/$(top_DESIGN)_func.sdc
 eco2-handoff: $(eco2_BUILD)/handoff.stamp
 eco2-clean:
 	rm -rf $(eco2_BUILD)
-.PHONY: $(addprefix eco2-,worst cut map bind edit final views gds picture sdc handoff clean)
+.PHONY: $(addprefix eco2-,worst cut map bind edit final layers views gds picture sdc handoff clean)
 
 # The power-up testbench of ECO 2 in four states
 # It counts the core's performs of every access. On release 1.3 (the ECO 1 patched RTL and
@@ -222,7 +227,7 @@ eco2-floorplan: $(eco2_BUILD)/views/$(top_DESIGN)_ss.lib
 	  --lef $(eco2_TILE_VIEWS)/icd_tile.lef --abstract $(eco2_BUILD)/views/$(top_DESIGN).lef --spares
 
 eco2-own-checks: $(eco2_BUILD)/sdc/$(top_DESIGN)_func.sdc
-	$(MAKE) --no-print-directory eco2-floorplan eco2-lef
+	$(MAKE) --no-print-directory eco2-floorplan eco2-lef eco2-layers
 	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) check-vt-top check-scan-top check-flat check-leakage \
 	  check-ir check-correlation check-handoff-sdc check-lef
 	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) check-reset-orders RESET_ORDERS_TOP=$(eco2_BUILD)/synth.v \
