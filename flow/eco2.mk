@@ -151,8 +151,11 @@ $(eco2_BUILD)/handoff.stamp: $(eco2_BUILD)/final.gds $(eco2_BUILD)/views/$(top_D
 	touch $@
 
 # Nets and layers that the change touched, against the spare top's layout
-$(eco2_BUILD)/reports/changed_layers.rpt: $(eco2_BUILD)/final.odb flow/eco2/changed_layers.py
-	python3 flow/eco2/changed_layers.py --start $(eco2_START)/final.def --final $(eco2_BUILD)/final.def --output $@
+# The router may shift a neighbour's via to reach a spare's pin. No net of the worst clk_core
+# paths may change; other worst-path nets that moved are listed.
+$(eco2_BUILD)/reports/changed_layers.rpt: $(eco2_BUILD)/final.odb $(eco2_BUILD)/reports/worst_nets.rpt flow/eco2/changed_layers.py
+	python3 flow/eco2/changed_layers.py --start $(eco2_START)/final.def --final $(eco2_BUILD)/final.def \
+	  --worst $(eco2_BUILD)/reports/worst_nets.rpt --strict-group clk_core --output $@
 
 eco2-worst: $(eco2_BUILD)/reports/worst_nets.rpt
 eco2-cut: $(eco2_BUILD)/cut/cut.json
