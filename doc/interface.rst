@@ -267,11 +267,133 @@ write, which was performed once. Depending on where it falls, such a pulse
 delays the perform, and with it cfg_ack, or the fall of done, and with it the
 start of the next access.
 
-The bound on that delay is not derived here. It is to be stated in this
-section from the ECO 2 power-up testbench, which places unsampled pulses on
-each reset pin at eight or more positions across each clock period and at
-several widths, idle and in mid-traffic, and counts the core's performs of
-every access.
+Each pulse on rst_cfg_n delays cfg_ack by at most 3 clk_cfg cycles, and each
+pulse on rst_core_n by at most 4, at both clk_core periods (1.111 ns and
+1.0 ns). A pulse can delay only the access whose handshake it meets and the
+access after it. The delays of separate pulses add, so an access met by one
+pulse on each pin can be up to 7 cycles late. The delay is counted from the
+clk_cfg edge at which cfg_ack would be set without the pulse to the edge at
+which it is set.
+
+Timing without a pulse
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bound is counted against the handshake's own timing, which we give here
+for synchronisers that take a change at the first edge after it. Let P be the
+clk_cfg edge at which the previous access set cfg_ack, and R the first edge
+that samples cfg_req high. The request fell at P, so done falls within three
+clk_core cycles, the synchronised done is low from P + 2 and the quiet count
+reaches four at P + 6. The access therefore starts at edge S = max(R, P + 7).
+The core performs it and raises done within three clk_core cycles, which is
+less than one clk_cfg period at both grades, so done is sampled at S + 1 and
+cfg_ack is set at S + 3. The controller sees it high at S + 4.
+
+Pulse on rst_cfg_n
+~~~~~~~~~~~~~~~~~~
+
+The pin falls after clk_cfg edge k and rises before k + 1. The register
+domain is not reset, so only the core side of the handshake sees the pulse,
+through the register domain's up flag. In the table, m is the last clk_core
+edge that samples the flag low.
+
+==  ===========================================================  ==========================================================
+#   Step                                                         Worst case
+==  ===========================================================  ==========================================================
+1   cfg_up is cleared when the pin falls and set again           at clk_cfg edge k + 1, or k + 2 if the rising pin misses
+                                                                 the flop's recovery time
+2   The core samples cfg_up low                                  at up to four clk_core edges, the last one (m) less than
+                                                                 one clk_core period before k + 1
+3   The request synchroniser is cleared, then holds a sample     cleared up to clk_core edge m + 2, new sample at m + 4
+    taken after cfg_up was seen high
+4   done holds, then changes (a delayed rise or fall)            at m + 5, 4.4 to 5.6 ns after k + 1 at 1.111 ns and
+                                                                 4.0 to 5.0 ns at 1.0 ns
+5   done's synchroniser takes the change                         at clk_cfg edge k + 3 at both grades
+6   Perform delayed: the pulse falls before the access starts    cfg_ack set at k + 5, at most S + 4, so 1 cycle late
+    (k at most S - 1)
+7   Fall of done delayed: the pulse falls before the first       next access starts at k + 9, at most P + 9 instead of
+    clk_core edge after P (k at most P)                          P + 7, so 2 cycles late
+==  ===========================================================  ==========================================================
+
+A pulse that falls while done is high and the request is still up only holds
+done high, which the register domain does not see. Unlike a reset that is
+sampled, an unsampled pulse releases the clear of cfg_up while its D input is
+already 1, so a pin that rises close to edge k + 1 can leave the flag at 0
+until k + 2. The flag is then low for up to eight clk_core edges and steps 2
+to 7 move one clk_cfg cycle later, which gives the bound of 3 cycles. Without
+that miss the worst case is 2 cycles.
+
+As an example at 1.111 ns, take an access that sets cfg_ack at P, with the
+next request already waiting. rst_cfg_n falls 0.2 ns after P and rises 2 ns
+later, and clk_core rises 0.5, 1.61, 2.72 and 3.83 ns after P. cfg_up is low
+until P + 1, so all four clk_core edges sample it low. Without the pulse done
+would fall at the third of them. Instead done holds until 5.56 ns after the
+last one, 9.39 ns after P, which lies between P + 2 and P + 3. The synchronised
+done is low from P + 4, the quiet count reaches four at P + 8, and the next
+access starts at P + 9 instead of P + 7. Its cfg_ack is set at P + 12, two
+cycles late.
+
+Pulse on rst_core_n
+~~~~~~~~~~~~~~~~~~~
+
+The core domain is not reset and nothing in it reads core_up, so the perform
+and done keep their timing. Only the register domain's quiet count sees the
+pulse.
+
+==  ===========================================================  ==========================================================
+#   Step                                                         Worst case
+==  ===========================================================  ==========================================================
+1   core_up is cleared when the pin falls and set at the next    low for less than two clk_core periods (2.2 ns), which is
+    clk_core edge, or the one after                              shorter than one clk_cfg period
+2   clk_cfg edges j that sample core_up low                      at most one
+3   The synchronised core_up is low                              for one cycle, after j + 1
+4   The quiet count is cleared and counts again                  cleared at j + 2, four at j + 6, start at j + 7
+5   Worst case: the count would have reached four at j + 2,      start at j + 7 instead of j + 3, so 4 cycles late
+    with cfg_req waiting
+==  ===========================================================  ==========================================================
+
+A recovery miss on core_up does not change the bound, since the flag is still
+low at one clk_cfg edge at most. The bound is exact, and the testbench reaches
+it.
+
+Check and measured delays
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO 2 power-up testbench checks the bound in its four pulse cases
+(short_pulse, cfg_pulse_sweep, core_pulse_sweep and busy_edge_write). It
+predicts the edge at which each access sets cfg_ack from the timing without a
+pulse, and charges the access with every pulse that falls after clk_cfg edge
+P - 1 and before its own cfg_ack. An access with no pulse charged must meet the
+prediction exactly, and one with pulses may be late by at most the sum of
+their bounds. Each case prints its largest delay in a BENCH line.
+
+The table gives the largest delay seen, in clk_cfg cycles, by the pins that
+pulsed within the access's window. The runs cover the ECO 2 RTL and the ECO 2
+final netlists (icd_top_eco2 with icd_tile_spare at 1.111 ns,
+icd_top_g1000_eco2 with icd_tile_g1000_spare at 1.0 ns), each pulse case with
+seeds 1 to 6 (short_pulse without a seed and with seeds 3 to 6). The netlists
+gave the same figures as the RTL.
+
+=================  ===========  =======  ========  ======
+Case               Pins         Bound    1.111 ns  1.0 ns
+=================  ===========  =======  ========  ======
+cfg_pulse_sweep    rst_cfg_n    3        2         2
+core_pulse_sweep   rst_core_n   4        4         4
+short_pulse        one pin      3 or 4   0         0
+short_pulse        both         7        6         2
+busy_edge_write    rst_cfg_n    3        0         0
+all four           none         0        0         0
+=================  ===========  =======  ========  ======
+
+The third cycle of the rst_cfg_n bound, for a recovery miss, cannot show in a
+simulation without timing. In busy_edge_write every pulse falls after its
+access has started and the next access follows long after, so its pulses
+never reach a position that delays, and the case only shows that they add
+nothing.
+
+The figures come from checks/powerup_bench.py with the ECO 2 testbench, run as
+in ``make eco2-powerup`` with the seeds above, on the ECO 2 RTL at both periods
+and on the two final netlists (logs in /var/cache/chiffchaff/h5/runs, one
+folder for each design and period).
 
 Ports of icd_tile
 -----------------

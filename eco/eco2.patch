@@ -307,7 +307,135 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
    // Soft-read source and LLR sink, driven between rising edges
    always @(negedge clk_core) begin
      if (source_restart) begin
-@@ -582,11 +794,18 @@
+@@ -541,6 +753,127 @@
+     end
+   end
+ 
++  // Register-port latency across unsampled pulses
++  // Without a pulse, an access whose cfg_req is first sampled high at clk_cfg edge R sets cfg_ack
++  // at edge max(R, P + 7) + 3, where P is the edge at which the previous access set cfg_ack. A
++  // pulse can delay an access only if it falls after edge P - 1 and before the access's own
++  // cfg_ack, and each such pulse adds at most its pin's bound, in clk_cfg cycles. An access
++  // without such a pulse must meet the timing exactly.
++  localparam int ACK_AFTER_START = 3;
++  localparam int START_AFTER_ACK = 7;
++
++  // One cycle of the rst_cfg_n bound is for an up flag that misses its set edge, which a
++  // simulation without timing never shows, so the sweeps reach 2 there and 4 on rst_core_n.
++  localparam int CFG_PULSE_DELAY = 3;
++  localparam int CORE_PULSE_DELAY = 4;
++  localparam int PULSE_HISTORY = 16;
++
++  bit latency_checked = 1'b0;
++  longint latency_edge = 0;
++  logic latency_req = 1'b0;
++  logic latency_ack = 1'b0;
++  longint request_edge = 0;
++  bit previous_known = 1'b0;
++  longint previous_ack_edge = 0;
++  longint cfg_pulse_edge [PULSE_HISTORY];
++  longint core_pulse_edge [PULSE_HISTORY];
++  int cfg_pulse_total = 0;
++  int core_pulse_total = 0;
++
++  // Largest extra delay and count of accesses, by the pins that pulsed: none, rst_cfg_n, rst_core_n, both
++  int extra_largest [4] = '{-1, -1, -1, -1};
++  int extra_accesses [4] = '{0, 0, 0, 0};
++
++  always @(negedge rst_cfg_n) begin
++    if (latency_checked && cfg_powered && cfg_state == 0) begin
++      cfg_pulse_edge[cfg_pulse_total % PULSE_HISTORY] = latency_edge;
++      cfg_pulse_total++;
++    end
++  end
++
++  always @(negedge rst_core_n) begin
++    if (latency_checked && core_powered && core_state == 0) begin
++      core_pulse_edge[core_pulse_total % PULSE_HISTORY] = latency_edge;
++      core_pulse_total++;
++    end
++  end
++
++  function automatic int pulses_between(input bit cfg_pin, input longint first, input longint last);
++    int total;
++    int count;
++    longint edge_number;
++    total = cfg_pin ? cfg_pulse_total : core_pulse_total;
++    count = 0;
++    for (int i = (total > PULSE_HISTORY ? total - PULSE_HISTORY : 0); i < total; i++) begin
++      edge_number = cfg_pin ? cfg_pulse_edge[i % PULSE_HISTORY] : core_pulse_edge[i % PULSE_HISTORY];
++      if (edge_number >= first && edge_number <= last) begin
++        count++;
++      end
++    end
++    return count;
++  endfunction
++
++  always @(posedge clk_cfg) begin
++    longint ack_edge;
++    longint expected;
++    int cfg_count;
++    int core_count;
++    int allowed;
++    int extra;
++    int pins;
++    latency_edge++;
++    if (cfg_req === 1'b1 && latency_req !== 1'b1) begin
++      request_edge = latency_edge;
++    end
++    if (latency_checked && cfg_ack === 1'b1 && latency_ack !== 1'b1) begin
++      ack_edge = latency_edge - 1;
++      if (previous_known) begin
++        expected = request_edge > previous_ack_edge + START_AFTER_ACK ? request_edge : previous_ack_edge + START_AFTER_ACK;
++        expected += ACK_AFTER_START;
++        cfg_count = pulses_between(1'b1, previous_ack_edge - 1, ack_edge - 1);
++        core_count = pulses_between(1'b0, previous_ack_edge - 1, ack_edge - 1);
++        allowed = CFG_PULSE_DELAY * cfg_count + CORE_PULSE_DELAY * core_count;
++        extra = int'(ack_edge - expected);
++        pins = (cfg_count > 0 ? 1 : 0) + (core_count > 0 ? 2 : 0);
++        extra_accesses[pins]++;
++        if (extra > extra_largest[pins]) begin
++          extra_largest[pins] = extra;
++        end
++        if (extra < 0) begin
++          fail($sformatf("bench error: cfg_ack set at cfg edge %0d, %0d edges before the pulse-free timing",
++                         ack_edge, -extra));
++        end else if (extra > allowed) begin
++          fail($sformatf("cfg_ack set at cfg edge %0d, %0d edges after the pulse-free timing, with %0d rst_cfg_n and %0d rst_core_n pulses allowing %0d",
++                         ack_edge, extra, cfg_count, core_count, allowed));
++        end
++      end
++      previous_known = 1'b1;
++      previous_ack_edge = ack_edge;
++    end
++    if (!cfg_powered || !core_powered || cfg_state != 0 || core_state != 0) begin
++      previous_known = 1'b0;
++    end
++    latency_req = cfg_req;
++    latency_ack = cfg_ack;
++  end
++
++  task automatic latency_summary();
++    string counts;
++    string names [4];
++    names = '{"none", "rst_cfg_n", "rst_core_n", "both"};
++    counts = "";
++    for (int pins = 0; pins < 4; pins++) begin
++      if (extra_accesses[pins] > 0) begin
++        counts = {counts, $sformatf(" %s %0d (%0d accesses)", names[pins], extra_largest[pins], extra_accesses[pins])};
++      end
++    end
++    $display("BENCH pulse delay %s: largest extra clk_cfg cycles to cfg_ack, by the pins that pulsed:%s; bounds %0d for rst_cfg_n and %0d for rst_core_n",
++             test_name, counts, CFG_PULSE_DELAY, CORE_PULSE_DELAY);
++    if (extra_accesses[1] + extra_accesses[2] + extra_accesses[3] == 0) begin
++      fail("bench error: no access was checked with a pulse in flight");
++    end
++  endtask
++
+   // Control outputs move only at rising edges of their own clock, through every reset. Events at
+   // time 0 are the simulators' start values.
+   always @(cfg_ack) begin
+@@ -582,11 +915,18 @@
      logic [31:0] expected;
      logic [31:0] mask;
      access_result = data;
@@ -327,7 +455,7 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
      end else if (model_read(access_address, access_busy, expected, mask)) begin
        if ((data & mask) !== (expected & mask)) begin
          fail($sformatf("read 0x%04h gave 0x%08h, expected 0x%08h (mask 0x%08h)", access_address, data, expected,
-@@ -606,8 +825,13 @@
+@@ -606,8 +946,13 @@
          access_pending = 1'b0;
        end else begin
          accesses_dropped++;
@@ -341,7 +469,7 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
          end
        end
        driver_state = DRIVER_IDLE;
-@@ -624,6 +848,9 @@
+@@ -624,6 +969,9 @@
          if (start_core_down) begin
            accesses_held++;
          end
@@ -351,7 +479,7 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
          complete_access(rdata_sampled);
          cfg_req = 1'b0;
          cfg_we = random_word() % 2 == 0;
-@@ -661,13 +888,14 @@
+@@ -661,13 +1009,14 @@
        start_core_exits = core_exits;
        start_edge = cfg_edge;
        accesses_started++;
@@ -367,7 +495,7 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
      while (access_pending) begin
        @(posedge clk_cfg);
      end
-@@ -675,6 +903,8 @@
+@@ -675,6 +1024,8 @@
      access_address = address;
      access_data = data;
      access_busy = busy;
@@ -376,7 +504,7 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
      access_pending = 1'b1;
    endtask
  
-@@ -765,6 +995,112 @@
+@@ -765,6 +1116,112 @@
      end
    endtask
  
@@ -489,7 +617,7 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
    // Start-up checks and configuration
    task automatic check_resettable(input int busy);
      cfg_check(CTRL);
-@@ -855,6 +1191,13 @@
+@@ -855,6 +1312,13 @@
      $display("%0d accesses waiting for cfg_ack at a core reset entry", under_way_at_core_reset);
      $display("%0d acknowledges, %0d soft reads accepted, %0d LLR beats taken, %0d core and %0d register resets",
               ack_rises, accepted_total, delivered_total, core_entries, cfg_entries);
@@ -503,7 +631,7 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
      if (ack_rises != accesses_done + dropped_acknowledged) begin
        fail($sformatf("%0d acknowledges for %0d accesses and %0d acknowledged ones that a register reset dropped",
                       ack_rises, accesses_done, dropped_acknowledged));
-@@ -995,6 +1338,157 @@
+@@ -995,6 +1459,157 @@
      end
    endtask
  
@@ -661,7 +789,7 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
    // Register resets of two to five cycles during and between accesses, idle and then in traffic
    task automatic test_cfg_reset_alone();
      logic [15:0] address;
-@@ -1128,6 +1622,9 @@
+@@ -1128,6 +1743,9 @@
      name = "";
      void'($value$plusargs("test=%s", name));
      limit_us = name == "late_core_clock" ? 6.0 : 12.0;
@@ -671,7 +799,7 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
      void'($value$plusargs("watchdog_us=%f", limit_us));
      #(limit_us * 1000.0);
      fail($sformatf("watchdog: %s still running after %0.1f us", name, limit_us));
-@@ -1140,7 +1637,18 @@
+@@ -1140,7 +1758,20 @@
        test_name = "order_core_first";
      end
      random_state = random_state ^ (32'(test_name.len()) * 32'h9E37_79B9);
@@ -688,10 +816,12 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
 +      end
 +    end
 +    $display("icd_top_powerup_tb: test %s, clk_core period %0.3f ns, seed %0d", test_name, core_period, seed);
++    latency_checked = test_name == "cfg_pulse_sweep" || test_name == "core_pulse_sweep" || test_name == "short_pulse" ||
++                      test_name == "busy_edge_write";
      case (test_name)
        "order_core_first": test_order_core_first();
        "order_cfg_first": test_order_cfg_first();
-@@ -1148,6 +1656,9 @@
+@@ -1148,8 +1779,14 @@
        "short_pulse": test_short_pulse();
        "cfg_reset_alone": test_cfg_reset_alone();
        "core_reset_alone": test_core_reset_alone();
@@ -700,4 +830,9 @@ diff -ruN a/tb/icd_top_powerup_tb.sv b/tb/icd_top_powerup_tb.sv
 +      "busy_edge_write": test_busy_edge_write();
        default: fail({"unknown test ", test_name});
      endcase
++    if (latency_checked) begin
++      latency_summary();
++    end
      $display("finished at %0.3f ns", $realtime);
+     finish_run();
+   end
