@@ -23,13 +23,17 @@ CHECK_TOP_SIGNOFF := $(CHECK_SIGNOFF)/$(CHECK_TOP_LEVEL)
 # it exists and the global-placement one before that.
 stitched_netlist = $(firstword $(wildcard $(1)/final.v) $(1)/global_place.v)
 
+# Spare flops that no fix uses stay off the chains, tied low, and are counted apart.
+CHECK_SCAN_SPARES := --spare-flops 'spare_g*_flop'
+
 check-scan-tile:
 	python3 checks/scan_shift.py --netlist $(call stitched_netlist,$(CHECK_TILE)) --top icd_tile \
-	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/scan_tile --clock clk_core
+	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/scan_tile --clock clk_core $(CHECK_SCAN_SPARES)
 
 check-scan-top:
 	python3 checks/scan_shift.py --netlist $(call stitched_netlist,$(CHECK_TOP)) --netlist $(call stitched_netlist,$(CHECK_TILE)) --top icd_top \
-	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/scan_top --clock clk_core --clock clk_cfg $(CHECK_SCAN_TOP_HOLDS)
+	  --models $(CHECK_MODELS) --work $(CHECKS_OUT)/scan_top --clock clk_core --clock clk_cfg $(CHECK_SCAN_TOP_HOLDS) \
+	  $(CHECK_SCAN_SPARES)
 
 # Reset from all-X
 # The tile's reset is held for four cycles and registered at the pin. At the top, rst_cfg_n

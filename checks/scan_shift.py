@@ -2,6 +2,7 @@
 """Shift a known pattern through every scan chain of a stitched netlist in the simulator."""
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -466,6 +467,31 @@ class Design:
         counts[module_name] = total
         return total
 
+    def tied_spares(self, module_name, pattern, memo):
+        """Spare scan flops whose names match, with D, SI and SE all driven by tie-low cells, in a
+        module and all it contains."""
+        if module_name in memo:
+            return memo[module_name]
+        module = self.modules[module_name]
+        _, drivers = self.graph(module_name)
+        total = 0
+        for instance, (master, connections) in module.instances.items():
+            kind = self.kind(master)
+            if kind == "module":
+                total += self.tied_spares(master, pattern, memo)
+                continue
+            if kind != "scan_flop" or not fnmatch.fnmatchcase(instance, pattern):
+                continue
+            tied = True
+            for pin in ("D", "SI", "SE"):
+                bits = connections.get(pin, [])
+                driver = drivers.get(bits[0]) if len(bits) == 1 else None
+                if driver is None or driver[0] == "=" or not module.instances[driver[0]][0].startswith("TIELO"):
+                    tied = False
+            total += tied
+        memo[module_name] = total
+        return total
+
     def enabled(self, module_name, bit, memo):
         """Scan flops and clock gates whose test enable is reached from a net bit through buffers."""
         key = (module_name, bit)
@@ -615,17 +641,22 @@ def shift(arguments, findings):
                    + ("; " + "; ".join((broken + crossed + empty)[:4]) if broken or crossed or empty else ""))
 
     # Every flop on a chain
+    # Spare flops that no fix uses stay off the chains with D, SI and SE tied low, and are
+    # counted apart. A spare that a fix uses joins a chain like any other flop.
     census = design.census(arguments.top)
+    spares = design.tied_spares(arguments.top, arguments.spare_flops, {}) if arguments.spare_flops else 0
+    working = census["scan_flop"] - spares
     chained = [flop for flops, _, _, _ in chains.values() for flop in flops]
     repeated = len(chained) - len(set(chained))
-    findings.check("flops on chains", not repeated and len(set(chained)) == census["scan_flop"] and not census["flop"],
-                   f"{len(set(chained))} of {census['scan_flop']} scan flops on the chains, "
-                   f"{repeated} on two chains, {census['flop']} flops without scan")
+    findings.check("flops on chains", not repeated and len(set(chained)) == working and not census["flop"],
+                   f"{len(set(chained))} of {working} scan flops on the chains, "
+                   f"{repeated} on two chains, {census['flop']} flops without scan"
+                   + (f"; {spares} tied spare flops off the chains" if arguments.spare_flops else ""))
 
     # Test enables
     reached = design.enabled(arguments.top, arguments.scan_enable, {})
-    findings.check("scan enable", reached["scan_flop"] == census["scan_flop"],
-                   f"{arguments.scan_enable} reaches {reached['scan_flop']} of {census['scan_flop']} scan-flop enables")
+    findings.check("scan enable", reached["scan_flop"] == working,
+                   f"{arguments.scan_enable} reaches {reached['scan_flop']} of {working} scan-flop enables")
     findings.check("clock gates", reached["clock_gate"] == census["clock_gate"],
                    f"{arguments.scan_enable} reaches the test enable of {reached['clock_gate']} of "
                    f"{census['clock_gate']} clock gates")
@@ -690,6 +721,8 @@ def main():
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--margin", type=int, default=64, help="cycles shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-flops", help="name pattern of spare flops that may stay off the chains when D, SI "
+                        "and SE are tied low")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     arguments = parser.parse_args()
 

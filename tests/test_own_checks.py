@@ -96,6 +96,36 @@ def test_scan_flop_on_the_falling_edge_fails_in_simulation(tmp_path):
     assert "pass  chains traced" in out and "FAIL  shift simulation" in out and "known before cycle 3" in out
 
 
+# A spare flop off the chains, with D, SI and SE tied low
+SPARE_FLOP = """ wire spare_g00_tie0 ;
+ TIELOx1_ASAP7_75t_R spare_g00_tielo  (.L(spare_g00_tie0 ));
+ SDFHx1_ASAP7_75t_R spare_g00_flop  (.CLK(clk),
+    .D(spare_g00_tie0 ),
+    .SE(spare_g00_tie0 ),
+    .SI(spare_g00_tie0 ));
+endmodule"""
+
+
+def test_scan_tied_spare_flop_off_the_chains_passes(tmp_path):
+    spare = tile_copy(tmp_path, "endmodule", SPARE_FLOP)
+    code, out = scan(tmp_path, "small_tile", spare)
+    assert code == 1 and "FAIL  flops on chains" in out, out
+    code, out = run_python("scan_shift.py", ["--netlist", spare, "--top", "small_tile", "--models",
+                                             platform() / "verilog/stdcell", "--work", tmp_path / "work2",
+                                             "--clock", "clk", "--spare-flops", "spare_g*_flop"])
+    assert code == 0, out
+    assert "1 tied spare flops off the chains" in out
+
+
+def test_scan_spare_flop_with_its_enable_on_scan_en_fails(tmp_path):
+    spare = tile_copy(tmp_path, "endmodule", SPARE_FLOP.replace(".SE(spare_g00_tie0 ),", ".SE(se),"))
+    code, out = run_python("scan_shift.py", ["--netlist", spare, "--top", "small_tile", "--models",
+                                             platform() / "verilog/stdcell", "--work", tmp_path / "work",
+                                             "--clock", "clk", "--spare-flops", "spare_g*_flop"])
+    assert code == 1
+    assert "FAIL  flops on chains" in out and "0 tied spare flops" in out
+
+
 # A flop with an asynchronous clear and no scan twin joins its chain through a multiplexer
 MUXED_FLOP = """ SDFHx1_ASAP7_75t_R \\b.q[0]$_DFFE_PP_  (.CLK(gclk),
     .QN(\\b.n0 ),
