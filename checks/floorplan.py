@@ -2,6 +2,7 @@
 """Hold a placed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -122,6 +123,7 @@ class Findings:
     def __init__(self):
         self.failures = []
         self.lines = []
+        self.notes = []
 
     def check(self, name, passed, detail):
         self.lines.append(f"{'pass' if passed else 'FAIL'}  {name}: {detail}")
@@ -371,6 +373,153 @@ def check_abstract(abstract, level, top_layer, findings, band=1.0):
                    f"obstructions on {', '.join(above) or 'neither'}, signal pins there: {len(signal_above)}")
 
 
+SPARE_NAME = re.compile(r"^spare_(g\d+)_(\w+)$")
+
+
+def spare_groups(design, cells):
+    """Spare instances (spare_gNN_KIND) by group, each with its master, box and area."""
+    groups = {}
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if not match or component["x"] is None:
+            continue
+        width, height = cells.get(component["master"], {}).get("size", (0.0, 0.0))
+        groups.setdefault(match.group(1), {})[name] = {
+            "master": component["master"],
+            "box": (component["x"], component["y"], component["x"] + width, component["y"] + height),
+            "area": width * height,
+        }
+    return groups
+
+
+def group_centre(members):
+    """The mean of the group's cell centres."""
+    boxes = [member["box"] for member in members.values()]
+    return (sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
+            sum(box[1] + box[3] for box in boxes) / (2 * len(boxes)))
+
+
+def row_segments(design, cells):
+    """Each row's centre line as (name, y, x0, x1) pieces, less the spans of hardened blocks."""
+    rows = sorted(design["rows"], key=lambda row: row[2])
+    steps = sorted({round(later[2] - earlier[2], 6) for earlier, later in zip(rows, rows[1:])} - {0.0})
+    half = steps[0] / 2 if steps else 0.0
+    blocks = []
+    for component in design["components"].values():
+        cell = cells.get(component["master"], {})
+        if component["x"] is None or not cell.get("class", "").startswith("BLOCK"):
+            continue
+        width, height = cell["size"]
+        blocks.append((component["x"], component["y"], component["x"] + width, component["y"] + height))
+    segments = []
+    for index, (site, x, y, count, step) in enumerate(rows):
+        centre = y + half
+        pieces = [(x, x + count * step)]
+        for bx0, by0, bx1, by1 in blocks:
+            if not by0 < centre < by1:
+                continue
+            pieces = [piece for start, end in pieces
+                      for piece in ((start, min(end, bx0)), (max(start, bx1), end)) if piece[1] > piece[0]]
+        segments += [(f"row {index}", centre, start, end) for start, end in pieces]
+    return segments
+
+
+def envelope_breaks(y, points):
+    """Where the nearest of the points changes along the line at height y.
+
+    Squared distance less x * x is a line in x for each point, so the nearest point
+    follows the lower envelope of those lines, and its breaks are the candidates for the
+    farthest point of a row.
+    """
+    lines = sorted({(-2 * px, px * px + (y - py) ** 2) for px, py in points}, key=lambda line: (-line[0], line[1]))
+    hull = []
+    for slope, intercept in lines:
+        if hull and hull[-1][0] == slope:
+            continue
+        while len(hull) >= 2:
+            (s1, c1), (s2, c2) = hull[-2], hull[-1]
+            if (intercept - c1) * (s1 - s2) <= (c2 - c1) * (s1 - slope):
+                hull.pop()
+            else:
+                break
+        hull.append((slope, intercept))
+    return [(c2 - c1) / (s1 - s2) for (s1, c1), (s2, c2) in zip(hull, hull[1:])]
+
+
+def farthest_point(segments, points):
+    """The point of the segments farthest from its nearest point of a set, and that distance."""
+    worst = (0.0, None, None, None)
+    breaks = {}
+    for name, y, start, end in segments:
+        if y not in breaks:
+            breaks[y] = envelope_breaks(y, points)
+        for x in [start, end] + [x for x in breaks[y] if start < x < end]:
+            distance = min(math.hypot(x - px, y - py) for px, py in points)
+            if distance > worst[0]:
+                worst = (distance, name, x, y)
+    return worst
+
+
+def check_spares(design, cells, findings, reach=None):
+    """Spare groups, their cells and area, and the largest distance from a row to a group."""
+    groups = spare_groups(design, cells)
+    count = sum(len(members) for members in groups.values())
+    area = sum(member["area"] for members in groups.values() for member in members.values())
+    findings.check("spare groups", bool(groups), f"{len(groups)} groups, {count} cells, {area:.2f} um2")
+    for group in sorted(groups):
+        members = groups[group]
+        x, y = group_centre(members)
+        flops = [name for name, member in members.items() if cells.get(member["master"], {}).get("pins", {}).get("CLK")]
+        findings.notes.append(f"info  spare group {group}: {len(members)} cells, "
+                              f"{sum(member['area'] for member in members.values()):.3f} um2, centre ({x:.1f}, {y:.1f}) um"
+                              + (f", flops {', '.join(sorted(flops))}" if flops else ""))
+    if not groups:
+        return
+
+    distance, row, x, y = farthest_point(row_segments(design, cells), [group_centre(members) for members in groups.values()])
+    detail = f"every row within {distance:.1f} um of a group centre; farthest point ({x:.1f}, {y:.1f}) um in {row}"
+    if reach is None:
+        findings.notes.append(f"info  spare reach: {detail}")
+    else:
+        findings.check("spare reach", distance <= reach, f"{detail} (bound {reach:g} um)")
+
+    # Every spare input is tied within its own group and every output is open, but a
+    # flop's clock, which must be on a clock net.
+    pins = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pins.setdefault(inst, {})[pin] = net
+    drivers = {}
+    for inst, connected in pins.items():
+        for pin, net in connected.items():
+            master = design["components"].get(inst, {}).get("master")
+            if cells.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                drivers.setdefault(net, []).append(inst)
+    wrong = []
+    for group, members in sorted(groups.items()):
+        ties = {net for name, member in members.items() if member["master"].startswith("TIE")
+                for net in pins.get(name, {}).values()}
+        for name, member in sorted(members.items()):
+            directions = cells.get(member["master"], {}).get("pins", {})
+            if not directions:
+                wrong.append(f"{name} has no LEF master {member['master']}")
+                continue
+            connected = pins.get(name, {})
+            for pin, direction in sorted(directions.items()):
+                net = connected.get(pin)
+                if pin in ("VDD", "VSS") or direction == "INOUT":
+                    continue
+                if direction == "OUTPUT":
+                    if net is not None and not member["master"].startswith("TIE"):
+                        wrong.append(f"{name}/{pin} drives {net}")
+                elif pin == "CLK":
+                    if net is None or any(driver.startswith("spare_") for driver in drivers.get(net, [])):
+                        wrong.append(f"{name}/CLK is {'open' if net is None else 'tied'}")
+                elif net not in ties:
+                    wrong.append(f"{name}/{pin} is {'open' if net is None else 'on ' + net}, not on its group's ties")
+    findings.check("spare ties", not wrong, f"{count} spares, {len(wrong)} pins amiss" + ("; " + "; ".join(wrong[:5]) if wrong else ""))
+
+
 def check_tile_array(design, cells, findings):
     tiles = {name: comp for name, comp in design["components"].items() if comp["master"] == "icd_tile"}
     findings.check("tile count", len(tiles) == 16, f"{len(tiles)} tiles placed")
@@ -400,6 +549,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=2.0)
     parser.add_argument("--no-chains", action="store_true", help="for a layout from before stitching")
     parser.add_argument("--abstract", help="the level's LEF abstract, held to its pin edges and layers")
+    parser.add_argument("--spares", action="store_true", help="report the spare groups (spare_gNN_*) and their ties")
+    parser.add_argument("--spare-reach", type=float, help="bound (um) on the distance from any row to a spare group")
     arguments = parser.parse_args()
 
     for path in [arguments.def_file, arguments.settings] + arguments.lef + ([arguments.abstract] if arguments.abstract else []):
@@ -422,12 +573,14 @@ def main():
     if arguments.abstract:
         check_abstract(read_abstract(arguments.abstract), arguments.level,
                        "M6" if arguments.level == "icd_tile" else "M7", findings)
+    if arguments.spares or arguments.spare_reach is not None:
+        check_spares(design, cells, findings, arguments.spare_reach)
     if arguments.no_chains:
         findings.lines.append("skip  scan chains: not stitched at this stage (--no-chains)")
     else:
         check_chains(design, cells, arguments.level, findings)
 
-    print("\n".join(findings.lines))
+    print("\n".join(findings.lines + findings.notes))
     print(f"{len(findings.lines) - len(findings.failures)} passed, {len(findings.failures)} failed")
     return 1 if findings.failures else 0
 

@@ -23,6 +23,30 @@ icd_tile_g1000,setup_slack_ns,0.034029
 icd_tile_g1000,synth_cells,29786
 icd_tile_g1000,timed_endpoints,16924
 icd_tile_g1000,wire_length_um,164428
+icd_tile_g1000_spare,cell_area_um2,4789.08
+icd_tile_g1000_spare,core_area_um2,7563.26
+icd_tile_g1000_spare,die_area_um2,7943.62
+icd_tile_g1000_spare,excepted_endpoints,0
+icd_tile_g1000_spare,exceptions,2
+icd_tile_g1000_spare,hold_slack_ns,0.014416
+icd_tile_g1000_spare,period_ns,1
+icd_tile_g1000_spare,power_mw,11.0958
+icd_tile_g1000_spare,setup_slack_ns,0.033877
+icd_tile_g1000_spare,synth_cells,29786
+icd_tile_g1000_spare,timed_endpoints,16924
+icd_tile_g1000_spare,wire_length_um,164639
+icd_tile_spare,cell_area_um2,4686.74
+icd_tile_spare,core_area_um2,7563.26
+icd_tile_spare,die_area_um2,7943.62
+icd_tile_spare,excepted_endpoints,0
+icd_tile_spare,exceptions,2
+icd_tile_spare,hold_slack_ns,0.013308
+icd_tile_spare,period_ns,1.111
+icd_tile_spare,power_mw,9.7535
+icd_tile_spare,setup_slack_ns,0.049814
+icd_tile_spare,synth_cells,27996
+icd_tile_spare,timed_endpoints,16924
+icd_tile_spare,wire_length_um,157330
 icd_top,bench_latency_cycles,60
 icd_top,bench_window_steps,12
 icd_top,bench_wordline_cycles,8196
