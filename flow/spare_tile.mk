@@ -123,3 +123,15 @@ spare-tile-clean:
 	rm -rf $(spare_tile_BUILD)
 .PHONY: $(addprefix spare-tile-,insert route finish views gds picture handoff frozen lef floorplan clean) \
   check-spare-tile-frozen signoff-spare-tile
+
+# The project's own checks on the spare tile: floorplan with the spare groups, the
+# abstract against the start's, the [frozen] table, the Vt mix and the scan shift, where
+# the four spare flops stay off the chains. Flat timing, leakage and IR drop run with
+# the spare top above it.
+SPARE_TILE_CHECK_VARS = CHECK_TILE=$(spare_tile_BUILD) CHECKS_OUT=build/checks_$(spare_tile_LEVEL)
+
+spare-tile-own-checks: $(spare_tile_BUILD)/views/icd_tile_ss.lib
+	$(MAKE) --no-print-directory spare-tile-floorplan spare-tile-lef check-spare-tile-frozen
+	$(MAKE) --no-print-directory $(SPARE_TILE_CHECK_VARS) check-vt-tile check-scan-tile
+
+.PHONY: spare-tile-own-checks
