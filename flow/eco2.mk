@@ -244,3 +244,9 @@ signoff-eco2: eco2-handoff eco2-picture
 	signoff run signoff/$(eco2_LEVEL).toml
 
 .PHONY: eco2-lef eco2-floorplan eco2-own-checks signoff-eco2
+
+# The README's picture of the macro that ships: the ECO 2 top's picture at a third
+eco2-readme-picture: $(eco2_BUILD)/final.png flow/picture_small.py
+	$(KLAYOUT_PYTHON) flow/picture_small.py --input $< --output doc/images/$(eco2_LEVEL)_small.png
+
+.PHONY: eco2-readme-picture
