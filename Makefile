@@ -121,6 +121,10 @@ $$($(1)_BUILD)/views.stamp: $$($(1)_BUILD)/final.odb $$($(1)_MACRO_VIEWS) FORCE
 $$($(1)_BUILD)/views/$$($(1)_DESIGN)_ss.lib: $$($(1)_BUILD)/views.stamp
 	$$(foreach corner,SS TT FF,$$($(1)_ENV) VIEW_CORNER=$$(corner) $$(call run_pnr,flow/views.tcl,$$($(1)_BUILD)/views_$$(corner).log) && ) true
 
+# The abstract and the other corners' views come from the same runs.
+$$($(1)_BUILD)/views/$$($(1)_DESIGN).lef $$($(1)_BUILD)/views/$$($(1)_DESIGN)_tt.lib \
+  $$($(1)_BUILD)/views/$$($(1)_DESIGN)_ff.lib: $$($(1)_BUILD)/views/$$($(1)_DESIGN)_ss.lib ;
+
 # GDS and picture
 $$($(1)_BUILD)/gds.stamp: $$($(1)_BUILD)/final.odb FORCE
 	$$(call stamp,$$($(1)_BUILD)/final.def flow/gds.py,$$($(1)_VTS))
@@ -206,31 +210,41 @@ $(top_BUILD)/sdc/$(top_DESIGN)_func.sdc: $(top_BUILD)/final.odb flow/constraints
 
 top-sdc: $(top_BUILD)/sdc/$(top_DESIGN)_func.sdc
 
-# The macro that ships is the ECO level's top with the grade's tiles. handoff-start gives
-# the start level's views, as released before the ECO.
+# The macro that ships is ECO 2's top with the grade's spare tiles. handoff-eco1 gives
+# release 1.3's views (ECO 1's top on the released tiles), and handoff-start the start
+# level's, as released before ECO 1.
+HANDOFF_ECO1 := build/handoff$(GRADE_SUFFIX)_eco1
 HANDOFF_START := build/handoff$(GRADE_SUFFIX)_start
+handoff_grade = --grade "$(if $(GRADE_SETTINGS),$(GRADE) MHz,900 MHz)"
 
-handoff: $(addsuffix -handoff,$(LEVELS)) eco-handoff eco-sdc
+handoff: spare-tile-handoff eco2-handoff eco2-sdc
+	test -f $(ECO2_CHECKS_OUT)/flat_func_clocks.rpt || $(MAKE) $(ECO2_CHECK_VARS) check-flat
+	python3 flow/handoff.py --output $(HANDOFF) --top $(eco2_BUILD) --tile $(spare_tile_BUILD) --sdc $(eco2_BUILD)/sdc \
+	  --clocks $(ECO2_CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF) --release $(RELEASE_OUT) \
+	  --levels $(eco2_LEVEL) $(spare_tile_LEVEL) $(handoff_grade)
+
+handoff-eco1: $(addsuffix -handoff,$(LEVELS)) eco-handoff eco-sdc
 	test -f $(ECO_CHECKS_OUT)/flat_func_clocks.rpt || $(MAKE) $(ECO_CHECK_VARS) check-flat
-	python3 flow/handoff.py --output $(HANDOFF) --top $(eco_BUILD) --tile $(tile_BUILD) --sdc $(eco_BUILD)/sdc \
+	python3 flow/handoff.py --output $(HANDOFF_ECO1) --top $(eco_BUILD) --tile $(tile_BUILD) --sdc $(eco_BUILD)/sdc \
 	  --clocks $(ECO_CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF) --release $(RELEASE_OUT) \
-	  --levels $(eco_LEVEL) $(tile_LEVEL) --grade "$(if $(GRADE_SETTINGS),$(GRADE) MHz,900 MHz)"
+	  --levels $(eco_LEVEL) $(tile_LEVEL) $(handoff_grade)
 
 handoff-start: $(addsuffix -handoff,$(LEVELS)) top-handoff top-sdc
 	test -f $(CHECKS_OUT)/flat_func_clocks.rpt || $(MAKE) check-flat
 	python3 flow/handoff.py --output $(HANDOFF_START) --top $(top_BUILD) --tile $(tile_BUILD) --sdc $(top_BUILD)/sdc \
 	  --clocks $(CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF) --release $(RELEASE_OUT) \
-	  --levels $(top_LEVEL) $(tile_LEVEL) --grade "$(if $(GRADE_SETTINGS),$(GRADE) MHz,900 MHz)"
+	  --levels $(top_LEVEL) $(tile_LEVEL) $(handoff_grade)
 
 # Release
-# The release bars at both levels on the build that make signoff left, then the hand-off
-# folder again, so that its manifest names the release runs.
+# The release bars at every level on the build that make signoff left, one run at a time,
+# then the hand-off folders again, so that their manifests name the release runs.
 RELEASE_OUT := build/release$(GRADE_SUFFIX)
 
+RELEASE_LEVELS = $(tile_LEVEL) $(top_LEVEL) $(eco_LEVEL) $(spare_tile_LEVEL) $(spare_top_LEVEL) $(eco2_LEVEL)
+
 release:
-	signoff run signoff/$(tile_LEVEL).toml --release --out $(RELEASE_OUT)/$(tile_LEVEL)
-	signoff run signoff/$(top_LEVEL).toml --release --out $(RELEASE_OUT)/$(top_LEVEL)
-	signoff run signoff/$(eco_LEVEL).toml --release --out $(RELEASE_OUT)/$(eco_LEVEL)
+	$(foreach level,$(RELEASE_LEVELS),signoff run signoff/$(level).toml --release --out $(RELEASE_OUT)/$(level) && ) true
+	$(MAKE) handoff-eco1
 	$(MAKE) handoff
 
 # The project's own checks
@@ -302,12 +316,18 @@ ci-eco: $(ECO_SRC)/applied
 	signoff run signoff/icd_top_eco1.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/icd_top_eco1
 	signoff run signoff/icd_top_g1000_eco1.toml --only lock,design -j $(CI_CORES) --out $(CI_OUT)/icd_top_g1000_eco1
 
+# ECO 2: the copy with both patches, its lock, design and benches at 900 MHz, and the
+# grade's lock and design
+ci-eco2: $(ECO2_SRC)/applied
+	signoff run signoff/icd_top_eco2.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/icd_top_eco2
+	signoff run signoff/icd_top_g1000_eco2.toml --only lock,design -j $(CI_CORES) --out $(CI_OUT)/icd_top_g1000_eco2
+
 # The top's function run is listed first, so that it starts at once.
 CI_TARGETS += ci-top-function unit-tests ci-tile-function tile-gpl tile-floorplan-check tile-equivalence ci-tile-early \
-  ci-top-early ci-grades ci-eco
+  ci-top-early ci-grades ci-eco ci-eco2
 ci-checks: $(CI_TARGETS)
 
-.PHONY: ci-checks ci-top-function ci-tile-function ci-tile-early ci-top-early ci-grades ci-eco
+.PHONY: ci-checks ci-top-function ci-tile-function ci-tile-early ci-top-early ci-grades ci-eco ci-eco2
 
 # Sign-off of every level from a clean build, then the project's own checks
 signoff-tile: tile-handoff tile-picture
@@ -322,13 +342,26 @@ signoff-eco: signoff-top
 	$(MAKE) eco-handoff eco-picture
 	signoff run signoff/$(eco_LEVEL).toml
 
-signoff: signoff-eco
+# Release 1.4's levels follow: the spare tile on the start tile, the spare top on ECO 1's
+# top and the spare tile's views, and ECO 2 in metal only on the spare top. Each top run
+# goes alone, since two side by side ran the machine out of memory.
+signoff-spare: signoff-eco
+	$(MAKE) signoff-spare-tile
+	$(MAKE) signoff-spare-top
+	$(MAKE) signoff-eco2
+
+signoff: signoff-spare
 	$(MAKE) top-sdc
 	$(MAKE) own-checks
 	$(MAKE) eco-own-checks
+	$(MAKE) spare-tile-own-checks
+	$(MAKE) spare-top-own-checks
+	$(MAKE) eco2-own-checks
 	$(MAKE) handoff-start
+	$(MAKE) handoff-eco1
 	$(MAKE) handoff
 	$(MAKE) check-handoff-sdc
 	$(MAKE) eco-check-handoff-sdc
 
-.PHONY: top-sdc handoff handoff-start release ci unit-tests signoff signoff-tile signoff-top signoff-eco tile-floorplan-check
+.PHONY: top-sdc handoff handoff-eco1 handoff-start release ci unit-tests signoff signoff-tile signoff-top signoff-eco signoff-spare \
+  tile-floorplan-check

@@ -51,6 +51,10 @@ $(spare_tile_BUILD)/views/icd_tile_ss.lib: $(spare_tile_BUILD)/views.stamp
 	$(foreach corner,SS TT FF,$(spare_tile_ENV) VIEW_CORNER=$(corner) \
 	  $(call run_pnr,flow/views.tcl,$(spare_tile_BUILD)/views_$(corner).log) && ) true
 
+# The abstract and the other corners' views come from the same runs.
+$(spare_tile_BUILD)/views/icd_tile.lef $(spare_tile_BUILD)/views/icd_tile_tt.lib \
+  $(spare_tile_BUILD)/views/icd_tile_ff.lib: $(spare_tile_BUILD)/views/icd_tile_ss.lib ;
+
 # GDS and picture
 $(spare_tile_BUILD)/gds.stamp: $(spare_tile_BUILD)/final.odb FORCE
 	$(call stamp,$(spare_tile_BUILD)/final.def flow/gds.py,$(tile_VTS))
