@@ -149,3 +149,14 @@ spare-top-clean:
 	rm -rf $(spare_top_BUILD)
 .PHONY: $(addprefix spare-top-,insert route finish views sdc gds picture handoff frozen lef floorplan own-checks clean) \
   check-spare-top-frozen signoff-spare-top
+
+# The integration notes' listings of the spare cells at the four spare levels of both
+# grades, from each level's insertion report (build both grades' spare tops first)
+SPARE_LISTING_LEVELS := icd_tile_spare icd_tile_g1000_spare icd_top_spare icd_top_g1000_spare
+
+spare-listings: flow/spare/listing.py
+	python3 flow/spare/listing.py --output doc/spares \
+	  $(foreach level,$(SPARE_LISTING_LEVELS),--level $(level)=build/$(level)/reports/spares.rpt) \
+	  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: spare-listings
