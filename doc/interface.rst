@@ -278,8 +278,8 @@ which it is set.
 Timing without a pulse
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The bound is counted against the handshake's own timing, which we give here
-for synchronisers that take a change at the first edge after it. Let P be the
+The bound is counted against the handshake's own timing, given here for
+synchronisers that take a change at the first edge after it. Let P be the
 clk_cfg edge at which the previous access set cfg_ack, and R the first edge
 that samples cfg_req high. The request fell at P, so done falls within three
 clk_core cycles, the synchronised done is low from P + 2 and the quiet count
@@ -367,11 +367,15 @@ prediction exactly, and one with pulses may be late by at most the sum of
 their bounds. Each case prints its largest delay in a BENCH line.
 
 The table gives the largest delay seen, in clk_cfg cycles, by the pins that
-pulsed within the access's window. The runs cover the ECO 2 RTL and the ECO 2
-final netlists (icd_top_eco2 with icd_tile_spare at 1.111 ns,
-icd_top_g1000_eco2 with icd_tile_g1000_spare at 1.0 ns), each pulse case with
-seeds 1 to 6 (short_pulse without a seed and with seeds 3 to 6). The netlists
-gave the same figures as the RTL.
+pulsed within the access's window. ``make eco2-bound`` (and ``make GRADE=1000
+eco2-bound``) runs the four pulse cases on the ECO 2 patched RTL and on the ECO 2
+top's final netlist with its spare tile's (``icd_top_eco2`` with
+``icd_tile_spare`` at 1.111 ns, ``icd_top_g1000_eco2`` with
+``icd_tile_g1000_spare`` at 1.0 ns), each case with seeds 1 to 6 (short_pulse
+without a seed and with seeds 3 to 6), and checks/pulse_delays.py gathers each
+case's largest delay into ``build/checks_LEVEL/bound/delays.rpt``, failing on a
+delay beyond the bound or a missing line. The netlists gave the same figures as
+the RTL (run BND1 of the release 1.4 record, runs/12-spares-eco2.rst).
 
 =================  ===========  =======  ========  ======
 Case               Pins         Bound    1.111 ns  1.0 ns
@@ -385,15 +389,10 @@ all four           none         0        0         0
 =================  ===========  =======  ========  ======
 
 The third cycle of the rst_cfg_n bound, for a recovery miss, cannot show in a
-simulation without timing. In busy_edge_write every pulse falls after its
-access has started and the next access follows long after, so its pulses
-never reach a position that delays, and the case only shows that they add
-nothing.
-
-The figures come from checks/powerup_bench.py with the ECO 2 testbench, run as
-in ``make eco2-powerup`` with the seeds above, on the ECO 2 RTL at both periods
-and on the two final netlists (logs in /var/cache/chiffchaff/h5/runs, one
-folder for each design and period).
+simulation without timing, so that cycle of the bound rests on the reasoning
+above alone. In busy_edge_write every pulse falls after its access has started
+and the next access follows long after, so its pulses never reach a position
+that delays, and the case only shows that they add nothing.
 
 Ports of icd_tile
 -----------------

@@ -210,6 +210,30 @@ eco2-powerup: $(ECO2_SRC)/applied $(eco2_BUILD)/synth.v $(eco2_BUILD)/final.odb
 
 .PHONY: eco2-fault eco2-powerup
 
+# The bound on the delay that an unsampled pulse can cause (interface, "Unsampled reset
+# pulses in release 1.4"): the four pulse cases at six seeds on the patched RTL and the
+# final netlist, and the largest delay of each case and set of pins over all of them
+ECO2_BOUND_SEEDS := 1 2 3 4 5 6
+ECO2_BOUND_CASES := short_pulse $(foreach seed,3 4 5 6,short_pulse@$(seed)) \
+  $(foreach case,cfg_pulse_sweep core_pulse_sweep busy_edge_write,$(foreach seed,$(ECO2_BOUND_SEEDS),$(case)@$(seed)))
+ECO2_BOUND_OUT := build/checks_$(eco2_LEVEL)/bound
+
+eco2-bound: $(ECO2_SRC)/applied $(eco2_BUILD)/final.odb checks/pulse_delays.py
+	rm -rf $(ECO2_BOUND_OUT)
+	@status=0; \
+	python3 checks/powerup_bench.py --bench $(ECO2_POWERUP_BENCH) --period-ns $(CLK_CORE_PERIOD_NS) \
+	  --work $(ECO2_BOUND_OUT)/rtl --label "ECO 2 patched RTL" --design-json designs/$(eco2_LEVEL).json \
+	  $(foreach case,$(ECO2_BOUND_CASES),--case $(case):pass) || status=1; \
+	python3 checks/powerup_bench.py --bench $(ECO2_POWERUP_BENCH) --period-ns $(CLK_CORE_PERIOD_NS) \
+	  --work $(ECO2_BOUND_OUT)/final --label "ECO 2 final netlist" \
+	  $(call eco2_netlists,$(eco2_BUILD)/final.v,$(spare_tile_BUILD)/final.v) \
+	  $(foreach case,$(ECO2_BOUND_CASES),--case $(case):pass) || status=1; \
+	python3 checks/pulse_delays.py --run rtl=$(ECO2_BOUND_OUT)/rtl --run final=$(ECO2_BOUND_OUT)/final \
+	  --output $(ECO2_BOUND_OUT)/delays.rpt || status=1; \
+	exit $$status
+
+.PHONY: eco2-bound
+
 # The project's own checks on the ECO 2 level
 # The spare top's checks on the patched layout, with the spare tile below it. The chains
 # shift with both resets high, as at ECO 1. The power-up orders run on the synthesized and
