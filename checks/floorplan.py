@@ -460,8 +460,23 @@ def farthest_point(segments, points):
     return worst
 
 
-def check_spares(design, cells, findings, reach=None):
-    """Spare groups, their cells and area, and the largest distance from a row to a group."""
+def read_used_spares(path):
+    """Spare cells that a metal-only change took into use, from its bind report's lines
+    'spare  NAME MASTER at (X, Y) for ...'."""
+    used = set()
+    for line in open(path):
+        words = line.split()
+        if words and words[0] == "spare":
+            if len(words) < 3 or not SPARE_NAME.match(words[1]):
+                raise SystemExit(f"FAIL  spares used: unparsed line in {path}: {line.strip()}")
+            used.add(words[1])
+    return used
+
+
+def check_spares(design, cells, findings, reach=None, used=None):
+    """Spare groups, their cells and area, and the largest distance from a row to a group.
+    Spares that a change has taken into use are counted, and their pins are not held to
+    the ties."""
     groups = spare_groups(design, cells)
     count = sum(len(members) for members in groups.values())
     area = sum(member["area"] for members in groups.values() for member in members.values())
@@ -496,10 +511,19 @@ def check_spares(design, cells, findings, reach=None):
             if cells.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
                 drivers.setdefault(net, []).append(inst)
     wrong = []
+    if used is not None:
+        names = {name for members in groups.values() for name in members}
+        unknown = sorted(used - names)
+        findings.check("spares used", bool(used) and not unknown,
+                       f"{len(used)} of {count} spares in use by a change, {count - len(used)} free"
+                       + (f"; not among the spares: {', '.join(unknown)}" if unknown else "")
+                       + ("" if used else "; the change's report names no spare"))
     for group, members in sorted(groups.items()):
         ties = {net for name, member in members.items() if member["master"].startswith("TIE")
                 for net in pins.get(name, {}).values()}
         for name, member in sorted(members.items()):
+            if used and name in used:
+                continue
             directions = cells.get(member["master"], {}).get("pins", {})
             if not directions:
                 wrong.append(f"{name} has no LEF master {member['master']}")
@@ -517,7 +541,8 @@ def check_spares(design, cells, findings, reach=None):
                         wrong.append(f"{name}/CLK is {'open' if net is None else 'tied'}")
                 elif net not in ties:
                     wrong.append(f"{name}/{pin} is {'open' if net is None else 'on ' + net}, not on its group's ties")
-    findings.check("spare ties", not wrong, f"{count} spares, {len(wrong)} pins amiss" + ("; " + "; ".join(wrong[:5]) if wrong else ""))
+    free = count - len(used or ())
+    findings.check("spare ties", not wrong, f"{free} free spares, {len(wrong)} pins amiss" + ("; " + "; ".join(wrong[:5]) if wrong else ""))
 
 
 def check_tile_array(design, cells, findings):
@@ -551,6 +576,7 @@ def main():
     parser.add_argument("--abstract", help="the level's LEF abstract, held to its pin edges and layers")
     parser.add_argument("--spares", action="store_true", help="report the spare groups (spare_gNN_*) and their ties")
     parser.add_argument("--spare-reach", type=float, help="bound (um) on the distance from any row to a spare group")
+    parser.add_argument("--spares-used", help="a metal-only change's bind report, whose spares are in use")
     arguments = parser.parse_args()
 
     for path in [arguments.def_file, arguments.settings] + arguments.lef + ([arguments.abstract] if arguments.abstract else []):
@@ -573,8 +599,9 @@ def main():
     if arguments.abstract:
         check_abstract(read_abstract(arguments.abstract), arguments.level,
                        "M6" if arguments.level == "icd_tile" else "M7", findings)
-    if arguments.spares or arguments.spare_reach is not None:
-        check_spares(design, cells, findings, arguments.spare_reach)
+    if arguments.spares or arguments.spare_reach is not None or arguments.spares_used:
+        used = read_used_spares(arguments.spares_used) if arguments.spares_used else None
+        check_spares(design, cells, findings, arguments.spare_reach, used)
     if arguments.no_chains:
         findings.lines.append("skip  scan chains: not stitched at this stage (--no-chains)")
     else:

@@ -251,7 +251,8 @@ eco2-lef: $(eco2_BUILD)/views/$(top_DESIGN)_ss.lib
 eco2-floorplan: $(eco2_BUILD)/views/$(top_DESIGN)_ss.lib
 	python3 checks/floorplan.py --level icd_top --def $(eco2_BUILD)/final.def --settings flow/icd_top.tcl \
 	  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  --lef $(eco2_TILE_VIEWS)/icd_tile.lef --abstract $(eco2_BUILD)/views/$(top_DESIGN).lef --spares
+	  --lef $(eco2_TILE_VIEWS)/icd_tile.lef --abstract $(eco2_BUILD)/views/$(top_DESIGN).lef --spares \
+	  --spares-used $(eco2_BUILD)/reports/bind.rpt
 
 eco2-own-checks: $(eco2_BUILD)/sdc/$(top_DESIGN)_func.sdc
 	$(MAKE) --no-print-directory eco2-floorplan eco2-lef eco2-layers

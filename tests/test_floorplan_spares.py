@@ -107,7 +107,7 @@ def test_spare_groups_reported(tmp_path):
     code, out = run(tmp_path, layout(), "--spare-reach", "7.5")
     assert "pass  spare groups: 4 groups, 17 cells" in out
     assert 6.9 <= reach(out, "pass") <= 7.2
-    assert "pass  spare ties: 17 spares, 0 pins amiss" in out
+    assert "pass  spare ties: 17 free spares, 0 pins amiss" in out
     assert "info  spare group g00: 5 cells, 0.583 um2" in out and "flops spare_g00_flop" in out
     assert "info  spare group g03: 4 cells, 0.219 um2" in out
 
@@ -148,3 +148,18 @@ def test_used_output_or_tied_clock_fails(tmp_path):
 def test_layout_without_spares_fails(tmp_path):
     code, out = run(tmp_path, layout(groups={}))
     assert code == 1 and "FAIL  spare groups: 0 groups, 0 cells" in out
+
+
+def test_spares_in_use_by_a_change(tmp_path):
+    bind = tmp_path / "bind.rpt"
+    bind.write_text("patch  x.tcl\nspare           spare_g02_inv0 INVx1_ASAP7_75t_R at (4.6, 15.0) for _1_ INVx1\n"
+                    "connect         spare_g02_inv0/Y -> used\n")
+    code, out = run(tmp_path, layout(driven_output=True), "--spares-used", str(bind))
+    assert "pass  spares used: 1 of 17 spares in use by a change, 16 free" in out
+    assert "pass  spare ties: 16 free spares, 0 pins amiss" in out
+    bind.write_text("spare           spare_g09_inv0 INVx1_ASAP7_75t_R at (4.6, 15.0) for _1_ INVx1\n")
+    code, out = run(tmp_path, layout(driven_output=True), "--spares-used", str(bind))
+    assert code == 1 and "not among the spares: spare_g09_inv0" in out and "spare_g02_inv0/Y drives used" in out
+    bind.write_text("patch  x.tcl\n")
+    code, out = run(tmp_path, layout(), "--spares-used", str(bind))
+    assert code == 1 and "the change's report names no spare" in out
