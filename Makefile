@@ -221,7 +221,10 @@ handoff: spare-tile-handoff eco2-handoff eco2-sdc
 	test -f $(ECO2_CHECKS_OUT)/flat_func_clocks.rpt || $(MAKE) $(ECO2_CHECK_VARS) check-flat
 	python3 flow/handoff.py --output $(HANDOFF) --top $(eco2_BUILD) --tile $(spare_tile_BUILD) --sdc $(eco2_BUILD)/sdc \
 	  --clocks $(ECO2_CHECKS_OUT)/flat_func_clocks.rpt --signoff $(CHECK_SIGNOFF) --release $(RELEASE_OUT) \
-	  --levels $(eco2_LEVEL) $(spare_tile_LEVEL) $(handoff_grade)
+	  --levels $(eco2_LEVEL) $(spare_tile_LEVEL) $(handoff_grade) \
+	  --extra "icd_top_spares.rpt=$(spare_top_BUILD)/reports/spares.rpt=the top's spare cells as placed, with positions and clock nets" \
+	  --extra "icd_tile_spares.rpt=$(spare_tile_BUILD)/reports/spares.rpt=the tile's spare cells, in the tile's coordinates" \
+	  --extra "icd_top_eco2_bind.rpt=$(eco2_BUILD)/reports/bind.rpt=the spare cells that ECO 2 uses and the pins it connects"
 
 handoff-eco1: $(addsuffix -handoff,$(LEVELS)) eco-handoff eco-sdc
 	test -f $(ECO_CHECKS_OUT)/flat_func_clocks.rpt || $(MAKE) $(ECO_CHECK_VARS) check-flat

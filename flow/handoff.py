@@ -105,6 +105,8 @@ def main():
     parser.add_argument("--levels", nargs=2, default=["icd_top", "icd_tile"], metavar=("TOP", "TILE"),
                         help="the sign-off levels of the top and the tile, which name their reports' folders")
     parser.add_argument("--grade", default="900 MHz", help="the speed grade, for the manifest")
+    parser.add_argument("--extra", action="append", default=[], metavar="NAME=PATH=DESCRIPTION",
+                        help="a further file for the folder, such as a level's spare-cell listing")
     arguments = parser.parse_args()
 
     views = [
@@ -117,6 +119,11 @@ def main():
         ("icd_top_func.sdc", f"{arguments.sdc}/icd_top_func.sdc", "functional mode constraints, stand-alone"),
         ("icd_top_shift.sdc", f"{arguments.sdc}/icd_top_shift.sdc", "scan shift mode constraints, stand-alone"),
     ]
+    for item in arguments.extra:
+        parts = item.split("=", 2)
+        if len(parts) != 3 or not all(parts):
+            fail(f"--extra {item}: expected NAME=PATH=DESCRIPTION")
+        views.append(tuple(parts))
     for name, source, _ in views:
         if not os.path.isfile(source):
             fail(f"{source} is missing")
@@ -159,11 +166,12 @@ def main():
         "",
     ] + [f"- {note}" for note in notes] + [""]
     width = max(len(description) for _, _, description in views)
-    rule = f"{'=' * 17}  {'=' * width}  {'=' * 12}"
-    lines += [rule, f"{'File':<17}  {'Contents':<{width}}  SHA-256", rule]
+    names = max(17, max(len(name) for name, _, _ in views))
+    rule = f"{'=' * names}  {'=' * width}  {'=' * 12}"
+    lines += [rule, f"{'File':<{names}}  {'Contents':<{width}}  SHA-256", rule]
     for name, _, description in views:
         digest = hashlib.sha256(open(os.path.join(arguments.output, name), "rb").read()).hexdigest()[:12]
-        lines.append(f"{name:<17}  {description:<{width}}  {digest}")
+        lines.append(f"{name:<{names}}  {description:<{width}}  {digest}")
     lines.append(rule)
     with open(os.path.join(arguments.output, "MANIFEST.rst"), "w") as manifest:
         manifest.write("\n".join(lines) + "\n")
