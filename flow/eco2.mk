@@ -275,3 +275,14 @@ eco2-readme-picture: $(eco2_BUILD)/final.png flow/picture_small.py
 	$(KLAYOUT_PYTHON) flow/picture_small.py --input $< --output doc/images/$(eco2_LEVEL)_small.png
 
 .PHONY: eco2-readme-picture
+
+# Committed pictures of release 1.4's levels at both grades, at a third of the layout
+# pictures' size (build both grades first)
+RELEASE_14_PICTURES := icd_tile_spare icd_tile_g1000_spare icd_top_spare icd_top_g1000_spare icd_top_eco2 \
+  icd_top_g1000_eco2
+
+release-14-pictures: flow/picture_small.py
+	$(foreach level,$(RELEASE_14_PICTURES),$(KLAYOUT_PYTHON) flow/picture_small.py --input build/$(level)/final.png \
+	  --output doc/images/$(level)_small.png && ) true
+
+.PHONY: release-14-pictures
