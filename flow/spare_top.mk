@@ -110,7 +110,7 @@ check-spare-top-frozen: $(spare_top_BUILD)/frozen.toml
 
 # The abstract must be the start's, so that the spare top takes the start's slot
 # unchanged.
-spare-top-lef: $(spare_top_BUILD)/views/$(top_DESIGN)_ss.lib
+spare-top-lef: $(spare_top_BUILD)/views/$(top_DESIGN)_ss.lib $(spare_top_START)/views/$(top_DESIGN)_ss.lib
 	cmp $(spare_top_START)/views/$(top_DESIGN).lef $(spare_top_BUILD)/views/$(top_DESIGN).lef
 	@echo "$(spare_top_BUILD)/views/$(top_DESIGN).lef equals $(spare_top_START)/views/$(top_DESIGN).lef"
 
