@@ -16,8 +16,8 @@ written, and its findings are EC-1 to EC-4. Their covers name cases of the patch
 power-up testbench (``icd_top_powerup_tb``). The plan of spare cells and ECO 2
 (section "Spare cells and ECO 2 (release 1.4)" of the specification) was reviewed
 the same way in its first form, with the released RTL, the ECO 1 patch and its
-record, and its findings are SP-1 to SP-5. They are open: the plan was changed for
-each, but the tests and runs that are to cover them do not exist yet.
+record, and its findings are SP-1 to SP-5. The plan was changed for each, and the
+runs that cover them are in the release 1.4 record (runs/12-spares-eco2.rst).
 
 Each row names the test or run that covers it. The bench runs of rows DR-1 to
 R2-3 belong to the top-level testbench (``icd_top_tb``) or to the tile testbench
@@ -296,9 +296,15 @@ of W", and the tile's sign-off run as "Tile sign-off".
      - high
      - Every spare flop is joined to an ungated leaf of its clock, and the
        fix's two flops to the one that clocks ``u_regfile.u_cfg_up_sync``.
-     - Open, not run yet. The ECO 2 edit's report of the clock gates between
-       the root and each spare flop that it uses (none), and equivalence of
-       ``icd_top_eco2`` and ``icd_top_g1000_eco2`` to the patched RTL.
+     - The spare insertion walks each clock from its port through buffers and
+       inverters only, so every leaf it offers is ungated
+       (``reports/spare_clocks.rpt`` of each spare top), and ECO 2's bind report
+       names the leaf of ``u_regfile.u_cfg_up_sync`` for both delay flops
+       (``clknet_leaf_247_clk_core`` and ``clknet_leaf_96_clk_core``).
+       Sign-off's ``equiv`` and ``rtl`` checks pass at ``icd_top_eco2`` and
+       ``icd_top_g1000_eco2`` against the patched RTL (runs S18, S19), which a
+       delay flop on a gated leaf would fail on the gate's enable
+       (runs/12-spares-eco2.rst).
    * - SP-2
      - In the core-first power-up order at 900 MHz, cfg_up is 0 from 0 ns and
        the core is in reset until about 11.7 ns with the synchronised cfg_up
@@ -310,9 +316,12 @@ of W", and the tile's sign-off run as "Tile sign-off".
      - high
      - The core reset still clears done at every edge, and the hold applies
        only out of reset.
-     - Open, not run yet. The power-up testbench's core-first and late-clock
-       cases, and the four-state reset check with its power-up orders, on both
-       ECO 2 tops' synthesised and final netlists.
+     - ``make eco2-powerup`` (run F3): all twelve cases, ``order_core_first``
+       and ``late_core_clock`` among them, pass in four states on the patched
+       RTL and on both ECO 2 tops' synthesised and final netlists. The
+       four-state reset check with its power-up orders passes on both ECO 2
+       tops' synthesised and final netlists (``make eco2-own-checks``, runs O1
+       and O2).
    * - SP-3
      - The 1.0 GHz top's worst path runs from ``u_reset.u_core_sync.q`` through
        the core reset and perform to ``u_distribute.lt_we[14]``, at +32.9 ps in
@@ -324,14 +333,19 @@ of W", and the tile's sign-off run as "Tile sign-off".
      - perform stays as it is. ECO 1's cleared request synchroniser already
        keeps perform off old values, so the new condition goes on done alone,
        and the edit leaves the worst paths' nets untouched.
-     - Open, not run yet. Both ECO 2 tops' setup at SS against their goals,
-       and the record's worst paths against the spare tops'. The power-up
-       testbench must also place a pulse so that the synchronised cfg_up falls
-       at the edge at which the synchronised request rises: the patch's first
-       form (``2039c7a``) performed the access in a cycle in which done was held
-       and then performed it again. Since ``55b1e6c`` a perform raises done in
-       the hold too (specification, section "Spare cells and ECO 2 (release
-       1.4)").
+     - Setup at SS of both ECO 2 tops against their goals and against the
+       spare tops' (runs S18 to S21, runs/12-spares-eco2.rst, "Start against
+       new level"); ``make eco2-layers`` fails if a net of a worst clk_core path
+       was rewired, and passes at both grades. The sweep cases place rst_cfg_n
+       pulses at sixteen positions of the clk_cfg period at five widths and two
+       seeds, in traffic; the patch's first form (``2039c7a``), which performed
+       an access in a cycle in which done was held and then performed it
+       again, was found by reading the RTL and shown in a simulation of the
+       register file alone, not by these cases. Since ``55b1e6c`` a perform
+       raises done in the hold too (specification, section "Spare cells and
+       ECO 2 (release 1.4)"), and ``make eco2-powerup`` and ``make eco2-bound``
+       (run BND1, 23 cases on the RTL and the final netlist at each grade)
+       pass.
    * - SP-4
      - The timer reports every register clock pin that no clock reaches, tied
        pins included, so spare flops with tied clocks give 16 unclocked pins
@@ -344,8 +358,11 @@ of W", and the tile's sign-off run as "Tile sign-off".
        D, SI and SE tied, and are few (about four a tile and up to ten at the
        top), because about 270 clocked spare flops would take about 0.3 mW of
        the 0.62 mW left under 1.552 uJ at 1.0 GHz.
-     - Open, not run yet. Sign-off's constrained and clocks checks at every
-       spare and ECO 2 level, and the 1.0 GHz energy goal.
+     - Sign-off's constrained and clocks checks pass at all six spare and
+       ECO 2 levels (runs S16 to S21), and the 1.0 GHz energy goal at
+       ``icd_top_g1000_spare`` and ``icd_top_g1000_eco2`` (S19, S21). The
+       scan check counts the tied spare flops off the chains (four a tile,
+       71 in the ECO 2 top's flat netlist with the tiles).
    * - SP-5
      - ECO 1's configurations hold at most 100 added cells, and the first form
        of the plan had every new level carry its start's goals. Ten to
@@ -355,5 +372,6 @@ of W", and the tile's sign-off run as "Tile sign-off".
      - A spare level replaces ECO 1's goal with its own (every added cell a
        spare or a tie, at the planned count), and the ECO 2 levels carry only
        their own goals of 0 cells added, removed, resized and moved.
-     - Open, not run yet. Sign-off's goals check at the spare and ECO 2
-       levels.
+     - Sign-off's goals check at the spare levels (cells_added = 228 at each
+       tile, 191 at each top; runs S16, S17, S20, S21) and at the ECO 2 levels
+       (cells added, removed, resized and moved 0; S18, S19).

@@ -298,27 +298,50 @@ Spare cells and ECO 2 views (release 1.4)
 
 Release 1.4 adds spare cells to the base layers of every hardened level and makes
 ECO 2 in metal only on the spare tops (Chiffchaff-ICD specification, section
-"Spare cells and ECO 2 (release 1.4)"). Its macro is the ECO 2 top with the
-grade's spare tiles, and ``make handoff`` is to write its views under the same
-file names, with the same outline, pins and LEF as release 1.3's, so they replace
-release 1.3's in place.
+"Spare cells and ECO 2 (release 1.4)"). Its macro is the ECO 2 top
+(``icd_top_eco2``, or ``icd_top_g1000_eco2`` with ``GRADE=1000``) with the grade's
+spare tiles. ``make handoff`` writes its views into ``build/handoff/`` (or
+``build/handoff_g1000/``) under the same file names as release 1.3's, with the
+same outline, pins and LEF, so they replace release 1.3's in place. The spare
+tiles' and ECO 2 tops' LEFs are compared byte for byte with their starts' by
+``make spare-tile-lef``, ``make spare-top-lef`` and ``make eco2-lef``. The
+hand-off folder also holds ``spares.rpt`` of the top and of the tile, which list
+every spare cell with its position and clock net. Release 1.3's views stay
+buildable with ``make handoff-eco1`` (folder ``build/handoff_eco1/``).
 
-The listing is not here yet. No release 1.4 level has been signed off, so no
-spare cell position and no ECO 2 view is recorded, and release 1.3's views above
-remain the macro's. Once each level is signed off, this section gives its spare
-cells with their kinds and positions, from the level's own report, the spare
-cells that ECO 2 uses, and the ECO 2 views with their manifest.
+Every spare input is tied to its group's tie cell and every output is open, so
+the spares switch nothing. Each spare flop (SDFHx1) has its clock pin on an
+ungated leaf net of its clock, D, SI and SE tied low, and stays off the scan
+chains, so it is clocked but holds a constant. A later metal-only change uses
+the nearest free spares of the kinds it needs; the group tables below give the
+centre of each group, and the files that they name give each cell's position in
+the level's own coordinates (origin at the level's lower-left corner). In the
+macro, a tile's spare cells stand at the same place in each of the sixteen
+copies, moved by that copy's origin and orientation (section "Pins and
+sides").
 
-=========================  ==================================================  ==================
-Level                      Source of the listing                               Listing
-=========================  ==================================================  ==================
-``icd_tile_spare``         ``build/icd_tile_spare/reports/spares.rpt``         not yet
-``icd_tile_g1000_spare``   ``build/icd_tile_g1000_spare/reports/spares.rpt``   not yet
-``icd_top_spare``          ``build/icd_top_spare/reports/spares.rpt``          not yet
-``icd_top_g1000_spare``    ``build/icd_top_g1000_spare/reports/spares.rpt``    not yet
-``icd_top_eco2``           hand-off folder of ``make handoff``                 not yet
-``icd_top_g1000_eco2``     hand-off folder of ``make handoff GRADE=1000``      not yet
-=========================  ==================================================  ==================
+ECO 2 uses eight of the top's spares at each grade, all near the register file,
+and leaves the tiles' spares free:
+
+====================  ==========================================  ==========================================
+Use                   ``icd_top_eco2`` (900 MHz)                  ``icd_top_g1000_eco2`` (1.0 GHz)
+====================  ==========================================  ==========================================
+Delay flop 1          ``spare_g02_flop`` (34.506, 7.560)          ``spare_g01_flop`` (40.878, 4.050)
+Delay flop 2          ``spare_g01_flop`` (35.478, 5.940)          ``spare_g02_flop`` (40.878, 5.130)
+Clock of both flops   ``clknet_leaf_247_clk_core``                ``clknet_leaf_96_clk_core``
+done's hold logic     ``spare_g04_or2``, ``spare_g04_inv1``,      ``spare_g04_or2``, ``spare_g04_inv1``,
+                      ``spare_g04_oai21``, ``spare_g02_aoi21``,   ``spare_g04_oai21``, ``spare_g04_aoi21``,
+                      ``spare_g02_inv0``, ``spare_g04_inv0``      ``spare_g04_inv0``, ``spare_g01_inv1``
+Cell taken out of     none                                        ``u_regfile._3377_`` (NOR2x1 at 30.834,
+use                                                               4.590), now a spare with its inputs tied
+====================  ==========================================  ==========================================
+
+Each flop's clock net is the leaf that clocks ``u_regfile.u_cfg_up_sync``. The
+cells' positions and the pins that ECO 2 connects are in the ECO's own report,
+``build/LEVEL/reports/bind.rpt``. The tables below list the spares as placed,
+before ECO 2; the cells that ECO 2 uses are no longer free in the ECO 2 tops.
+
+.. include:: spares/groups.rst
 
 What the chip must hold
 -----------------------

@@ -231,7 +231,7 @@ Release        Power-up sequence
 1.3 (ECO 1)    Both resets low for at least two cycles of their own clock while that
                clock runs, with the two low periods overlapping. Either order of release,
                and either clock may start late.
-1.4 (ECO 2)    As 1.3. Planned, and not signed off yet.
+1.4 (ECO 2)    As 1.3. Each level is signed off; the release runs are still to be made.
 =============  =========================================================================
 
 In functional mode clk_core runs at 900 MHz, clk_cfg at 250 MHz and scan_en is
@@ -240,9 +240,9 @@ In functional mode clk_core runs at 900 MHz, clk_cfg at 250 MHz and scan_en is
 Unsampled reset pulses in release 1.4
 -------------------------------------
 
-This section gives the rule of release 1.4 (ECO 2) as planned. It becomes the
-macro's rule once release 1.4 is signed off. Until then release 1.3 ships, and
-the behaviour stated for it above holds.
+This section gives the rule of release 1.4 (ECO 2). Its six levels have passed
+sign-off, but its release runs have not been made, so release 1.3 still ships
+and the behaviour stated for it above holds until release 1.4 is released.
 
 A low pulse on rst_core_n or rst_cfg_n that no edge of its own domain's clock
 samples, of any width and at any position relative to either clock, never

@@ -817,8 +817,10 @@ layers. Release 1.4 puts spare cells into the base layers of every hardened leve
 and then makes ECO 2 in metal only on the spare tops, as a change after tape-out
 would be made. ECO 2 removes the repeated access that an unsampled low pulse on
 rst_cfg_n can cause in release 1.3 (section "ECO 1: register-domain reset at
-power-up"). None of the levels below has been signed off yet, and the counts in
-this section are the plan's, not the result of a run.
+power-up"). The counts and positions in this section are those of the layouts
+that ``make signoff`` builds at the commit that the README names; the sign-off
+state of each level is in the README and in the release 1.4 record
+(runs/12-spares-eco2.rst).
 
 ==================  ==========================================  ==========================================
 Level               900 MHz (start)                             Speed grade 1000 (start)
@@ -845,24 +847,38 @@ every output is left open, so a combinational spare draws only leakage, well
 under 1 uW for all of them.
 
 =========================  ===============================  =====================  ===============================================
-Level                      Groups                           Spare flops            Where
+Level                      Groups and cells                 Spare flops            Where
 =========================  ===============================  =====================  ===============================================
-Tile (both grades)         about 16                         about 4                A regular grid over the core, so that no row is
-                                                                                   more than about 15 um from a group
-Top (both grades)          150 to 200 cells with their      up to 10               Weighted toward the control logic (reset,
-                           ties                                                    register port, stall, LLR collection) and along
-                                                                                   the input and output strips
+Tile (both grades)         16 groups, 228 cells             4 (groups g00, g01,    A 4 x 4 grid over the core; the largest
+                           (22.22 um2): 12 gates and        g03 and g08 at 900     distance from a row to a group is 15.5 um at
+                           two ties each, and the flops     MHz; g01, g03, g08     900 MHz and 15.7 um at 1.0 GHz
+                                                            and g12 at 1.0 GHz)
+Top (both grades)          13 groups, 191 cells             9 (g01, g02, g04 to    Seven in the south strip's control logic
+                           (20.15 um2): 12 gates and two    g07 and g11 to g13)    (two at the register file's done flag and
+                           ties each, and the flops                                up-flag synchroniser, one each at the core
+                                                                                   reset, the register port and the advance
+                                                                                   and stall logic, two more along the strip),
+                                                                                   three along the input strip (west) and three
+                                                                                   along the output strip (east)
 =========================  ===============================  =====================  ===============================================
+
+Each group holds two INVx1, a BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1,
+OAI21x1, AOI22x1, OAI22x1 and XOR2x1, a TIELOx1 and a TIEHIx1, all RVT, and
+some groups one SDFHx1. The Chiffchaff-ICD integration notes, section "Spare
+cells and ECO 2 views (release 1.4)", list every group with its centre and
+every cell with its position (``doc/spares/``, written by ``make
+spare-listings`` from each level's insertion report).
 
 The spares are placed on the routed, signed-off start database in place of fill,
 with every start cell locked. Only the tie nets and the spare flops' clock
 connections are new. The tile must stay in its utilisation band of 62 % +- 2 at
 both grades. The 1.0 GHz tile is at 63.5 %, so its spares can add at most about
-35 um2. Sixteen groups of the cells above come to about 21.7 um2, about 0.5 % of
-the tile's cell area, which moves the tile from 62.1 to 62.4 % at 900 MHz and from
-63.5 to 63.8 % at 1.0 GHz (planning estimates, not a run). The top's own placed
-cells must stay within 24,000 at 900 MHz (release 1.3 places 23,715) and 26,000
-at 1.0 GHz (25,418).
+35 um2. The sixteen groups take 22.22 um2, about 0.5 % of the tile's cell area,
+and move the tile from 62.11 to 62.40 % at 900 MHz and from 63.46 to 63.76 % at
+1.0 GHz (the layouts' final reports). The top's own placed cells must stay
+within 24,000 at 900 MHz (release 1.3 places 23,715) and 26,000 at 1.0 GHz
+(25,418); its 191 spare cells replace 220 fill cells at 900 MHz and 212 at
+1.0 GHz.
 
 A spare flop cannot have its clock pin tied. The timer reports such a pin as an
 unclocked register, and sign-off's constrained check fails on it. Nor may it sit
@@ -879,9 +895,11 @@ flop keeps its clock and stitches it into the nearest chain of the same clock in
 metal. Release 1.3's longest chain at the top has 251 flops, against the limit of
 500.
 
-The positions of every level's spare cells will be listed in the Chiffchaff-ICD
-integration notes, section "Spare cells and ECO 2 views (release 1.4)", once they
-are placed.
+Each tile flop sits on a clk_core leaf, and of the top's nine, eight sit on
+clk_core leaves and one (group g04, beside the register port) on a clk_cfg
+leaf. The insertion takes, for each flop, the nearest ungated leaf whose
+registers have at least the script's slack margin and whose arrival lies inside
+its clock's spread of register arrivals, so that no skew grows.
 
 ECO 2
 ~~~~~
@@ -933,14 +951,25 @@ incrementally. No cell is added, removed, resized or moved, fill stays in place,
 and the nets of the worst paths are not touched. Timing must hold without repair,
 or with repair by spare cells only.
 
+In the layouts of both grades ECO 2 maps the changed cones onto six spare gates
+(OR2, OAI21, AOI21 and three inverters) and the two spare flops of groups g01
+and g02, which sit on the leaf of ``u_regfile.u_cfg_up_sync``. At 1.0 GHz the
+new cone no longer needs one NOR2 of the released register file
+(``u_regfile._3377_``), which is disconnected with its inputs tied. The edit
+reroutes 18 nets at 900 MHz and 19 at 1.0 GHz, needs no timing repair, and
+leaves the final layouts' worst setup and hold where the spare tops have them
+(+47.5 and +12.5 ps at 900 MHz, +32.7 and +13.0 ps at 1.0 GHz, by the layout's
+own timer; sign-off's figures are in the README). The integration notes list the
+spares that it uses and their positions.
+
 The first form of the patch (``2039c7a``) still repeated an access in one case.
 ``done_hold`` follows the synchronised ``cfg_up`` at once, while perform does not
 look at it. If the synchronised ``cfg_up`` fell at the same clk_core edge at which
 the synchronised request rose, perform was high for one cycle in which done was
 held at 0. The access was performed, done stayed 0, the request synchroniser was
 cleared, and once the hold ended the core saw the request again with done low and
-performed the access a second time. We found this by reading the RTL and saw it in
-a simulation of the patched register file alone, which is not part of the
-project. Since ``55b1e6c`` done also loads when perform is high, so a perform in the
+performed the access a second time. This came from a reading of the RTL and
+showed in a simulation of the patched register file alone, which is not part of
+the project. Since ``55b1e6c`` done also loads when perform is high, so a perform in the
 cycle the flag is lost raises done and the hold then keeps it. The ECO 2 testbench
 must place a pulse so that the two synchronised flags change at that edge.

@@ -104,10 +104,22 @@ G11    top                                                 route      +37.9    0
 G11    top                                                 final      +34.6    0        +13.0   --        --     131,140
 E1     top       ECO 1 on release 1.1's top (0229e25)      final      +47.6    0        +12.5   --        0      131,076
 E2     top       ECO 1 on release 1.2's top (0229e25)      final      +32.9    0        +13.0   --        0      131,144
+SP1    tile      spare groups on release 1.1's tile        final      +49.9    0        +13.3   --        0      4,720
+SP2    tile      spare groups on release 1.2's tile        final      +33.7    0        +14.4   --        0      4,822
+SP3    top       spare groups on E1's top                  final      +47.5    0        +12.5   --        0      131,096
+SP4    top       spare groups on E2's top                  final      +32.7    0        +13.0   --        0      131,164
+EC1    top       ECO 2 in metal on SP3                     final      +47.5    0        +12.5   --        0      131,096
+EC2    top       ECO 2 in metal on SP4                     final      +32.7    0        +13.0   --        0      131,164
 =====  ========  ========================================  =========  =======  =======  ======  ========  =====  ============
 
 The overflow column is 0 where global routing finished without being allowed
 to leave congestion. The router prints no overflow figure of its own.
+
+SP1 to SP4, EC1 and EC2 are release 1.4's levels from build B1 (scripts of
+``323a01c``, runs/12-spares-eco2.rst). Each starts from a routed, signed-off
+database and places or connects cells in metal, so only its final stage is
+recorded; the DRC column gives the router's markers after the incremental
+route.
 
 Closure and release builds
 --------------------------
@@ -285,6 +297,25 @@ S15     all       043e446  ``make signoff GRADE=1000`` (clean build)    PASS at 
 R6      all       043e446  ``make release`` on S14's build              release 1.3 at 900 MHz: PASS at all three levels
 R7      all       043e446  ``make release GRADE=1000`` on S15's build   release 1.3 at 1.0 GHz: PASS at all three levels
 CI      --        95c1aa5  ``.ci/run``, fresh clone, empty HOME         pass in 13.3 min (797 s), machine otherwise idle
+B1      all       323a01c  every level of both grades from empty build  release DEFs again; spare and ECO 2 layouts (SP1-4,
+                           folders (runs/12-spares-eco2.rst)            EC1-2)
+F2      top       323a01c  ``make eco2-fault``, both grades             release 1.3 fails short_pulse, cfg_pulse_sweep and
+                                                                        busy_edge_write, as required
+F3      top       323a01c  ``make eco2-powerup``, both grades           12 of 12 cases pass on ECO 2 RTL and netlists
+BND1    top       0c1c54f  ``make eco2-bound``, both grades             23 of 23 pass; delays within the bound
+S16     tile      323a01c  ``signoff run signoff/icd_tile_spare.toml -r``  PASS, 28 passed, setup +49.8 ps, hold +13.3 ps
+S17     tile      323a01c  the same at ``icd_tile_g1000_spare``         PASS, 28 passed, setup +33.9 ps, hold +14.4 ps
+S18     top       323a01c  ``signoff run signoff/icd_top_eco2.toml -r``  PASS, 30 passed, setup +48.1 ps, hold +12.5 ps
+S19     top       323a01c  the same at ``icd_top_g1000_eco2``           PASS, 30 passed, setup +33.0 ps, hold +13.0 ps
+S20     top       323a01c  ``signoff run signoff/icd_top_spare.toml -r``  PASS, 30 passed, setup +48.1 ps, hold +12.5 ps
+S21     top       323a01c  the same at ``icd_top_g1000_spare``          PASS, 30 passed, setup +33.1 ps, hold +13.0 ps
+O1-2    top       c1f2d05  ECO 2 tops' own checks, both grades          every check passes
+O3-4    top       f10b1a3  spare tops' own checks, both grades          every check passes (the 900 MHz LEF and power-up orders after a fix, see record)
+D19-20  tile      323a01c  ``--only drc``, seeds 2 and 3, spare tile    no judged marker, 36 windows each
+D21-22  tile      323a01c  the same at the grade's spare tile           no judged marker, 36 windows each
+D23     top       323a01c  ``--only drc``, seed 2, ``icd_top_eco2``     no judged marker, 353 windows (7,427 s)
+D24     top       323a01c  the same, seed 3                             no judged marker, 353 windows (6,963 s)
+CI      --        f10b1a3  ``.ci/run``, fresh clone, empty HOME         pass in 24.6 min (1,477 s), beside S20, S21, D24
 ======  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

@@ -81,6 +81,23 @@ icd_top_eco1,setup_slack_ns,0.047946
 icd_top_eco1,synth_cells,14674
 icd_top_eco1,timed_endpoints,19746
 icd_top_eco1,wire_length_um,383670
+icd_top_eco2,bench_latency_cycles,60
+icd_top_eco2,bench_window_steps,12
+icd_top_eco2,bench_wordline_cycles,8196
+icd_top_eco2,cell_area_um2,3551.56
+icd_top_eco2,core_area_um2,171404
+icd_top_eco2,die_area_um2,173198
+icd_top_eco2,excepted_endpoints,4648
+icd_top_eco2,exceptions,14
+icd_top_eco2,hold_slack_ns,0.012499
+icd_top_eco2,latency_margin,0
+icd_top_eco2,max_delays_ns,1.111
+icd_top_eco2,period_ns,1.111
+icd_top_eco2,power_mw,166.671
+icd_top_eco2,setup_slack_ns,0.048095
+icd_top_eco2,synth_cells,14168
+icd_top_eco2,timed_endpoints,19754
+icd_top_eco2,wire_length_um,383893
 icd_top_g1000,bench_latency_cycles,60
 icd_top_g1000,bench_window_steps,12
 icd_top_g1000,bench_wordline_cycles,8196
@@ -119,3 +136,58 @@ icd_top_g1000_eco1,timed_endpoints,19746
 icd_top_g1000_eco1,wire_length_um,384680
 icd_top_g1000_eco1,wordline_energy_uj,1.54686
 icd_top_g1000_eco1,wordline_time_us,8.196
+icd_top_g1000_eco2,bench_latency_cycles,60
+icd_top_g1000_eco2,bench_window_steps,12
+icd_top_g1000_eco2,bench_wordline_cycles,8196
+icd_top_g1000_eco2,cell_area_um2,3619.15
+icd_top_g1000_eco2,core_area_um2,171404
+icd_top_g1000_eco2,die_area_um2,173198
+icd_top_g1000_eco2,excepted_endpoints,4648
+icd_top_g1000_eco2,exceptions,14
+icd_top_g1000_eco2,hold_slack_ns,0.012967
+icd_top_g1000_eco2,latency_margin,0
+icd_top_g1000_eco2,max_delays_ns,1
+icd_top_g1000_eco2,period_ns,1
+icd_top_g1000_eco2,power_mw,188.874
+icd_top_g1000_eco2,setup_slack_ns,0.033036
+icd_top_g1000_eco2,synth_cells,14255
+icd_top_g1000_eco2,timed_endpoints,19754
+icd_top_g1000_eco2,wire_length_um,384911
+icd_top_g1000_eco2,wordline_energy_uj,1.54801
+icd_top_g1000_eco2,wordline_time_us,8.196
+icd_top_g1000_spare,bench_latency_cycles,60
+icd_top_g1000_spare,bench_window_steps,12
+icd_top_g1000_spare,bench_wordline_cycles,8196
+icd_top_g1000_spare,cell_area_um2,3619.15
+icd_top_g1000_spare,core_area_um2,171404
+icd_top_g1000_spare,die_area_um2,173198
+icd_top_g1000_spare,excepted_endpoints,4648
+icd_top_g1000_spare,exceptions,14
+icd_top_g1000_spare,hold_slack_ns,0.012967
+icd_top_g1000_spare,latency_margin,0
+icd_top_g1000_spare,max_delays_ns,1
+icd_top_g1000_spare,period_ns,1
+icd_top_g1000_spare,power_mw,188.874
+icd_top_g1000_spare,setup_slack_ns,0.03313
+icd_top_g1000_spare,synth_cells,14806
+icd_top_g1000_spare,timed_endpoints,19746
+icd_top_g1000_spare,wire_length_um,384841
+icd_top_g1000_spare,wordline_energy_uj,1.54801
+icd_top_g1000_spare,wordline_time_us,8.196
+icd_top_spare,bench_latency_cycles,60
+icd_top_spare,bench_window_steps,12
+icd_top_spare,bench_wordline_cycles,8196
+icd_top_spare,cell_area_um2,3551.56
+icd_top_spare,core_area_um2,171404
+icd_top_spare,die_area_um2,173198
+icd_top_spare,excepted_endpoints,4648
+icd_top_spare,exceptions,14
+icd_top_spare,hold_slack_ns,0.012499
+icd_top_spare,latency_margin,0
+icd_top_spare,max_delays_ns,1.111
+icd_top_spare,period_ns,1.111
+icd_top_spare,power_mw,166.671
+icd_top_spare,setup_slack_ns,0.048095
+icd_top_spare,synth_cells,14674
+icd_top_spare,timed_endpoints,19746
+icd_top_spare,wire_length_um,383848

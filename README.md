@@ -9,99 +9,121 @@ and each tile runs an eight-state sliding-window trellis (W = 12) along its own
 segment of the wordline. The macro comes in two speed grades with the same RTL,
 outline and pins, clk_core at 900 MHz and at 1.0 GHz (`GRADE=1000`).
 
-The macro that ships is release 1.3 (commit `043e446`), whose ECO 1 tops
-`icd_top_eco1` and `icd_top_g1000_eco1` sit on the grades' released tiles. Every
-figure below comes from that release's runs, named in each row. Release 1.4 is
-under way and not signed off. Its levels are being built, and no figure of them
-is recorded yet.
+**State.** The macro that ships is still release 1.3 (commit `043e446`, ECO 1 tops
+on the released tiles; runs/releases.rst). Release 1.4 puts spare cells into the
+base layers of every hardened level and makes ECO 2, which stops an unsampled
+reset pulse from repeating a register access, in metal only on the spare tops.
+Each of its six new levels has passed sign-off (SIGNOFF PASS, runs S16 to S21), but
+its release runs (`make signoff` of both grades from clean checkouts at one
+commit, then `make release`) have not been made, so release 1.4 is not released.
+The figures below come from the runs named in each row, on the scripts of commit
+`323a01c`, whose build B1 every run below read (runs/12-spares-eco2.rst); the
+later commits add checks, listings and documents, and leave the layouts unchanged.
 
-![The routed ECO 1 top with its sixteen tiles](doc/images/icd_top_eco1_small.png)
+![The ECO 2 top with its sixteen spare tiles](doc/images/icd_top_eco2_small.png)
 
-*`icd_top_eco1` (418.716 x 413.640 um) with its sixteen tiles, drawn from the
-final layout of run E1 by flow/top/picture.tcl (`make eco-picture`) and scaled to
-a third by the command under Building.*
+*`icd_top_eco2` (418.716 x 413.640 um) with its sixteen tiles, from the final
+layout of build B1 (`make eco2-picture`), scaled to a third by
+flow/picture_small.py (`make eco2-readme-picture`).*
 
-## Targets and results
+## Targets and results (release 1.4 levels)
+
+Figures of the levels that would ship, `icd_top_eco2` and `icd_top_g1000_eco2` on
+their spare tiles, with release 1.3's figure in brackets (ECO 1 tops E1 and E2,
+tiles S8 and G11). Runs: S16 to S21 are the six levels' sign-off runs with the
+record, O1 and O2 the ECO 2 tops' own checks, O3 and O4 the spare tops'; the
+record of each run is in runs/12-spares-eco2.rst, where every new level stands
+beside its own start.
 
 | Target | Limit (900 MHz, 1.0 GHz) | 900 MHz | 1.0 GHz |
 |---|---|---|---|
-| Sign-off at every level | SIGNOFF PASS, release bars | tile, top, ECO top (S14, R6) | tile, top, ECO top (S15, R7) |
-| Setup at SS (goal) | at least +40 ps, +25 ps | top +47.9 ps (E1), tile +49.8 ps (S8) | top +33.3 ps (E2), tile +34.0 ps (G11) |
-| Hold at FF (goal) | at least +10 ps | top +12.5 ps (E1), tile +13.3 ps (S8) | top +13.0 ps (E2), tile +14.4 ps (G11) |
-| Flat setup / hold (own check) | within 15 ps of the top alone / at least +10 ps | +47.6 (top +47.9) / +12.3 ps (E1) | +32.9 (top +33.3) / +13.0 ps (E2) |
-| Wordline time, latency | at most 8,270 cycles, 4W + 12 | 8,196 cycles, 60 (S8) | 8,196 cycles, 60 (G11) |
-| Power at TT, energy per wordline (goals) | below 170.5 mW, at most 1.552 uJ | 166.5 mW (E1) | 1.5469 uJ (E2) |
-| Block leakage at TT (own check) | at most 80 uW, 180 uW | 69.6 uW (E1) | 108.7 uW (E2) |
-| Top's own placed cells (goal) | at most 24,000, 26,000 | 23,715 (E1) | 25,418 (E2) |
-| Top's own cell area (goal) | below 3,988 um2 at 900 MHz | 3,531.4 um2 (E1) | 3,599.0 um2 (E2) |
-| Tile utilisation | 62 % +- 2 | 62.1 % placed (S8) | 63.5 % (G11) |
-| IR-drop sum of both levels (own check) | at most 3 % per rail | VDD 1.00 %, VSS 1.15 % (E1) | VDD 1.19 %, VSS 1.30 % (E2) |
-| Vt mix: SLVT, RVT | at most 25 %, at least 35 % | top 0 %, 99.35 % (E1), tile 0.00 %, 97.72 % (S8) | top 0.53 %, 98.97 % (E2), tile 0 %, 89.96 % (G11) |
-| clk_core skew across the hierarchy | at most 100 ps | 66.8 ps (E1) | 87.0 ps (E2) |
-| Scan chains, shift simulation | at most 500 flops, every chain | 208, longest 251, pass (E1) | 208, longest 251, pass (E2) |
-| Line and branch coverage | at least 90 % | 100 % / 100 % (E1) | 100 % / 100 % (E2) |
-| Mutants at the ECO top, release draw | at least 26 of 30 | 26 of 30 (R6) | 26 of 30 (R7) |
-| LEF against release 1.1's (own check) | equal | equal (E1) | equal (E2) |
-| DRC windows, seeds 2 and 3 | no judged marker | none (D15, D16) | none (D17, D18) |
-| Power-up orders in four states (own check) | every order passes | pass (E1) | pass (E2) |
-
-The top's figures are sign-off's and the own checks' on the builds of runs E1 and
-E2 (scripts of `0229e25`), whose final DEFs S14 and S15 rebuilt at `043e446`. The
-tiles are release 1.1's (S8) and release 1.2's (G11). Release 1.4's figures are
-pending its runs and will stand beside these. Earlier releases, their full target
-tables and the clock trees are in [runs/releases.rst](runs/releases.rst).
+| Sign-off of the new levels | SIGNOFF PASS | spare tile (S16), spare top (S20), ECO 2 top (S18) | spare tile (S17), spare top (S21), ECO 2 top (S19) |
+| Release bars at one commit | `make release` passes | not run | not run |
+| Setup at SS (goal) | at least +40 ps, +25 ps | top +48.1 ps (+47.9), tile +49.8 ps (+49.8) (S18, S16) | top +33.0 ps (+33.3), tile +33.9 ps (+34.0) (S19, S17) |
+| Hold at FF (goal) | at least +10 ps | top +12.5 ps (+12.5), tile +13.3 ps (+13.3) | top +13.0 ps (+13.0), tile +14.4 ps (+14.4) |
+| Flat setup / hold (own check) | within 15 ps of the top alone / at least +10 ps | +44.3 (top +48.1) / +12.5 ps (O1) | +32.7 (top +33.0) / +13.0 ps (O2) |
+| Wordline time, latency | at most 8,270 cycles, 4W + 12 | 8,196 cycles, 60 (S18) | 8,196 cycles, 60 (S19) |
+| Power at TT, energy per wordline (goals) | below 170.5 mW, at most 1.552 uJ | 166.67 mW (166.54) (S18) | 1.5480 uJ (1.5469) (S19) |
+| Block leakage at TT (own check) | at most 80 uW, 180 uW | 70.1 uW (69.6) (O1) | 109.2 uW (108.7) (O2) |
+| Top's own placed cells (goal) | at most 24,000, 26,000 | 23,906 (23,715) (S18) | 25,609 (25,418) (S19) |
+| Top's own cell area (goal) | below 3,988 um2 at 900 MHz | 3,551.6 um2 (3,531.4) (S18) | 3,619.1 um2 (3,599.0) (S19) |
+| Tile utilisation | 62 % +- 2 | 62.40 % (62.11) (S16) | 63.76 % (63.46) (S17) |
+| Spare cells | about 16 groups a tile, 150 to 200 cells at the top | tile 228 in 16 groups, top 191 in 13 (S16, S20) | the same (S17, S21) |
+| ECO 2: cells added, removed, resized, moved (goals) | 0 each | 0, 0, 0, 0; 18 nets rerouted (S18) | 0, 0, 0, 0; 21 nets rerouted (S19) |
+| IR-drop sum of both levels (own check) | at most 3 % per rail | VDD 1.00 %, VSS 1.15 % (O1) | VDD 1.19 %, VSS 1.30 % (O2) |
+| Vt mix: SLVT, RVT | at most 25 %, at least 35 % | top 0 %, 99.36 % (O1), tile 0 %, 97.73 % | top 0.52 %, 98.98 % (O2), tile 0 %, 90.03 % |
+| clk_core skew across the hierarchy | at most 100 ps | 66.8 ps in func and shift (O1) | 87.0 ps (O2) |
+| Scan chains, shift simulation | at most 500 flops, every chain | 208 chains, longest 320 flops in the flat trace, pass (O1) | the same (O2) |
+| Line and branch coverage | at least 90 % | 100 % / 100 % (S18) | 100 % / 100 % (S19) |
+| Mutants at the ECO 2 top, default draw | at least 26 of 30 at a release | 27 of 30, 26 by the design's own bench (S18) | the same (S19) |
+| LEF against the start's and release 1.1's | equal | equal (O1) | equal (O2) |
+| DRC windows, seeds 2 and 3 | no judged marker | none at the spare tile (D19, D20) and at the ECO 2 top (D23, D24) | none at the spare tile (D21, D22); the ECO 2 top's draws not run |
+| ECO 2 testbench, power-up orders in four states | fails on 1.3, passes on 1.4 | fails on 1.3 (F2), passes (F3, O1) | fails on 1.3 (F2), passes (F3, O2) |
 
 ## Closed
 
-- Release 1.3 signed off every level of both grades from clean checkouts at
-  `043e446` (S14, S15) and passed the release bars (R6, R7), with every own check.
-  Those builds rebuild release 1.1's, release 1.2's, E1's and E2's final DEFs.
-- ECO 1 removes the power-up hazard of releases 1.1 and 1.2. The fault was shown on
-  the released RTL and netlists first (F1), and the four-state power-up testbench
-  and reset orders pass on both ECO tops' netlists. The ECO tops keep ports, pins,
-  outline, placement and clock tree (33 cells added, goal 100).
-- The review findings DR-1 to DR-11, R2-1 to R2-3, SG-1 to SG-3 and EC-1 to EC-4
-  each have a test or run in doc/design_review.rst. signoff/pending has no rows.
+- **The fault first.** ECO 2's power-up testbench counts the core's performs of
+  every access. In four states it fails on release 1.3's RTL and on
+  `icd_top_eco1`'s synthesized and final netlists at both grades (run F2:
+  short_pulse, cfg_pulse_sweep and busy_edge_write, "write to 0x0214 performed
+  again at core edge 1313"), and passes all twelve cases on the ECO 2 RTL and on
+  both ECO 2 tops' synthesized and final netlists, ECO 1's cases included (F3).
+  The pulse cases' largest delays stay within the interface's bound on the RTL and
+  the final netlists (BND1, `make eco2-bound`).
+- **Spare cells.** 16 groups (228 cells, 4 clocked SDFHx1) in each grade's tile and
+  13 groups (191 cells, 9 flops) in each top, placed on the routed, signed-off
+  starts in place of fill with every start cell locked. Every spare flop is on an
+  ungated leaf, tied and off the chains. The tile stays at 62.40 % and 63.76 %
+  utilisation, every row lies within 15.7 um of a group, and each new level's LEF
+  equals its start's. Positions are in doc/integration.rst and doc/spares/.
+- **ECO 2 in metal only.** Two spare flops on the leaf of the register domain's
+  up-flag synchroniser and six spare gates hold done while the synchronised
+  cfg_up or its two-edge delay is low. No cell is added, removed, resized or
+  moved (sign-off's frozen goals), 18 and 19 nets are rerouted, fill stays, no
+  timing repair was needed, and no net of a worst clk_core path changed.
+- **Sign-off.** SIGNOFF PASS with the record at all six new levels (S16 to S21),
+  on a build that gave release 1.1's, 1.2's and 1.3's final DEFs again, with
+  equivalence to the start's RTL (spare levels) or the ECO 2 patched RTL, the
+  locked benches unchanged, and 100 % line and branch coverage.
+- **Own checks** at every new level (O1 to O4): floorplan with the spare groups,
+  Vt mix, scan shift through every chain (ECO 2's delay flops stitched in, longest
+  chain 253 flops), flat timing, clk_core skew, layout and hand-off timing against
+  sign-off, IR sums, leakage, and the four-state power-up orders.
+- **DRC windows** of seeds 2 and 3 at both spare tiles (D19 to D22, 36 of 81 windows each) and seeds 2 and 3 at `icd_top_eco2` (D23, D24, 353 windows each): no judged marker.
+- Review findings SP-1 to SP-5 each name their runs in doc/design_review.rst, as
+  DR-1 to DR-11, R2-1 to R2-3, SG-1 to SG-3 and EC-1 to EC-4 do. signoff/pending
+  has no rows.
 
 ## Open
 
-- **Release 1.4 is under way and not signed off.** It adds spare cells to the base
-  layers of every hardened level and then ECO 2, in metal only, on the spare tops.
-  Releases 1.1 to 1.3 have no spare cells, so any later fix of them needs new base
-  layers. SP-1 to SP-5 of doc/design_review.rst stay open until its runs exist.
-- The first form of the ECO 2 patch (`2039c7a`) could still repeat an access. When
-  the synchronised cfg_up fell at the edge at which the synchronised request rose,
-  perform acted in a cycle in which done was held at 0, and the access was performed
-  again once the hold ended. This was found by reading the RTL and shown by a
-  simulation of the register file alone that is not part of the project. Since
-  `55b1e6c` a perform raises done during the hold too. The ECO 2 power-up testbench
-  is still to show the fix on the patched RTL and netlists.
-- **In release 1.3 an unsampled low pulse on rst_cfg_n can repeat an access**
-  (3 of 101 performs at 900 MHz and 4 of 101 at 1.0 GHz in the ECO 1 testbench's
-  short_pulse case, counted by release 1.3's probe; `make eco2-fault` now shows it as
-  failing assertions on release 1.3's RTL and netlists at both grades). ECO 2 is to remove it.
+- **DRC windows at the 1.0 GHz ECO 2 top are not drawn.** The two draws at
+  `icd_top_g1000_eco2` were stopped to keep a sign-off run's proofs within the
+  machine's memory and were not run again.
+- **Release 1.4 is not released.** `make signoff` and `make signoff GRADE=1000`
+  from clean checkouts at one commit, and `make release` of both grades, have not
+  been run; with six levels a grade and one top sign-off at a time they take about
+  eight hours. Until then release 1.3 ships.
+- Sign-off runs ECO 2's testbench without the defines that let it see the core's
+  perform, so there it counts no performs; the perform assertions run only in the
+  project's four-state runs. The third cycle of the rst_cfg_n delay bound (a
+  recovery miss at the up flag) cannot show in a simulation without timing.
+- No mutant of the drawn sets lies in ECO 2's new lines. The survivors are the
+  released top's (2, 4, 11, 100 and the tile's read-tag reset value), worked out
+  in runs/06-mutants.rst; the mutant check did not try them for unused
+  differences, since the design is too large for it.
+- At 1.0 GHz the router moved a via of one worst clk_cfg path's net (1,928.9 ps of
+  slack) while reaching a spare's pin (runs/12-spares-eco2.rst).
 - Removal at the up flags is not timed. The reset pins keep the released hold
   exception, whose reason covers the up flags (runs/11-eco1.rst).
-- Sign-off runs the power-up testbench only in its coverage and mutant checks,
-  and the fault shows only in four-state runs. Its short pulses sit at one position
-  per clock, with one seed and phase a case, and it compares no LLR values.
-- Mutant survivors at the tops are 2, 4, 11, 100 and the tile's read-tag reset
-  value, which changes an output only for a stream that the specification does not
-  define. At a release the ECO's survivor 17 stands too (26 of 30, the bar). The
-  out-of-memory killer ended the mutant check's equivalence proofs at `icd_top` and
-  `icd_top_eco1` in S14 and R6 (and R4), and at `icd_top_g1000` in S15, so those
-  survivors were not tried for equivalence.
-- At 1.0 GHz the energy margin is 0.3 % (1.547 against 1.552 uJ), the top's last
-  global route leaves 13 edges over capacity (detailed routing clears them), and
-  the hold allowances, larger than the flat reading needs, were not lowered.
-- The top places 23,689 own cells (23,715 with ECO 1) against a planning estimate
-  of about 14,000 (about 2,900 hold cells and 3,200 buffers to the tiles).
-- The Liberty views' port arcs were not compared with the budgets one by one. The
-  hand-off SDC fixes each budget's reference register at SS, so at FF it can sit a
-  few ps from sign-off's (doc/integration.rst).
-- The top's locked bench took 42 s on a loaded machine at release 1.0, against the
-  40 s that the mutant check asks.
+- At 1.0 GHz the energy margin is 0.26 % (1.5480 against 1.552 uJ), and the top's last global route
+  leaves 13 edges over capacity (detailed routing clears them).
+- The top places 23,906 (900 MHz) own cells against a planning estimate of about 14,000
+  (about 2,900 hold cells and 3,200 buffers to the tiles).
+- The Liberty views' port arcs were not compared with the budgets one by one, and
+  the hand-off SDC fixes each budget's reference register at SS (doc/integration.rst).
 - At 900 MHz the Vt recovery returns cells to RVT only, and no SLVT cell is used.
+- CI's time in a fresh clone with the ECO 2 runs added was measured only on a
+  loaded machine (24.6 minutes, against the aim of 20).
 
 ## Power-up rule
 
@@ -109,11 +131,12 @@ tables and the clock trees are in [runs/releases.rst](runs/releases.rst).
 |---|---|---|
 | 1.1 and 1.2 | Each reset low for at least two cycles of its running clock, and rst_core_n low until rst_cfg_n has been sampled low at two clk_cfg edges, with both clocks running | Resets nothing |
 | 1.3 (ECO 1) | Each reset low for at least two cycles of its running clock, the two low periods overlapping, then release in either order, and either clock may start late | Resets nothing and can delay the handshake. On rst_cfg_n during an access it can make the core perform the access twice |
-| 1.4 (ECO 2, planned, not signed off) | As 1.3 | Repeats no access, loses none and acknowledges none unperformed. It can delay the handshake, by a bound that is to be stated from the ECO 2 testbench |
+| 1.4 (ECO 2, signed off per level, not released) | As 1.3 | Repeats no access, loses none and acknowledges none unperformed. It can delay cfg_ack by at most 3 clk_cfg cycles (rst_cfg_n) or 4 (rst_core_n) |
 
 Releases 1.1 and 1.2 stay buildable (`make handoff-start`) and need their stricter
-order. The exact edges are in the Chiffchaff-ICD interface, section "Resets and
-clocks".
+order; release 1.3's views are `make handoff-eco1`. The exact edges are in the
+Chiffchaff-ICD interface, sections "Resets and clocks" and "Unsampled reset pulses
+in release 1.4".
 
 ## Building
 
@@ -127,56 +150,37 @@ clocks".
 
 | Command | What it does |
 |---|---|
-| `make tile-handoff` | The tile from RTL to GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC |
-| `make top-handoff` | The same for the top, on the tile's views |
-| `make tile-picture top-picture` | Pictures of the layouts |
-| `make signoff` | Both levels from a clean checkout, `signoff run` on each, the project's own checks, then the hand-off folder |
-| `make handoff` | The hand-off folder `build/handoff/` with its manifest (doc/integration.rst) |
-| `make release` | `signoff run --release` at every level (tile, top, ECO level) on the signed-off build, then the hand-off folder |
-| `make own-checks` | The project's own checks on the built layouts, `make check-correlation` (layout timing against sign-off) among them |
-| `make top-sdc` | The top's hand-off constraints of both modes, with each port budget's reference register written out (build/icd_top/sdc) |
-| `make check-handoff-sdc` | The top alone at SS under the hand-off constraints, against its sign-off setup (within 15 ps) |
+| `make signoff` | Every level of the grade from a clean checkout: tile, top, ECO 1 top, spare tile, spare top, ECO 2 top, `signoff run` on each, one top run at a time, then the project's own checks and the hand-off folders |
+| `make signoff GRADE=1000` | The same for speed grade 1000 (`_g1000` levels); every target below takes `GRADE=1000` too |
+| `make handoff` | The macro that ships into `build/handoff/`: ECO 2's top on the spare tiles, with its manifest and spare listings (doc/integration.rst) |
+| `make handoff-eco1`, `make handoff-start` | Release 1.3's views, and the views from before ECO 1 |
+| `make release` | `signoff run --release` at every level on the signed-off build, then the hand-off folders |
+| `make tile-handoff`, `make top-handoff` | The released tile and top from RTL to GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC |
+| `make spare-tile-handoff`, `make spare-top-handoff`, `make eco2-handoff` | The spare tile, the spare top and the ECO 2 top, each on its start's final database |
+| `make own-checks`, `make eco-own-checks`, `make spare-tile-own-checks`, `make spare-top-own-checks`, `make eco2-own-checks` | The project's own checks of each level (floorplan, LEF, Vt mix, scan shift, flat timing, leakage, IR sum, correlation, hand-off constraints, power-up orders) |
+| `make eco2-fault`, `make eco2-powerup`, `make eco2-bound` | ECO 2's power-up testbench in four states: it must fail on release 1.3, pass on the ECO 2 RTL and netlists, and the pulse cases' delays stay within the interface's bound |
+| `make spare-listings` | The integration notes' listings of every spare cell (doc/spares/) |
 | `make ci` | What CI runs (see Testing) |
-| `make signoff GRADE=1000` | The same for speed grade 1000, into `build/icd_tile_g1000` and `build/icd_top_g1000` (`handoff`, `release`, `own-checks` and every level target take `GRADE=1000` too) |
-| `make check-lef` | Each level's abstract against release 1.1's outline and pins |
-| `make signoff`, ECO part | After the start levels: the ECO on the start's final database (`make eco-finish`), `signoff run` on `icd_top_eco1`, its own checks (`make eco-own-checks`) |
-| `make eco-fault`, `make eco-powerup` | The power-up testbench in four states: it must fail on the released RTL and netlists, and pass on the patched RTL and the ECO level's netlists |
-| `make eco2-fault`, `make eco2-powerup` | ECO 2's power-up testbench, which counts the core's performs of every access, in four states: it must fail on release 1.3's RTL and netlists, and pass on the ECO 2 patched RTL and the ECO 2 level's netlists |
-| `make handoff-start` | The start level's hand-off views, as released before the ECO, into `build/handoff_start/` |
 
 `build/` holds every built file and is never committed. Stages save a database
 each and are redone only when their inputs' content changes. The thread count
 `THREADS` (8 by default) is one of those inputs, and a run repeats exactly at a
 fixed count.
 
-The picture above is `make eco-picture`'s 1200 x 1184 pixels averaged over 3 x 3:
-
-```sh
-${PYTHON_EXE:-/opt/eda/bin/python3} - <<'EOF'
-import struct, numpy, klayout.lay as lay
-source = lay.PixelBuffer.read_png("build/icd_top_eco1/final.png")
-width, height = source.width() // 3, source.height() // 3
-pixels = numpy.frombuffer(source.to_bytes(), numpy.uint8, offset=8).reshape(source.height(), source.width(), 4)
-blocks = pixels[:3 * height, :3 * width].reshape(height, 3, width, 3, 4).astype(numpy.uint32)
-small = ((blocks.sum(axis=(1, 3)) + 4) // 9).astype(numpy.uint8)
-picture = lay.PixelBuffer.from_bytes(struct.pack("<II", width, height) + small.tobytes())
-picture.transparent = False
-picture.write_png("doc/images/icd_top_eco1_small.png")
-EOF
-```
-
 ## Testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses.
 It runs the Python tests of the model and the checks, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the tile's flow through global
-placement with its placement gate and floorplan check, the tile's equivalence
-against the RTL, `signoff run --early` on the tile's placement and on the top's
-synthesized netlist, `signoff run --only lock,design` on both levels of speed grade
-1000, `signoff run --only lock,design,bench` on `icd_top_eco1` (make applies the
-patch first) and `--only lock,design` on `icd_top_g1000_eco1`. The top's synthesis
-reads the tile's slow Liberty view, so CI also lays the tile out to its views.
+lock,design,bench,coverage,mutants` on the tile and the top, the tile's flow through
+global placement with its placement gate and floorplan check, the tile's
+equivalence against the RTL, `signoff run --early` on the tile's placement and on
+the top's synthesized netlist, `--only lock,design` on both levels of speed grade
+1000, `--only lock,design,bench` on `icd_top_eco1` and on `icd_top_eco2` (make
+applies the patches first), and `--only lock,design` on `icd_top_g1000_eco1` and
+`icd_top_g1000_eco2`.
 
-`.ci/run` last passed in a fresh clone with an empty HOME at `95c1aa5` (release
-1.3's documents) in 13.3 minutes (797 s), against an aim of 20. The CI rows of
-runs/README.rst give every measurement.
+`.ci/run` passed in a fresh clone with an empty HOME at `f10b1a3` in 24.6 minutes
+(1,477 s), beside two top sign-off runs and a DRC draw (load about 22 on 15
+cores), so the aim of 20 minutes was not shown in this run; on an idle machine it
+last took 13.3 minutes (797 s, at `95c1aa5`, before the ECO 2 runs were added). The
+CI rows of runs/README.rst give every measurement.
