@@ -311,7 +311,8 @@ What failed or went unchecked
   views, since ``spare-top-lef`` compared against a file that nothing had built;
   the target now depends on the start's views, and the checks then passed.
 - ``.ci/run`` in a fresh clone took 24.6 minutes on the loaded machine, against the
-  aim of 20; it was not timed on an idle one with ECO 2's CI runs added.
+  aim of 20. On an otherwise idle machine, at ``5e8c738``, it passed in 17.1 minutes
+  (1,025 s) with ECO 2's CI runs in.
 - Sign-off runs ECO 2's power-up testbench as an extra bench without the defines
   that let it see the core's perform, so there it checks acknowledges, values and
   the delay bound but counts no performs ("performs not counted" in its log). The

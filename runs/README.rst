@@ -316,6 +316,7 @@ D21-22  tile      323a01c  the same at the grade's spare tile           no judge
 D23     top       323a01c  ``--only drc``, seed 2, ``icd_top_eco2``     no judged marker, 353 windows (7,427 s)
 D24     top       323a01c  the same, seed 3                             no judged marker, 353 windows (6,963 s)
 CI      --        f10b1a3  ``.ci/run``, fresh clone, empty HOME         pass in 24.6 min (1,477 s), beside S20, S21, D24
+CI      --        5e8c738  ``.ci/run``, fresh clone, empty HOME         pass in 17.1 min (1,025 s), machine otherwise idle
 ======  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

@@ -122,8 +122,6 @@ beside its own start.
 - The Liberty views' port arcs were not compared with the budgets one by one, and
   the hand-off SDC fixes each budget's reference register at SS (doc/integration.rst).
 - At 900 MHz the Vt recovery returns cells to RVT only, and no SLVT cell is used.
-- CI's time in a fresh clone with the ECO 2 runs added was measured only on a
-  loaded machine (24.6 minutes, against the aim of 20).
 
 ## Power-up rule
 
@@ -179,8 +177,7 @@ the top's synthesized netlist, `--only lock,design` on both levels of speed grad
 applies the patches first), and `--only lock,design` on `icd_top_g1000_eco1` and
 `icd_top_g1000_eco2`.
 
-`.ci/run` passed in a fresh clone with an empty HOME at `f10b1a3` in 24.6 minutes
-(1,477 s), beside two top sign-off runs and a DRC draw (load about 22 on 15
-cores), so the aim of 20 minutes was not shown in this run; on an idle machine it
-last took 13.3 minutes (797 s, at `95c1aa5`, before the ECO 2 runs were added). The
-CI rows of runs/README.rst give every measurement.
+`.ci/run` passed in a fresh clone with an empty HOME at `5e8c738` in 17.1 minutes
+(1,025 s) on an otherwise idle machine, within the aim of 20, with the ECO 2 runs
+in. Beside two top sign-off runs and a DRC draw it took 24.6 minutes (at
+`f10b1a3`). The CI rows of runs/README.rst give every measurement.
