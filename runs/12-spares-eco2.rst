@@ -304,9 +304,11 @@ What failed or went unchecked
   stopped to keep the proofs alive. No proof was ended by the out-of-memory
   killer: no report notes an ended proof, and each top's mutant check notes only
   that survivors were not tried for unused differences, the design being too large.
-  ``icd_top_eco2``'s seed 3 was run again (D24); the two draws at
-  ``icd_top_g1000_eco2`` were not, so that level has no DRC window draw of seeds
-  2 and 3.
+``icd_top_eco2``'s seed 3 was run again (D24). The two draws at
+  ``icd_top_g1000_eco2`` were run again later, one after the other at four cores
+  on B1's layout, beside a clean-checkout build: no judged marker in 353 windows
+  at seed 2 (D25, 6,499 s) or seed 3 (D26, 8,763 s). A watch that would have
+  stopped the draws below 2.5 GB of available memory never fired.
 - ``make spare-top-own-checks`` first failed on a build without the ECO 1 top's
   views, since ``spare-top-lef`` compared against a file that nothing had built;
   the target now depends on the start's views, and the checks then passed.

@@ -315,6 +315,8 @@ D19-20  tile      323a01c  ``--only drc``, seeds 2 and 3, spare tile    no judge
 D21-22  tile      323a01c  the same at the grade's spare tile           no judged marker, 36 windows each
 D23     top       323a01c  ``--only drc``, seed 2, ``icd_top_eco2``     no judged marker, 353 windows (7,427 s)
 D24     top       323a01c  the same, seed 3                             no judged marker, 353 windows (6,963 s)
+D25     top       5e8c738  ``--only drc``, seed 2, ``icd_top_g1000_eco2``  no judged marker, 353 windows (6,499 s), on B1
+D26     top       1ba57e7  the same, seed 3                             no judged marker, 353 windows (8,763 s), on B1
 CI      --        f10b1a3  ``.ci/run``, fresh clone, empty HOME         pass in 24.6 min (1,477 s), beside S20, S21, D24
 CI      --        5e8c738  ``.ci/run``, fresh clone, empty HOME         pass in 17.1 min (1,025 s), machine otherwise idle
 ======  ========  =======  ===========================================  ==================================================

@@ -57,7 +57,7 @@ beside its own start.
 | Line and branch coverage | at least 90 % | 100 % / 100 % (S18) | 100 % / 100 % (S19) |
 | Mutants at the ECO 2 top, default draw | at least 26 of 30 at a release | 27 of 30, 26 by the design's own bench (S18) | the same (S19) |
 | LEF against the start's and release 1.1's | equal | equal (O1) | equal (O2) |
-| DRC windows, seeds 2 and 3 | no judged marker | none at the spare tile (D19, D20) and at the ECO 2 top (D23, D24) | none at the spare tile (D21, D22); the ECO 2 top's draws not run |
+| DRC windows, seeds 2 and 3 | no judged marker | none at the spare tile (D19, D20) and at the ECO 2 top (D23, D24) | none at the spare tile (D21, D22) and at the ECO 2 top (D25, D26) |
 | ECO 2 testbench, power-up orders in four states | fails on 1.3, passes on 1.4 | fails on 1.3 (F2), passes (F3, O1) | fails on 1.3 (F2), passes (F3, O2) |
 
 ## Closed
@@ -89,16 +89,13 @@ beside its own start.
   Vt mix, scan shift through every chain (ECO 2's delay flops stitched in, longest
   chain 253 flops), flat timing, clk_core skew, layout and hand-off timing against
   sign-off, IR sums, leakage, and the four-state power-up orders.
-- **DRC windows** of seeds 2 and 3 at both spare tiles (D19 to D22, 36 of 81 windows each) and seeds 2 and 3 at `icd_top_eco2` (D23, D24, 353 windows each): no judged marker.
+- **DRC windows** of seeds 2 and 3 at both spare tiles (D19 to D22, 36 of 81 windows each) and seeds 2 and 3 at `icd_top_eco2` and `icd_top_g1000_eco2` (D23 to D26, 353 windows each): no judged marker.
 - Review findings SP-1 to SP-5 each name their runs in doc/design_review.rst, as
   DR-1 to DR-11, R2-1 to R2-3, SG-1 to SG-3 and EC-1 to EC-4 do. signoff/pending
   has no rows.
 
 ## Open
 
-- **DRC windows at the 1.0 GHz ECO 2 top are not drawn.** The two draws at
-  `icd_top_g1000_eco2` were stopped to keep a sign-off run's proofs within the
-  machine's memory and were not run again.
 - **Release 1.4 is not released.** `make signoff` and `make signoff GRADE=1000`
   from clean checkouts at one commit, and `make release` of both grades, have not
   been run; with six levels a grade and one top sign-off at a time they take about
