@@ -286,16 +286,39 @@ at the spare top and +33.0 ps at the ECO 2 top, whose edit touched none of its
 nets (``make eco2-layers``). Hold stays at +12.5 and +13.0 ps. The tiles' worst
 setup moved by 0.1 ps at most.
 
+Release 1.4 runs
+----------------
+
+Release 1.4's candidate is commit ``5e8c738``. ``make signoff`` from a clean
+checkout at that commit, with an empty build folder (run S22, the
+machine otherwise running only the DRC draws D25 and D26 until 17:10), gave SIGNOFF PASS
+at all six levels of the grade with the lock compared: ``icd_tile`` (28 passed),
+``icd_top`` (30), ``icd_top_eco1`` (31), ``icd_tile_spare`` (29), ``icd_top_spare``
+(31) and ``icd_top_eco2`` (31). Each final DEF has the hash of B1's (``c5c65500799c``,
+``ac368043735e``, ``02345bc8552f``, ``6bd7b69e9b2f``, ``4ec40b430d71``,
+``a8b4f77dd511``), so the figures of S16, S18 and S20 stand: setup +49.8, +50.0,
++47.9, +49.8, +48.1 and +48.1 ps, hold +13.3, +12.5, +12.5, +13.3, +12.5 and +12.5 ps.
+The top runs took 46 to 59 minutes each, the tile runs 8 and 12. The project's own
+checks in the same run: passed at the tile, top, ECO 1 top, spare tile and spare top, and at the ECO 2 top up to its scan shift. The run was stopped at 252 minutes, in the ECO 2 top's flat timing check, because the working period ended; the ECO 2 top's remaining own checks (flat timing, leakage, IR sum, correlation, hand-off constraints, LEF, power-up orders) and the hand-off folders were not made, so S22 has no verdict and must run again to the end.
+
+A first start of the same run (S22a) was stopped after the tile and the top: its
+checkout stood outside the project's folder, where sign-off finds no locked limits to
+compare, so its lock check was not applicable. S22 ran again from a new clean
+checkout and an emptied build folder.
+
+S22 has to run again to its end. ``make signoff GRADE=1000`` and ``make release`` of
+both grades at ``5e8c738`` have not been run. With one top sign-off at a time each takes about four hours here, so they
+do not fit beside S22 in one working period, and the runs that release 1.4 still
+needs are listed in the README.
+
 What failed or went unchecked
 -----------------------------
 
-- **Release 1.4 is not released.** Each new level passed sign-off with the record
-  on one build (B1) and the released levels rebuilt with their release hashes, but
-  ``make signoff`` and ``make signoff GRADE=1000`` from clean checkouts at one
-  commit, and ``make release`` of both grades, were not run. With six levels a
-  grade and one top run at a time they take about eight hours for both grades,
-  and the release bars (``signoff run --release``) were not applied at the new
-  levels.
+- **Release 1.4 is not released.** ``make signoff`` at 900 MHz from a clean
+  checkout at ``5e8c738`` (S22) passed all six sign-off runs but was stopped in the
+  ECO 2 top's own checks for lack of time, and ``make signoff GRADE=1000`` and ``make release``
+  of both grades were not run, so the release bars (``signoff run --release``) were
+  not applied at the new levels.
 - The top sign-offs ran at six cores, and each was started only once the previous
   one had passed its mutant check, so that two ran side by side only while the
   earlier one was in its drc part. Even so, at 09:25 the machine's free memory

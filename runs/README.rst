@@ -319,6 +319,11 @@ D25     top       5e8c738  ``--only drc``, seed 2, ``icd_top_g1000_eco2``  no ju
 D26     top       1ba57e7  the same, seed 3                             no judged marker, 353 windows (8,763 s), on B1
 CI      --        f10b1a3  ``.ci/run``, fresh clone, empty HOME         pass in 24.6 min (1,477 s), beside S20, S21, D24
 CI      --        5e8c738  ``.ci/run``, fresh clone, empty HOME         pass in 17.1 min (1,025 s), machine otherwise idle
+S22a    all       5e8c738  ``make signoff``, clone outside the project  stopped after two levels: the checkout stood where
+                           folder                                       the lock is not found (lock not applicable)
+S22     all       5e8c738  ``make signoff`` (clean checkout, empty      SIGNOFF PASS at all six levels, lock compared, the
+                           build)                                       same final DEFs as B1; stopped after 252 min in the
+                                                                        ECO 2 top's own checks, no verdict
 ======  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

@@ -38,7 +38,7 @@ beside its own start.
 | Target | Limit (900 MHz, 1.0 GHz) | 900 MHz | 1.0 GHz |
 |---|---|---|---|
 | Sign-off of the new levels | SIGNOFF PASS | spare tile (S16), spare top (S20), ECO 2 top (S18) | spare tile (S17), spare top (S21), ECO 2 top (S19) |
-| Release bars at one commit | `make release` passes | not run | not run |
+| Release bars at one commit | `make signoff`, then `make release` pass | six sign-off runs PASS at `5e8c738`, own checks stopped (S22); `make release` not run | not run |
 | Setup at SS (goal) | at least +40 ps, +25 ps | top +48.1 ps (+47.9), tile +49.8 ps (+49.8) (S18, S16) | top +33.0 ps (+33.3), tile +33.9 ps (+34.0) (S19, S17) |
 | Hold at FF (goal) | at least +10 ps | top +12.5 ps (+12.5), tile +13.3 ps (+13.3) | top +13.0 ps (+13.0), tile +14.4 ps (+14.4) |
 | Flat setup / hold (own check) | within 15 ps of the top alone / at least +10 ps | +44.3 (top +48.1) / +12.5 ps (O1) | +32.7 (top +33.0) / +13.0 ps (O2) |
@@ -96,10 +96,12 @@ beside its own start.
 
 ## Open
 
-- **Release 1.4 is not released.** `make signoff` and `make signoff GRADE=1000`
-  from clean checkouts at one commit, and `make release` of both grades, have not
-  been run; with six levels a grade and one top sign-off at a time they take about
-  eight hours. Until then release 1.3 ships.
+- **Release 1.4 is not released.** Its candidate is `5e8c738`. `make signoff`
+  from a clean checkout there gave SIGNOFF PASS at all six 900 MHz levels with the
+  lock compared and rebuilt B1's final DEFs (run S22), but was stopped in the ECO 2
+  top's own checks for lack of time, so it has no verdict and runs again. `make
+  signoff` of both grades, then `make release` of both, remain; each takes a little
+  over four hours with one top sign-off at a time. Until then release 1.3 ships.
 - Sign-off runs ECO 2's testbench without the defines that let it see the core's
   perform, so there it counts no performs; the perform assertions run only in the
   project's four-state runs. The third cycle of the rst_cfg_n delay bound (a
