@@ -210,6 +210,28 @@ eco2-powerup: $(ECO2_SRC)/applied $(eco2_BUILD)/synth.v $(eco2_BUILD)/final.odb
 
 .PHONY: eco2-fault eco2-powerup
 
+# Mutants of ECO 2's lines
+# Each mutant in checks/eco2/mutants.toml must fail the power-up testbench or the register
+# file's done testbench on the patched RTL, and the patched RTL must pass both.
+ECO2_MUTANTS := checks/eco2/mutants.toml
+ECO2_MUTANTS_OUT := build/checks_$(eco2_LEVEL)/mutants
+ECO2_DONE_BENCH := checks/eco2/done_hold_tb.sv
+ECO2_DONE_RTL := icd_pkg.sv icd_sync.sv icd_sync_clear.sv icd_top_regfile.sv
+ECO2_DONE_CASES := random@1 random@2 random@3 random@4
+eco2_comma := ,
+eco2_list = $(subst $(eval) ,$(eco2_comma),$(strip $(1)))
+
+eco2-mutants: $(ECO2_SRC)/applied checks/eco2_mutants.py $(ECO2_MUTANTS) $(ECO2_DONE_BENCH)
+	rm -rf $(ECO2_MUTANTS_OUT)
+	python3 checks/eco2_mutants.py --source $(ECO2_SRC)/rtl --order designs/$(eco2_LEVEL).json --patch $(ECO2_PATCH) \
+	  $(foreach file,$(ECO2_MUTANTS),--mutants $(file)) \
+	  --bench "power-up:$(ECO2_POWERUP_BENCH):icd_top_powerup_tb:$(call eco2_list,$(ECO2_POWERUP_CASES))" \
+	  --bench "done:$(ECO2_DONE_BENCH):icd_top_regfile_done_tb:$(call eco2_list,$(ECO2_DONE_CASES))" \
+	  --unit icd_top_regfile_done_tb:$(call eco2_list,$(ECO2_DONE_RTL)) \
+	  --period-ns $(CLK_CORE_PERIOD_NS) --work $(ECO2_MUTANTS_OUT)
+
+.PHONY: eco2-mutants
+
 # The bound on the delay that an unsampled pulse can cause (interface, "Unsampled reset
 # pulses in release 1.4"): the four pulse cases at six seeds on the patched RTL and the
 # final netlist, and the largest delay of each case and set of pins over all of them
