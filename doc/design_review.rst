@@ -345,7 +345,10 @@ of W", and the tile's sign-off run as "Tile sign-off".
        raises done in the hold too (specification, section "Spare cells and
        ECO 2 (release 1.4)"), and ``make eco2-powerup`` and ``make eco2-bound``
        (run BND1, 23 cases on the RTL and the final netlist at each grade)
-       pass.
+       pass. ``make eco2-mutants`` (runs EM1 and EM2) kills that first form as
+       the mutant ``hold_blocks_perform`` in both the power-up testbench and
+       the register file's done testbench, with ten other mutants of ECO 2's
+       lines.
    * - SP-4
      - The timer reports every register clock pin that no clock reaches, tied
        pins included, so spare flops with tied clocks give 16 unclocked pins

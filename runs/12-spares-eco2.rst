@@ -1,5 +1,5 @@
 Spare cells and ECO 2 in metal only (release 1.4)
-================================================
+=================================================
 
 Release 1.3 has no spare cells, and an unsampled low pulse on rst_cfg_n can make
 its core perform a register access twice (runs/11-eco1.rst, "Unsampled pulses").
@@ -286,6 +286,67 @@ at the spare top and +33.0 ps at the ECO 2 top, whose edit touched none of its
 nets (``make eco2-layers``). Hold stays at +12.5 and +13.0 ps. The tiles' worst
 setup moved by 0.1 ps at most.
 
+Mutants of ECO 2's lines
+------------------------
+
+Sign-off's mutant draws put no mutant into the lines that ECO 2 adds, so we list
+eleven of our own in ``checks/eco2/mutants.toml``. Each changes one term of done's
+hold or of the two delay flops, and ``make eco2-mutants`` runs every one on the
+patched RTL against the ECO 2 power-up testbench (its twelve cases) and against a
+testbench of the register file alone (``checks/eco2/done_hold_tb.sv``, four
+seeds). The second one compares done at every clk_core edge with a model of the
+rule in the specification, section "Spare cells and ECO 2 (release 1.4)", under
+random flag losses of one to nine cycles, requests and core resets, and fails if
+any of its counted cases (a hold at the first edge the flag is seen low, a
+perform during a hold, and so on) never occurs. The check refuses a mutant that
+changes a line the patch does not add or that does not apply exactly once, and it
+fails on a survivor.
+
+Runs EM1 (900 MHz) and EM2 (1.0 GHz), at ``9f87778`` on the patched copy of build
+B1: the patched RTL passes both testbenches, and every mutant is killed.
+
+==========================  ======================================  ============================  ==============
+Mutant                      Change                                  Power-up testbench            Done testbench
+==========================  ======================================  ============================  ==============
+``hold_one_edge``           hold ends one edge early                fails (``short_pulse``)       fails (seed 1)
+``hold_skips_first_delay``  first delayed copy left out             fails (``cfg_pulse_sweep``)   fails (seed 1)
+``hold_starts_late``        synchronised flag left out              passes                        fails (seed 1)
+``hold_any_copy``           either copy ends the hold               fails (``short_pulse``)       fails (seed 1)
+``hold_sync_or_copies``     the flag alone ends the hold            fails (``short_pulse``)       fails (seed 1)
+``hold_inverted``           done updates only in the hold           fails (``order_core_first``)  fails (seed 1)
+``hold_blocks_perform``     a perform in the hold leaves done low   fails (``short_pulse``)       fails (seed 1)
+``hold_needs_perform``      done updates only at a perform          fails (``order_core_first``)  fails (seed 1)
+``hold_removed``            release 1.3's done                      fails (``short_pulse``)       fails (seed 1)
+``delay_input_high``        the delay flops never see the flag low  fails (``short_pulse``)       fails (seed 1)
+``delay_single_stage``      both delay flops take the flag          fails (``short_pulse``)       fails (seed 1)
+==========================  ======================================  ============================  ==============
+
+At 1.0 GHz ``hold_blocks_perform`` first fails in ``cfg_pulse_sweep@2``; every
+other row is the same. Some lines of EM1::
+
+  pass  patched RTL, power-up: 12 cases, 27.5 s
+  pass  patched RTL, done: 4 cases, 0.4 s
+  pass  mutant hold_starts_late: 'cfg_up_sync && cfg_up_delay[0] && cfg_up_delay[1]' to
+        'cfg_up_delay[0] && cfg_up_delay[1]', killed: power-up passes; done fails at random@1:
+        ERROR at 24.019 ns, edge 22: done expected 1, seen 0 (before the edge: flag 0,
+        copies 1 1, request 0, reset 0)
+  13 passed, 0 failed
+
+``hold_starts_late`` is killed by the register file's testbench only. It lets done
+change at the first edge at which the flag is seen low. At that edge the request
+synchroniser still holds a sample taken while the flag was high, so done falls
+exactly where it would fall without the pulse. We found no sequence at the ports
+that tells it from ECO 2, so the power-up testbench, which judges the ports and the
+count of performs, passes it. This is reasoning, not a proof. The specification's
+rule holds done from that edge, and the register file's testbench checks the rule.
+
+The check was seen to fail on a bad input (run EM3): with a listing that holds
+only an equivalent change (the three terms of the hold in reverse order),
+``make eco2-mutants ECO2_MUTANTS=...`` ends with
+``FAIL  mutant operands_reordered: ... survives: power-up passes; done passes``
+and make stops with an error. The unit tests in ``tests/test_eco2_mutants.py``
+show the other failures on a small design.
+
 Release 1.4 runs
 ----------------
 
@@ -327,7 +388,7 @@ What failed or went unchecked
   stopped to keep the proofs alive. No proof was ended by the out-of-memory
   killer: no report notes an ended proof, and each top's mutant check notes only
   that survivors were not tried for unused differences, the design being too large.
-``icd_top_eco2``'s seed 3 was run again (D24). The two draws at
+  ``icd_top_eco2``'s seed 3 was run again (D24). The two draws at
   ``icd_top_g1000_eco2`` were run again later, one after the other at four cores
   on B1's layout, beside a clean-checkout build: no judged marker in 353 windows
   at seed 2 (D25, 6,499 s) or seed 3 (D26, 8,763 s). A watch that would have
@@ -363,7 +424,15 @@ What failed or went unchecked
   design's own bench, which binds at a release) and 18 of 20 in the control draw
   (100 and the tile's read-tag reset value, 108, survive). The check notes that
   the survivors were not tried for differences that no output uses, because the
-  design is too large. No mutant of the default draw lies in the lines that ECO 2
-  adds (``cfg_up_delay`` and done's hold); those lines are covered (100 % line and
-  branch coverage) and are what the release 1.3 failures of F2 turn on, but no
-  mutant check has tried them.
+  design is too large. No mutant of sign-off's draws lies in the lines that ECO 2
+  adds (``cfg_up_delay`` and done's hold). Our own eleven mutants of those lines
+  are all killed (runs EM1 and EM2, above), one of them by the register file's
+  testbench only. ``make eco2-mutants`` came after release 1.4's candidate
+  commit and is not part of its ``make signoff``.
+- The register file's done testbench checks done alone. A probe that took the
+  core reset out of perform survived it, since the core reset clears done at the
+  same edge and the testbench reads neither the read data nor the registers.
+  perform is released logic and no mutant of ours changes it. Its stimulus is wider than real
+  traffic (core resets of one to ten cycles, core_live low on its own), it runs
+  without timing, and its gate on the counted cases only asks that each occurs
+  once.

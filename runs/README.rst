@@ -303,11 +303,14 @@ F2      top       323a01c  ``make eco2-fault``, both grades             release 
                                                                         busy_edge_write, as required
 F3      top       323a01c  ``make eco2-powerup``, both grades           12 of 12 cases pass on ECO 2 RTL and netlists
 BND1    top       0c1c54f  ``make eco2-bound``, both grades             23 of 23 pass; delays within the bound
-S16     tile      323a01c  ``signoff run signoff/icd_tile_spare.toml -r``  PASS, 28 passed, setup +49.8 ps, hold +13.3 ps
+S16     tile      323a01c  ``signoff run signoff/icd_tile_spare.toml``  PASS, 28 passed, setup +49.8 ps, hold +13.3 ps
+                           with ``-r``
 S17     tile      323a01c  the same at ``icd_tile_g1000_spare``         PASS, 28 passed, setup +33.9 ps, hold +14.4 ps
-S18     top       323a01c  ``signoff run signoff/icd_top_eco2.toml -r``  PASS, 30 passed, setup +48.1 ps, hold +12.5 ps
+S18     top       323a01c  ``signoff run signoff/icd_top_eco2.toml``    PASS, 30 passed, setup +48.1 ps, hold +12.5 ps
+                           with ``-r``
 S19     top       323a01c  the same at ``icd_top_g1000_eco2``           PASS, 30 passed, setup +33.0 ps, hold +13.0 ps
-S20     top       323a01c  ``signoff run signoff/icd_top_spare.toml -r``  PASS, 30 passed, setup +48.1 ps, hold +12.5 ps
+S20     top       323a01c  ``signoff run signoff/icd_top_spare.toml``   PASS, 30 passed, setup +48.1 ps, hold +12.5 ps
+                           with ``-r``
 S21     top       323a01c  the same at ``icd_top_g1000_spare``          PASS, 30 passed, setup +33.1 ps, hold +13.0 ps
 O1-2    top       c1f2d05  ECO 2 tops' own checks, both grades          every check passes
 O3-4    top       f10b1a3  spare tops' own checks, both grades          every check passes (the 900 MHz LEF and power-up orders after a fix, see record)
@@ -315,7 +318,8 @@ D19-20  tile      323a01c  ``--only drc``, seeds 2 and 3, spare tile    no judge
 D21-22  tile      323a01c  the same at the grade's spare tile           no judged marker, 36 windows each
 D23     top       323a01c  ``--only drc``, seed 2, ``icd_top_eco2``     no judged marker, 353 windows (7,427 s)
 D24     top       323a01c  the same, seed 3                             no judged marker, 353 windows (6,963 s)
-D25     top       5e8c738  ``--only drc``, seed 2, ``icd_top_g1000_eco2``  no judged marker, 353 windows (6,499 s), on B1
+D25     top       5e8c738  ``--only drc``, seed 2,                      no judged marker, 353 windows (6,499 s), on B1
+                           ``icd_top_g1000_eco2``
 D26     top       1ba57e7  the same, seed 3                             no judged marker, 353 windows (8,763 s), on B1
 CI      --        f10b1a3  ``.ci/run``, fresh clone, empty HOME         pass in 24.6 min (1,477 s), beside S20, S21, D24
 CI      --        5e8c738  ``.ci/run``, fresh clone, empty HOME         pass in 17.1 min (1,025 s), machine otherwise idle
@@ -324,6 +328,11 @@ S22a    all       5e8c738  ``make signoff``, clone outside the project  stopped 
 S22     all       5e8c738  ``make signoff`` (clean checkout, empty      SIGNOFF PASS at all six levels, lock compared, the
                            build)                                       same final DEFs as B1; stopped after 252 min in the
                                                                         ECO 2 top's own checks, no verdict
+EM1     top       9f87778  ``make eco2-mutants``                        11 of 11 mutants of ECO 2's lines killed; one by the
+                                                                        register file's done testbench only
+EM2     top       9f87778  ``make eco2-mutants GRADE=1000``             the same at 1.0 ns
+EM3     top       9f87778  ``make eco2-mutants`` with an equivalent     fails as it must: the mutant survives both testbenches
+                           change as the only mutant
 ======  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

@@ -56,6 +56,7 @@ beside its own start.
 | Scan chains, shift simulation | at most 500 flops, every chain | 208 chains, longest 320 flops in the flat trace, pass (O1) | the same (O2) |
 | Line and branch coverage | at least 90 % | 100 % / 100 % (S18) | 100 % / 100 % (S19) |
 | Mutants at the ECO 2 top, default draw | at least 26 of 30 at a release | 27 of 30, 26 by the design's own bench (S18) | the same (S19) |
+| Mutants of ECO 2's lines (own check, after the candidate) | every one killed | 11 of 11 (EM1) | 11 of 11 (EM2) |
 | LEF against the start's and release 1.1's | equal | equal (O1) | equal (O2) |
 | DRC windows, seeds 2 and 3 | no judged marker | none at the spare tile (D19, D20) and at the ECO 2 top (D23, D24) | none at the spare tile (D21, D22) and at the ECO 2 top (D25, D26) |
 | ECO 2 testbench, power-up orders in four states | fails on 1.3, passes on 1.4 | fails on 1.3 (F2), passes (F3, O1) | fails on 1.3 (F2), passes (F3, O2) |
@@ -89,6 +90,12 @@ beside its own start.
   Vt mix, scan shift through every chain (ECO 2's delay flops stitched in, longest
   chain 253 flops), flat timing, clk_core skew, layout and hand-off timing against
   sign-off, IR sums, leakage, and the four-state power-up orders.
+- **Mutants of ECO 2's lines.** Sign-off's draws put none there, so `make
+  eco2-mutants` runs eleven of our own against the power-up testbench and a new
+  testbench of the register file's done rule. All are killed at both grades (runs
+  EM1, EM2, at `9f87778`, after the release candidate). One, which starts the hold
+  an edge late, passes the power-up testbench and is killed only by the register
+  file's testbench (runs/12-spares-eco2.rst).
 - **DRC windows** of seeds 2 and 3 at both spare tiles (D19 to D22, 36 of 81 windows each) and seeds 2 and 3 at `icd_top_eco2` and `icd_top_g1000_eco2` (D23 to D26, 353 windows each): no judged marker.
 - Review findings SP-1 to SP-5 each name their runs in doc/design_review.rst, as
   DR-1 to DR-11, R2-1 to R2-3, SG-1 to SG-3 and EC-1 to EC-4 do. signoff/pending
@@ -106,10 +113,12 @@ beside its own start.
   perform, so there it counts no performs; the perform assertions run only in the
   project's four-state runs. The third cycle of the rst_cfg_n delay bound (a
   recovery miss at the up flag) cannot show in a simulation without timing.
-- No mutant of the drawn sets lies in ECO 2's new lines. The survivors are the
-  released top's (2, 4, 11, 100 and the tile's read-tag reset value), worked out
-  in runs/06-mutants.rst; the mutant check did not try them for unused
-  differences, since the design is too large for it.
+- Sign-off's mutant draws hold none of ECO 2's new lines (our own eleven are
+  killed, see Closed). Their survivors are the released top's (2, 4, 11, 100 and
+  the tile's read-tag reset value), worked out in runs/06-mutants.rst; the mutant
+  check did not try them for unused differences, since the design is too large
+  for it. The register file's done testbench checks done alone, without timing,
+  and a probe that took the core reset out of perform survived it.
 - At 1.0 GHz the router moved a via of one worst clk_cfg path's net (1,928.9 ps of
   slack) while reaching a spare's pin (runs/12-spares-eco2.rst).
 - Removal at the up flags is not timed. The reset pins keep the released hold
@@ -155,6 +164,7 @@ in release 1.4".
 | `make tile-handoff`, `make top-handoff` | The released tile and top from RTL to GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC |
 | `make spare-tile-handoff`, `make spare-top-handoff`, `make eco2-handoff` | The spare tile, the spare top and the ECO 2 top, each on its start's final database |
 | `make own-checks`, `make eco-own-checks`, `make spare-tile-own-checks`, `make spare-top-own-checks`, `make eco2-own-checks` | The project's own checks of each level (floorplan, LEF, Vt mix, scan shift, flat timing, leakage, IR sum, correlation, hand-off constraints, power-up orders) |
+| `make eco2-mutants` | Mutants of ECO 2's lines against the power-up testbench and the register file's done testbench; every one must be killed |
 | `make eco2-fault`, `make eco2-powerup`, `make eco2-bound` | ECO 2's power-up testbench in four states: it must fail on release 1.3, pass on the ECO 2 RTL and netlists, and the pulse cases' delays stay within the interface's bound |
 | `make spare-listings` | The integration notes' listings of every spare cell (doc/spares/) |
 | `make ci` | What CI runs (see Testing) |
