@@ -3,7 +3,9 @@
 
 module icd_top_regfile_done_tb;
 
-  localparam logic [15:0] STATUS = 16'h0004;
+  // Every access writes LEVEL[0] while the datapath is idle, so the level-table strobe
+  // shows each perform in its own cycle.
+  localparam logic [15:0] LEVEL = 16'h0200;
   localparam int CYCLES = 4000;
   localparam int SHOWN = 10;
 
@@ -29,6 +31,7 @@ module icd_top_regfile_done_tb;
   logic cfg_up = 1'b0;
   logic request = 1'b0;
   logic done;
+  logic level_write;
 
   icd_top_regfile dut (
     .clk_core(clk_core),
@@ -36,8 +39,8 @@ module icd_top_regfile_done_tb;
     .core_live(core_live),
     .cfg_up(cfg_up),
     .request(request),
-    .access_write(1'b0),
-    .access_address(STATUS),
+    .access_write(1'b1),
+    .access_address(LEVEL),
     .access_data(32'd0),
     .done(done),
     .read_data(),
@@ -48,7 +51,7 @@ module icd_top_regfile_done_tb;
     .coefficient(),
     .read_table(),
     .neighbour_table(),
-    .level_write(),
+    .level_write(level_write),
     .level_address(),
     .level_data()
   );
@@ -103,6 +106,7 @@ module icd_top_regfile_done_tb;
   logic [4:0] seen_before;
 
   int edge_number = 0;
+  int mismatches = 0;
   int defined_edges = 0;
   bit checking = 1'b0;
   logic request_before = 1'b0;
@@ -134,6 +138,15 @@ module icd_top_regfile_done_tb;
 
     if (checking) begin
       count_edge(reset_now, hold, perform);
+    end
+
+    // Perform, seen at the level-table strobe before the edge
+    if (checking && level_write !== perform) begin
+      mismatches++;
+      if (mismatches <= SHOWN) begin
+        $display("ERROR at %0.3f ns, edge %0d: perform expected %b, level write seen %b (before the edge: flag %b, done %b, request %b, reset %b)",
+                 $realtime, edge_number, perform, level_write, up_sync, expected, request_sync, reset_now);
+      end
     end
     seen_before = {up_sync, up_delay, request_sync, reset_now};
 
@@ -212,9 +225,7 @@ module icd_top_regfile_done_tb;
     end
   endtask
 
-  // Comparison
-  int mismatches = 0;
-
+  // Comparison of done
   always @(posedge clk_core) begin
     int number;
     logic want;
