@@ -294,15 +294,17 @@ eleven of our own in ``checks/eco2/mutants.toml``. Each changes one term of done
 hold or of the two delay flops, and ``make eco2-mutants`` runs every one on the
 patched RTL against the ECO 2 power-up testbench (its twelve cases) and against a
 testbench of the register file alone (``checks/eco2/done_hold_tb.sv``, four
-seeds). The second one compares done at every clk_core edge with a model of the
-rule in the specification, section "Spare cells and ECO 2 (release 1.4)", under
-random flag losses of one to nine cycles, requests and core resets, and fails if
-any of its counted cases (a hold at the first edge the flag is seen low, a
+seeds). The second one compares done and perform at every clk_core edge with a
+model of the rule in the specification, section "Spare cells and ECO 2 (release
+1.4)". Every access writes LEVEL[0] while the datapath is idle, so the level-table
+strobe shows each perform in its own cycle. The stimulus has random flag losses
+of one to nine cycles, requests and core resets, and the testbench fails if any
+of its counted cases (a hold at the first edge the flag is seen low, a
 perform during a hold, and so on) never occurs. The check refuses a mutant that
 changes a line the patch does not add or that does not apply exactly once, and it
 fails on a survivor.
 
-Runs EM1 (900 MHz) and EM2 (1.0 GHz), at ``9f87778`` on the patched copy of build
+Runs EM1 (900 MHz) and EM2 (1.0 GHz), at ``e5a7ead`` on the patched copy of build
 B1: the patched RTL passes both testbenches, and every mutant is killed.
 
 ==========================  ======================================  ============================  ==============
@@ -324,8 +326,8 @@ Mutant                      Change                                  Power-up tes
 At 1.0 GHz ``hold_blocks_perform`` first fails in ``cfg_pulse_sweep@2``; every
 other row is the same. Some lines of EM1::
 
-  pass  patched RTL, power-up: 12 cases, 27.5 s
-  pass  patched RTL, done: 4 cases, 0.4 s
+  pass  patched RTL, power-up: 12 cases, 18.0 s
+  pass  patched RTL, done: 4 cases, 0.2 s
   pass  mutant hold_starts_late: 'cfg_up_sync && cfg_up_delay[0] && cfg_up_delay[1]' to
         'cfg_up_delay[0] && cfg_up_delay[1]', killed: power-up passes; done fails at random@1:
         ERROR at 24.019 ns, edge 22: done expected 1, seen 0 (before the edge: flag 0,
@@ -429,10 +431,12 @@ What failed or went unchecked
   are all killed (runs EM1 and EM2, above), one of them by the register file's
   testbench only. ``make eco2-mutants`` came after release 1.4's candidate
   commit and is not part of its ``make signoff``.
-- The register file's done testbench checks done alone. A probe that took the
-  core reset out of perform survived it, since the core reset clears done at the
-  same edge and the testbench reads neither the read data nor the registers.
-  perform is released logic and no mutant of ours changes it. Its stimulus is wider than real
+- The register file's testbench first checked done alone, and a probe that took
+  the core reset out of perform (released logic, outside the mutant listing)
+  survived it, since the core reset clears done at the same edge. It now compares
+  the level-table strobe with the model's perform too (``e5a7ead``), and the same
+  probe fails at seeds 1 and 2 ("perform expected 0, level write seen 1", edge 6).
+  It reads neither the read data nor the other registers. Its stimulus is wider than real
   traffic (core resets of one to ten cycles, core_live low on its own), it runs
   without timing, and its gate on the counted cases only asks that each occurs
   once.

@@ -328,10 +328,10 @@ S22a    all       5e8c738  ``make signoff``, clone outside the project  stopped 
 S22     all       5e8c738  ``make signoff`` (clean checkout, empty      SIGNOFF PASS at all six levels, lock compared, the
                            build)                                       same final DEFs as B1; stopped after 252 min in the
                                                                         ECO 2 top's own checks, no verdict
-EM1     top       9f87778  ``make eco2-mutants``                        11 of 11 mutants of ECO 2's lines killed; one by the
+EM1     top       e5a7ead  ``make eco2-mutants``                        11 of 11 mutants of ECO 2's lines killed; one by the
                                                                         register file's done testbench only
-EM2     top       9f87778  ``make eco2-mutants GRADE=1000``             the same at 1.0 ns
-EM3     top       9f87778  ``make eco2-mutants`` with an equivalent     fails as it must: the mutant survives both testbenches
+EM2     top       e5a7ead  ``make eco2-mutants GRADE=1000``             the same at 1.0 ns
+EM3     top       e5a7ead  ``make eco2-mutants`` with an equivalent     fails as it must: the mutant survives both testbenches
                            change as the only mutant
 ======  ========  =======  ===========================================  ==================================================
 

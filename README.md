@@ -93,7 +93,7 @@ beside its own start.
 - **Mutants of ECO 2's lines.** Sign-off's draws put none there, so `make
   eco2-mutants` runs eleven of our own against the power-up testbench and a new
   testbench of the register file's done rule. All are killed at both grades (runs
-  EM1, EM2, at `9f87778`, after the release candidate). One, which starts the hold
+  EM1, EM2, at `e5a7ead`, after the release candidate). One, which starts the hold
   an edge late, passes the power-up testbench and is killed only by the register
   file's testbench (runs/12-spares-eco2.rst).
 - **DRC windows** of seeds 2 and 3 at both spare tiles (D19 to D22, 36 of 81 windows each) and seeds 2 and 3 at `icd_top_eco2` and `icd_top_g1000_eco2` (D23 to D26, 353 windows each): no judged marker.
@@ -117,8 +117,8 @@ beside its own start.
   killed, see Closed). Their survivors are the released top's (2, 4, 11, 100 and
   the tile's read-tag reset value), worked out in runs/06-mutants.rst; the mutant
   check did not try them for unused differences, since the design is too large
-  for it. The register file's done testbench checks done alone, without timing,
-  and a probe that took the core reset out of perform survived it.
+  for it. The register file's testbench of ECO 2's rule runs without timing,
+  and reads done and the level-table strobe only.
 - At 1.0 GHz the router moved a via of one worst clk_cfg path's net (1,928.9 ps of
   slack) while reaching a spare's pin (runs/12-spares-eco2.rst).
 - Removal at the up flags is not timed. The reset pins keep the released hold
