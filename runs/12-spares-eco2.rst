@@ -369,19 +369,47 @@ checkout stood outside the project's folder, where sign-off finds no locked limi
 compare, so its lock check was not applicable. S22 ran again from a new clean
 checkout and an emptied build folder.
 
-S22 has to run again to its end. ``make signoff GRADE=1000`` and ``make release`` of
-both grades at ``5e8c738`` have not been run. With one top sign-off at a time each takes about four hours here, so they
-do not fit beside S22 in one working period, and the runs that release 1.4 still
-needs are listed in the README.
+``make signoff GRADE=1000`` from a new clean checkout at ``5e8c738`` with an empty
+build folder (run S23) ran to its end in 14,131 s (3.9 hours) and exited 0. It gave
+SIGNOFF PASS at all six levels of the grade with the lock compared:
+``icd_tile_g1000`` (28 passed), ``icd_top_g1000`` (30), ``icd_top_g1000_eco1``
+(31), ``icd_tile_g1000_spare`` (29), ``icd_top_g1000_spare`` (31) and
+``icd_top_g1000_eco2`` (31). Every final DEF has the hash of B1's (``c092adfadffa``,
+``174eef0e2c11``, ``b748469ad951``, ``a2a6e9b9db1b``, ``3f6614f458ec``,
+``714bbdfb92ec``). Sign-off's setup at SS and hold at FF at the three new levels
+equal those of S17, S19 and S21:
+
+========================  ==========  =========
+Level (S23)               Setup (ps)  Hold (ps)
+========================  ==========  =========
+``icd_tile_g1000``        +34.0       +14.4
+``icd_top_g1000``         +34.5       +13.0
+``icd_top_g1000_eco1``    +33.3       +13.0
+``icd_tile_g1000_spare``  +33.9       +14.4
+``icd_top_g1000_spare``   +33.1       +13.0
+``icd_top_g1000_eco2``    +33.0       +13.0
+========================  ==========  =========
+
+Every own check of the six levels passed (no FAIL line in the log), the hand-off
+folders were made, and the hand-off constraints of every top stayed within 0.4 ps
+of sign-off in func mode (ECO 2 top 32.7 against 33.0 ps). The machine ran nothing else but the short
+mutant runs EM1 to EM3 and the unit tests during S23's first hour. Its memory
+peaked at 33.6 GB, in the top's run, and each mutant check passed with no note of
+an ended proof.
+
+S22 (900 MHz) has to run again to its end, and ``make release`` of both grades at
+``5e8c738`` has not been run. Each takes about four hours here with one top
+sign-off at a time, so one fits in a working period, and the runs that release
+1.4 still needs are listed in the README.
 
 What failed or went unchecked
 -----------------------------
 
 - **Release 1.4 is not released.** ``make signoff`` at 900 MHz from a clean
   checkout at ``5e8c738`` (S22) passed all six sign-off runs but was stopped in the
-  ECO 2 top's own checks for lack of time, and ``make signoff GRADE=1000`` and ``make release``
-  of both grades were not run, so the release bars (``signoff run --release``) were
-  not applied at the new levels.
+  ECO 2 top's own checks for lack of time. ``make signoff GRADE=1000`` at the same
+  commit (S23) passed to its end. ``make release`` of both grades was not run, so
+  the release bars (``signoff run --release``) were not applied at the new levels.
 - The top sign-offs ran at six cores, and each was started only once the previous
   one had passed its mutant check, so that two ran side by side only while the
   earlier one was in its drc part. Even so, at 09:25 the machine's free memory

@@ -328,6 +328,8 @@ S22a    all       5e8c738  ``make signoff``, clone outside the project  stopped 
 S22     all       5e8c738  ``make signoff`` (clean checkout, empty      SIGNOFF PASS at all six levels, lock compared, the
                            build)                                       same final DEFs as B1; stopped after 252 min in the
                                                                         ECO 2 top's own checks, no verdict
+S23     all       5e8c738  ``make signoff GRADE=1000`` (clean           SIGNOFF PASS at all six levels, lock compared, every
+                           checkout, empty build)                       own check; B1's final DEFs; 14,131 s
 EM1     top       e5a7ead  ``make eco2-mutants``                        11 of 11 mutants of ECO 2's lines killed; one by the
                                                                         register file's done testbench only
 EM2     top       e5a7ead  ``make eco2-mutants GRADE=1000``             the same at 1.0 ns

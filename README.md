@@ -13,9 +13,10 @@ outline and pins, clk_core at 900 MHz and at 1.0 GHz (`GRADE=1000`).
 on the released tiles; runs/releases.rst). Release 1.4 puts spare cells into the
 base layers of every hardened level and makes ECO 2, which stops an unsampled
 reset pulse from repeating a register access, in metal only on the spare tops.
-Each of its six new levels has passed sign-off (SIGNOFF PASS, runs S16 to S21), but
-its release runs (`make signoff` of both grades from clean checkouts at one
-commit, then `make release`) have not been made, so release 1.4 is not released.
+Each of its six new levels has passed sign-off (SIGNOFF PASS, runs S16 to S21), and
+`make signoff GRADE=1000` has passed from a clean checkout at the candidate
+`5e8c738` (S23), but the 900 MHz `make signoff` there has not run to its end and
+`make release` has not been run at either grade, so release 1.4 is not released.
 The figures below come from the runs named in each row, on the scripts of commit
 `323a01c`, whose build B1 every run below read (runs/12-spares-eco2.rst); the
 later commits add checks, listings and documents, and leave the layouts unchanged.
@@ -38,7 +39,7 @@ beside its own start.
 | Target | Limit (900 MHz, 1.0 GHz) | 900 MHz | 1.0 GHz |
 |---|---|---|---|
 | Sign-off of the new levels | SIGNOFF PASS | spare tile (S16), spare top (S20), ECO 2 top (S18) | spare tile (S17), spare top (S21), ECO 2 top (S19) |
-| Release bars at one commit | `make signoff`, then `make release` pass | six sign-off runs PASS at `5e8c738`, own checks stopped (S22); `make release` not run | not run |
+| Release bars at one commit | `make signoff`, then `make release` pass | six sign-off runs PASS at `5e8c738`, own checks stopped (S22); `make release` not run | `make signoff GRADE=1000` passed at `5e8c738`: six SIGNOFF PASS, every own check (S23); `make release` not run |
 | Setup at SS (goal) | at least +40 ps, +25 ps | top +48.1 ps (+47.9), tile +49.8 ps (+49.8) (S18, S16) | top +33.0 ps (+33.3), tile +33.9 ps (+34.0) (S19, S17) |
 | Hold at FF (goal) | at least +10 ps | top +12.5 ps (+12.5), tile +13.3 ps (+13.3) | top +13.0 ps (+13.0), tile +14.4 ps (+14.4) |
 | Flat setup / hold (own check) | within 15 ps of the top alone / at least +10 ps | +44.3 (top +48.1) / +12.5 ps (O1) | +32.7 (top +33.0) / +13.0 ps (O2) |
@@ -103,12 +104,13 @@ beside its own start.
 
 ## Open
 
-- **Release 1.4 is not released.** Its candidate is `5e8c738`. `make signoff`
-  from a clean checkout there gave SIGNOFF PASS at all six 900 MHz levels with the
-  lock compared and rebuilt B1's final DEFs (run S22), but was stopped in the ECO 2
-  top's own checks for lack of time, so it has no verdict and runs again. `make
-  signoff` of both grades, then `make release` of both, remain; each takes a little
-  over four hours with one top sign-off at a time. Until then release 1.3 ships.
+- **Release 1.4 is not released.** Its candidate is `5e8c738`. From clean
+  checkouts there, `make signoff GRADE=1000` passed to its end (run S23: SIGNOFF
+  PASS at all six levels with the lock compared, every own check, B1's final DEFs).
+  `make signoff` at 900 MHz gave SIGNOFF PASS at all six levels (run S22) but was
+  stopped in the ECO 2 top's own checks for lack of time, so it has no verdict and
+  runs again. `make release` of both grades remains. Each run takes about four
+  hours with one top sign-off at a time. Until then release 1.3 ships.
 - Sign-off runs ECO 2's testbench without the defines that let it see the core's
   perform, so there it counts no performs; the perform assertions run only in the
   project's four-state runs. The third cycle of the rst_cfg_n delay bound (a
