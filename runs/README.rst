@@ -330,6 +330,8 @@ S22     all       5e8c738  ``make signoff`` (clean checkout, empty      SIGNOFF 
                                                                         ECO 2 top's own checks, no verdict
 S23     all       5e8c738  ``make signoff GRADE=1000`` (clean           SIGNOFF PASS at all six levels, lock compared, every
                            checkout, empty build)                       own check; B1's final DEFs; 14,131 s
+CI      --        45fd5ff  ``.ci/run``, fresh clone, empty HOME         pass in 17.8 min (1,069 s), machine otherwise idle,
+                                                                        with the mutant check's unit tests
 EM1     top       e5a7ead  ``make eco2-mutants``                        11 of 11 mutants of ECO 2's lines killed; one by the
                                                                         register file's done testbench only
 EM2     top       e5a7ead  ``make eco2-mutants GRADE=1000``             the same at 1.0 ns

@@ -190,5 +190,5 @@ applies the patches first), and `--only lock,design` on `icd_top_g1000_eco1` and
 
 `.ci/run` passed in a fresh clone with an empty HOME at `5e8c738` in 17.1 minutes
 (1,025 s) on an otherwise idle machine, within the aim of 20, with the ECO 2 runs
-in. Beside two top sign-off runs and a DRC draw it took 24.6 minutes (at
+in, and at `45fd5ff` in 17.8 minutes (1,069 s). Beside two top sign-off runs and a DRC draw it took 24.6 minutes (at
 `f10b1a3`). The CI rows of runs/README.rst give every measurement.
