@@ -394,7 +394,7 @@ of W", and the tile's sign-off run as "Tile sign-off".
        top's own power, which a metal-only change cannot give. The miss
        stands in signoff/pending with its figure, and the 1.0 GHz ECO 3 top
        is not signed off.
-     - Sign-off's goals check at ``icd_top_g1000_eco3`` (run S25) fails on it;
+     - Sign-off's goals check at ``icd_top_g1000_eco3`` (runs S25 and S29) fails on it;
        ``icd_top_eco3`` at 900 MHz has no energy goal and passes (S24).
    * - WB-2
      - The requirements ask that the throughput not depend on W. The drain
@@ -404,7 +404,7 @@ of W", and the tile's sign-off run as "Tile sign-off".
      - medium
      - Not changed. The block is built at W = 12, where a wordline takes
        8,256 cycles. The specification's table gives the cost at every W.
-     - ``workload`` (wordline_cycles 8,256 in runs S24 and S25). The other
+     - ``workload`` (wordline_cycles 8,256 in runs S24, S25 and S29). The other
        W were simulated in the review only, not in the project.
    * - WB-3
      - The first form of the rule for the acceptance edge of the next

@@ -157,40 +157,57 @@ S24     top       ``icd_top_eco3`` with ``-r``, 1,232 s      PASS, 30 passed, se
                                                              8,256 cycles, latency 60, 166.66 mW
 S25     top       ``icd_top_g1000_eco3`` with ``-r``,        FAIL, 29 passed, goals: wordline_energy_uj 1.5592
                   2,632 s                                    (at most 1.552); setup +32.3 ps, hold +13.0 ps
+S29     top       ``icd_top_g1000_eco3`` with ``-r``,        OPEN, 29 passed, goals: wordline_energy_uj 1.5592
+                  X5's layout, 1,316 s                       (at most 1.552, pending); setup +33.5 ps, hold
+                                                             +13.0 ps
 O5      top       ``make eco3-own-checks``                   every check passes (below)
 O6      top       ``make eco3-own-checks GRADE=1000``        the layers check fails; every other check passes
+                  on S25's layout
+O6b     top       ``make eco3-own-checks GRADE=1000``        every check passes (below), 221 s
+                  on X5's layout
 EM4-5   top       ``make eco3-mutants``, both grades         6 of 6 mutants of ECO 3's lines killed
 EM6     top       ``make eco3-mutants-equivalent``           fails as it must: the equivalent change survives
 ======  ========  =========================================  ===================================================
 
-The own checks of the ECO 3 tops, with the ECO 2 tops' in brackets where they
-differ:
+The own checks of the ECO 3 tops (O6b on X5's layout, O6 on S25's):
 
 ==============================  ==============================  ==============================
-Check                           ``icd_top_eco3`` (O5)           ``icd_top_g1000_eco3`` (O6)
+Check                           ``icd_top_eco3`` (O5)           ``icd_top_g1000_eco3`` (O6b)
 ==============================  ==============================  ==============================
-Floorplan, spares in use        pass, 10 of 191 in use          pass, 11 of 191 in use
+Floorplan, spares in use        pass, 10 of 191 in use          pass, 12 of 191 in use (11 in
+                                                                O6)
 LEF against the ECO 2 top's     equal                           equal
-Nets of worst clk_core paths    none rewired                    ``_2970_`` rewired (fail)
+Nets of worst clk_core paths    none rewired                    none rewired (O6: ``_2970_``
+                                                                rewired, fail)
 Vt mix (SLVT, RVT)              0 %, 99.36 %                    0.52 %, 98.98 %
 Scan shift                      208 chains pass                 208 chains pass
-Flat setup / hold               +44.3 / +12.5 ps                +32.0 / +13.0 ps
+Flat setup / hold               +44.3 / +12.5 ps                +33.1 / +13.0 ps (O6: +32.0 /
+                                                                +13.0 ps)
 clk_core skew                   66.8 ps                         87.0 ps
 Leakage at TT                   70.1 uW                         109.2 uW
 IR sum VDD / VSS                1.00 % / 1.15 %                 1.19 % / 1.30 %
+Layout against sign-off         within 0.6 ps                   within 0.4 ps
+Hand-off constraints            within 3.8 ps                   within 0.4 ps
 Power-up orders, four states    pass                            pass
 ECO 2 testbench (RTL, final)    12 of 12 each                   12 of 12 each
 ECO 3 testbench (RTL, synth,    12 of 12 each                   12 of 12 each
 final)
 ==============================  ==============================  ==============================
 
-At 1.0 GHz the router, while it routed the pipeline count's net (net5064) to its
-new spare load, moved a short stretch of ``_2970_`` at about (22.6, 14.5) um, a
-net of a worst clk_core path (+35.4 ps in the ECO 2 top); its new wires are a
-little shorter. Marking the worst nets as not to be touched before the detailed
-route did not keep the router off it (a trial outside the flow). The layers check
-holds every net of those paths to its wires and fails, and the item stands in
-signoff/pending.
+In S25's 1.0 GHz layout the router, while it routed the pipeline count's net
+(net5064) to its new spare load, moved a short stretch of ``_2970_`` at about
+(22.6, 14.5) um, a net of a worst clk_core path (+35.4 ps in the ECO 2 top); its new
+wires are a little shorter. Marking the worst nets as not to be touched before the
+detailed route did not keep the router off it (a trial outside the flow). The
+layers check holds every net of those paths to its wires and failed (O6). X5's
+layout takes the count's net through a spare buffer, and there no net of a worst
+clk_core path is rewired (O6b).
+
+S29 is the sign-off run of X5's layout, at ``04663cb``, whose files for that level
+are those of ``6bf5f03``. Every check but goals passes, with setup +33.5 ps and
+hold +13.0 ps (S25: +32.3 and +13.0 ps), 27 of 30 mutants of the draw caught, and
+the same wordline, latency and power as S25, so the energy goal fails as before and
+the level reads SIGNOFF OPEN with the pending row. Its own checks (O6b) all pass.
 
 S24 and S25 ran on the files of ``000a605``. Against the ECO 2 tops (S18, S19) the
 figures are the same but for the wordline (8,256 against 8,196 cycles), the power
@@ -229,17 +246,15 @@ above L without a stall. Its bench is not part of the project.
 What failed or went unchecked
 -----------------------------
 
-- The 1.0 GHz ECO 3 top misses its energy goal (S25), so it is not signed off and
-  release 1.4 cannot pass ``make release GRADE=1000``.
+- The 1.0 GHz ECO 3 top misses its energy goal (S25, and S29 on X5's layout), so
+  it is not signed off and release 1.4 cannot pass ``make release GRADE=1000``.
 - ``make signoff`` passed at 900 MHz from a clean checkout at ``6b5e982`` (S28:
   SIGNOFF PASS at all seven levels, every own check, B2's final DEFs, 9,366 s).
   ``make release`` has not been run, nor either run at 1.0 GHz.
-- The 1.0 GHz layout of X5 has not been signed off, and its flat timing, leakage,
-  IR, correlation, hand-off constraint and scan checks have not been run on it;
-  its Vt mix, power-up orders and both testbenches pass.
 - Sign-off's mutant draws hold none of ECO 3's lines; the project's own six are
   killed, three of them only through an RTL assertion, which the netlists lack.
-- At 1.0 GHz one net of a worst clk_core path was rewired (O6).
+- At 1.0 GHz one net of a worst clk_core path was rewired in S25's layout (O6),
+  not in X5's (O6b).
 - The testbench's check is exact only for beats with no gap of their own wordline
   after them and no LLR stall since the scoreboard was last empty; other beats
   are held to a range or to L or more. The directed boundary cases run with

@@ -371,6 +371,11 @@ S28a    all       39ccd03  ``make signoff`` (clean checkout, empty      stopped 
 S28     all       6b5e982  the same                                     SIGNOFF PASS at all seven levels, lock compared, every
                                                                         own check, ECO 3's fault run; B1's and B2's final
                                                                         DEFs; 9,366 s, memory at most 33.4 GB
+S29     top       04663cb  ``signoff run                                OPEN: goals, wordline_energy_uj 1.5592 (at most
+                           signoff/icd_top_g1000_eco3.toml -r``         1.552, pending); the rest passes, setup +33.5 ps,
+                           on X5's layout (DEF ``7eb2617ed847``)        hold +13.0 ps, 27 of 30 mutants; 1,316 s
+O6b     top       04663cb  ``make eco3-own-checks GRADE=1000`` on X5's  every check passes: flat +33.1 / +13.0 ps, skew
+                           layout                                       87.0 ps, leakage 109.2 uW, IR 1.19 / 1.30 %; 221 s
 ======  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

@@ -180,15 +180,15 @@ icd_top_g1000_eco3,core_area_um2,171404
 icd_top_g1000_eco3,die_area_um2,173198
 icd_top_g1000_eco3,excepted_endpoints,4648
 icd_top_g1000_eco3,exceptions,14
-icd_top_g1000_eco3,hold_slack_ns,0.012967
+icd_top_g1000_eco3,hold_slack_ns,0.012966
 icd_top_g1000_eco3,latency_margin,0
 icd_top_g1000_eco3,max_delays_ns,1
 icd_top_g1000_eco3,period_ns,1
 icd_top_g1000_eco3,power_mw,188.859
-icd_top_g1000_eco3,setup_slack_ns,0.032333
+icd_top_g1000_eco3,setup_slack_ns,0.033466
 icd_top_g1000_eco3,synth_cells,14364
 icd_top_g1000_eco3,timed_endpoints,19754
-icd_top_g1000_eco3,wire_length_um,384964
+icd_top_g1000_eco3,wire_length_um,385023
 icd_top_g1000_eco3,wordline_energy_uj,1.55922
 icd_top_g1000_eco3,wordline_time_us,8.256
 icd_top_g1000_spare,bench_latency_cycles,60

@@ -39,37 +39,37 @@ this scale.*
 
 Figures of the levels that would ship, `icd_top_eco3` and `icd_top_g1000_eco3` on
 their spare tiles, with the ECO 2 top's figure in brackets (runs S18 and S19). S24
-and S25 are the ECO 3 tops' sign-off runs, S26 and S27 the spare tiles' on build
-B2, O5 and O6 the ECO 3 tops' own checks. S16 to S21 and O1 to O4 are the release
+and S29 are the ECO 3 tops' sign-off runs (S25 read an earlier 1.0 GHz layout), S26
+and S27 the spare tiles' on build B2, O5 and O6b the ECO 3 tops' own checks. S16 to S21 and O1 to O4 are the release
 1.4 runs of build B1 (runs/12-spares-eco2.rst).
 
 | Target | Limit (900 MHz, 1.0 GHz) | 900 MHz | 1.0 GHz |
 |---|---|---|---|
-| Sign-off of the new levels | SIGNOFF PASS | spare tile (S16, S26), spare top (S20), ECO 2 top (S18), ECO 3 top (S24) | spare tile (S17, S27), spare top (S21), ECO 2 top (S19); ECO 3 top **fails** its energy goal (S25) |
+| Sign-off of the new levels | SIGNOFF PASS | spare tile (S16, S26), spare top (S20), ECO 2 top (S18), ECO 3 top (S24) | spare tile (S17, S27), spare top (S21), ECO 2 top (S19); ECO 3 top **fails** its energy goal alone (S29: SIGNOFF OPEN) |
 | Release bars at one commit | `make signoff`, then `make release` pass | `make signoff` passed at `6b5e982`: seven SIGNOFF PASS, every own check (S28); `make release` not run | not yet with ECO 3 |
-| Setup at SS (goal) | at least +40 ps, +25 ps | top +48.1 ps (+48.1), tile +49.8 ps (S24, S26) | top +32.3 ps (+33.0), tile +33.9 ps (S25, S27) |
+| Setup at SS (goal) | at least +40 ps, +25 ps | top +48.1 ps (+48.1), tile +49.8 ps (S24, S26) | top +33.5 ps (+33.0), tile +33.9 ps (S29, S27) |
 | Hold at FF (goal) | at least +10 ps | top +12.5 ps (+12.5), tile +13.3 ps | top +13.0 ps (+13.0), tile +14.4 ps |
-| Flat setup / hold (own check) | within 15 ps of the top alone / at least +10 ps | +44.3 (top +48.1) / +12.5 ps (O5) | +32.0 (top +32.3) / +13.0 ps (O6) |
-| Wordline time, latency | at most 8,270 cycles, 4W + 12 | 8,256 cycles (8,196), 60 (S24) | 8,256 cycles (8,196), 60 (S25) |
-| Latency of every beat judged exact (ECO 3 testbench) | 4W + 12 = 60 | 60, all 16,384 workload beats judged exact (S24) | the same (S25) |
-| Power at TT, energy per wordline (goals) | below 170.5 mW, at most 1.552 uJ | 166.66 mW (166.67) (S24) | **1.5592 uJ (1.5480), missed** (S25) |
-| Block leakage at TT (own check) | at most 80 uW, 180 uW | 70.1 uW (70.1) (O5) | 109.2 uW (109.2) (O6) |
-| Top's own placed cells (goal) | at most 24,000, 26,000 | 23,906 (23,906) (S24) | 25,609 (25,609) (S25) |
-| Top's own cell area (goal) | below 3,988 um2 at 900 MHz | 3,551.6 um2 (3,551.6) (S24) | 3,619.1 um2 (3,619.1) (S25) |
+| Flat setup / hold (own check) | within 15 ps of the top alone / at least +10 ps | +44.3 (top +48.1) / +12.5 ps (O5) | +33.1 (top +33.5) / +13.0 ps (O6b) |
+| Wordline time, latency | at most 8,270 cycles, 4W + 12 | 8,256 cycles (8,196), 60 (S24) | 8,256 cycles (8,196), 60 (S29) |
+| Latency of every beat judged exact (ECO 3 testbench) | 4W + 12 = 60 | 60, all 16,384 workload beats judged exact (S24) | the same (S29) |
+| Power at TT, energy per wordline (goals) | below 170.5 mW, at most 1.552 uJ | 166.66 mW (166.67) (S24) | **1.5592 uJ (1.5480), missed** (S25, S29) |
+| Block leakage at TT (own check) | at most 80 uW, 180 uW | 70.1 uW (70.1) (O5) | 109.2 uW (109.2) (O6b) |
+| Top's own placed cells (goal) | at most 24,000, 26,000 | 23,906 (23,906) (S24) | 25,609 (25,609) (S29) |
+| Top's own cell area (goal) | below 3,988 um2 at 900 MHz | 3,551.6 um2 (3,551.6) (S24) | 3,619.1 um2 (3,619.1) (S29) |
 | Tile utilisation | 62 % +- 2 | 62.40 % (S16) | 63.76 % (S17) |
-| Spare cells | about 16 groups a tile, 150 to 200 cells at the top | tile 228 in 16 groups, top 191 in 13; ECO 2 uses 8, ECO 3 2 and a tie | the same; ECO 3 uses 4 (3 in S25's layout) and a tie |
-| ECO 3: cells added, removed, resized, moved (goals) | 0 each | 0, 0, 0, 0; 20 nets rerouted (S24) | 0, 0, 0, 0; 26 nets rerouted (S25), 28 in X5 |
-| IR-drop sum of both levels (own check) | at most 3 % per rail | VDD 1.00 %, VSS 1.15 % (O5) | VDD 1.19 %, VSS 1.30 % (O6) |
-| Vt mix: SLVT, RVT | at most 25 %, at least 35 % | top 0 %, 99.36 % (O5), tile 0 %, 97.73 % | top 0.52 %, 98.98 % (O6), tile 0 %, 90.03 % |
-| clk_core skew across the hierarchy | at most 100 ps | 66.8 ps (O5) | 87.0 ps (O6) |
-| Scan chains, shift simulation | at most 500 flops, every chain | 208 chains, pass (O5) | the same (O6) |
-| Line and branch coverage | at least 90 % | 100 % / 100 % (S24) | 100 % / 100 % (S25) |
-| Mutants at the ECO 3 top, default draw | at least 26 of 30 at a release | 27 of 30 (S24) | 27 of 30 (S25) |
+| Spare cells | about 16 groups a tile, 150 to 200 cells at the top | tile 228 in 16 groups, top 191 in 13; ECO 2 uses 8, ECO 3 2 and a tie | the same; ECO 3 uses 4 and a tie |
+| ECO 3: cells added, removed, resized, moved (goals) | 0 each | 0, 0, 0, 0; 20 nets rerouted (S24) | 0, 0, 0, 0; 28 nets rerouted (S29) |
+| IR-drop sum of both levels (own check) | at most 3 % per rail | VDD 1.00 %, VSS 1.15 % (O5) | VDD 1.19 %, VSS 1.30 % (O6b) |
+| Vt mix: SLVT, RVT | at most 25 %, at least 35 % | top 0 %, 99.36 % (O5), tile 0 %, 97.73 % | top 0.52 %, 98.98 % (O6b), tile 0 %, 90.03 % |
+| clk_core skew across the hierarchy | at most 100 ps | 66.8 ps (O5) | 87.0 ps (O6b) |
+| Scan chains, shift simulation | at most 500 flops, every chain | 208 chains, pass (O5) | the same (O6b) |
+| Line and branch coverage | at least 90 % | 100 % / 100 % (S24) | 100 % / 100 % (S29) |
+| Mutants at the ECO 3 top, default draw | at least 26 of 30 at a release | 27 of 30 (S24) | 27 of 30 (S29) |
 | Mutants of ECO 3's lines (own check) | every one killed | 6 of 6 (EM4) | 6 of 6 (EM5) |
-| LEF against the start's and release 1.1's | equal | equal (O5) | equal (O6) |
-| ECO 3 testbench in three states | fails on releases 1.1 to 1.3 and on 1.4 without ECO 3, passes with it | fails in 6 of 12 runs (F4), passes (O5) | fails in 5 of 12 (F5), passes (O6) |
-| ECO 2 testbench, power-up orders in four states | passes | passes on the ECO 3 RTL and final netlist (O5) | the same (O6) |
-| Nets of the worst clk_core paths (own check) | none rewired | none (O5) | one rewired by the router in S25's layout (O6); none in X5's |
+| LEF against the start's and release 1.1's | equal | equal (O5) | equal (O6b) |
+| ECO 3 testbench in three states | fails on releases 1.1 to 1.3 and on 1.4 without ECO 3, passes with it | fails in 6 of 12 runs (F4), passes (O5) | fails in 5 of 12 (F5), passes (O6b) |
+| ECO 2 testbench, power-up orders in four states | passes | passes on the ECO 3 RTL and final netlist (O5) | the same (O6b) |
+| Nets of the worst clk_core paths (own check) | none rewired | none (O5) | none (O6b; one in an earlier layout, O6) |
 
 ## Closed
 
@@ -80,7 +80,7 @@ B2, O5 and O6 the ECO 3 tops' own checks. S16 to S21 and O1 to O4 are the releas
   with a controller that waits for the last LLR. It fails on the RTL of releases
   1.1 and 1.3 and on release 1.4 without ECO 3 (the ECO 2 RTL and both ECO 2
   netlists) in six of its twelve runs (five at 1.0 GHz) with latency or take-edge
-  messages (F4, F5), and passes on the ECO 3 RTL and netlists (O5, O6). `FIGURE latency_cycles` is the largest latency of the beats judged exact,
+  messages (F4, F5), and passes on the ECO 3 RTL and netlists (O5, O6b). `FIGURE latency_cycles` is the largest latency of the beats judged exact,
   so the goal on it fails when such a beat is late.
 - **ECO 3 in metal only.** A wordline's first cell waits until every cell of the
   previous wordline has been collected. The hold enters at the early input of the
@@ -90,7 +90,10 @@ B2, O5 and O6 the ECO 3 tops' own checks. S16 to S21 and O1 to O4 are the releas
   resynthesised RTL by the SAT solver. A wordline takes 8,256 cycles, the latency
   stays 60.
 - **Sign-off** of the ECO 3 top at 900 MHz (S24) with every own check (O5), and of
-  the spare tiles again on build B2 (S26, S27).
+  the spare tiles again on build B2 (S26, S27). At 1.0 GHz the final ECO 3 layout
+  (X5) passes every check of its sign-off run but the energy goal (S29), and every
+  own check (O6b): flat setup +33.1 ps and hold +13.0 ps, no net of a worst
+  clk_core path rewired.
 - **Mutants of ECO 3's lines.** Six are killed (EM4), and an equivalent one shows
   the check failing (EM6).
 - **Spare cells and ECO 2** as in runs/12-spares-eco2.rst: 16 groups (228 cells) a
@@ -107,16 +110,15 @@ B2, O5 and O6 the ECO 3 tops' own checks. S16 to S21 and O1 to O4 are the releas
 ## Open
 
 - **The 1.0 GHz ECO 3 top misses its energy goal**: 1.5592 against 1.552 uJ per
-  wordline (S25). The drain adds 60 cycles to each wordline and the power does not
-  fall, since the tiles count at their own runs' 11.1 mW. Meeting it needs
-  187.98 mW, 0.88 mW (8 %) under the top's own power, which a metal-only change
-  cannot give. The item stands in signoff/pending, so that level reads SIGNOFF
-  OPEN, not PASS, and `make release GRADE=1000` cannot pass.
-- **The 1.0 GHz ECO 3 layout changed after its sign-off run.** In S25's layout the
-  router moved a net of a worst clk_core path beside ECO 3's new branch (O6). Since
-  `6bf5f03` that net enters the patch through a spare buffer near its driver (trial
-  X5), and the layers, floorplan and LEF checks pass; that layout's sign-off run and
-  its other own checks are still to be made.
+  wordline (S25, and S29 on the final layout). The drain adds 60 cycles to each
+  wordline and the power does not fall, since the tiles count at their own runs'
+  11.1 mW. Meeting it needs 187.98 mW, 0.88 mW (8 %) under the top's own 11.34 mW,
+  of which registers take 4.28 mW, buffers (clock tree and repair) 4.13 mW and clock
+  gates 1.40 mW (S29's power table); a metal-only change cannot give that. The item
+  stands in signoff/pending, so that level reads SIGNOFF OPEN, not PASS, and
+  `make release GRADE=1000` cannot pass. Lifting it needs 1.0 GHz base layers of
+  lower power (top or tiles, and the levels above them laid out and signed off
+  again), or a decision on the target.
 - **Release 1.4 is not released.** With ECO 3, `make signoff` at 900 MHz passed to
   its end from a clean checkout at `6b5e982` (S28: SIGNOFF PASS at all seven levels
   with the lock compared, every own check, the final DEFs of builds B1 and B2, 9,366
