@@ -165,6 +165,8 @@ O6      top       ``make eco3-own-checks GRADE=1000``        the layers check fa
                   on S25's layout
 O6b     top       ``make eco3-own-checks GRADE=1000``        every check passes (below), 221 s
                   on X5's layout
+R8      all       ``make release`` on S28's build, at        SIGNOFF PASS at all seven levels of the 900 MHz
+                  ``6b5e982``, 6,961 s                       grade (excerpt below)
 EM4-5   top       ``make eco3-mutants``, both grades         6 of 6 mutants of ECO 3's lines killed
 EM6     top       ``make eco3-mutants-equivalent``           fails as it must: the equivalent change survives
 ======  ========  =========================================  ===================================================
@@ -231,6 +233,27 @@ with the drain, so the energy rises with the wordline time, from 1.5480 to 1.559
 uJ. Meeting 1.552 uJ needs 187.98 mW, 0.88 mW or 8 % under the top's own power,
 which a metal-only change cannot give. The miss stands in signoff/pending.
 
+The release run at 900 MHz
+--------------------------
+
+R8 ran ``make release`` in the clean checkout of S28 at ``6b5e982``, on S28's build:
+``signoff run --release`` at each of the seven levels, then the hand-off folders of
+ECO 1, ECO 2 and ECO 3. The last line of each run:
+
+::
+
+    SIGNOFF PASS icd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS icd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS icd_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS icd_tile_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS icd_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS icd_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS icd_top_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+
+With S28, ``make signoff`` and ``make release`` of the 900 MHz grade have passed at
+one commit. Release 1.4 is not declared, since its 1.0 GHz ECO 3 top is open on the
+energy goal.
+
 Review
 ------
 
@@ -248,9 +271,8 @@ What failed or went unchecked
 
 - The 1.0 GHz ECO 3 top misses its energy goal (S25, and S29 on X5's layout), so
   it is not signed off and release 1.4 cannot pass ``make release GRADE=1000``.
-- ``make signoff`` passed at 900 MHz from a clean checkout at ``6b5e982`` (S28:
-  SIGNOFF PASS at all seven levels, every own check, B2's final DEFs, 9,366 s).
-  ``make release`` has not been run, nor either run at 1.0 GHz.
+- At 1.0 GHz neither ``make signoff GRADE=1000`` nor ``make release GRADE=1000``
+  has been run with ECO 3. At 900 MHz both passed at ``6b5e982`` (S28, R8).
 - Sign-off's mutant draws hold none of ECO 3's lines; the project's own six are
   killed, three of them only through an RTL assertion, which the netlists lack.
 - At 1.0 GHz one net of a worst clk_core path was rewired in S25's layout (O6),

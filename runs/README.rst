@@ -376,6 +376,9 @@ S29     top       04663cb  ``signoff run                                OPEN: go
                            on X5's layout (DEF ``7eb2617ed847``)        hold +13.0 ps, 27 of 30 mutants; 1,316 s
 O6b     top       04663cb  ``make eco3-own-checks GRADE=1000`` on X5's  every check passes: flat +33.1 / +13.0 ps, skew
                            layout                                       87.0 ps, leakage 109.2 uW, IR 1.19 / 1.30 %; 221 s
+R8      all       6b5e982  ``make release`` on S28's build              SIGNOFF PASS at all seven levels with
+                                                                        ``--release``, hand-off folders; 6,961 s, memory
+                                                                        at most 33.7 GB
 ======  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. S3 and S4 ran on a top built by ``make top-handoff``

@@ -15,17 +15,18 @@ base layers of every hardened level and makes two changes in metal only on the s
 tops: ECO 2 stops an unsampled reset pulse from repeating a register access, and
 ECO 3 keeps a wordline's first cell out until the previous wordline has drained, so a
 pause in the next wordline no longer holds back the last LLRs of one sent in full.
-At 900 MHz every level of release 1.4 has passed sign-off (SIGNOFF PASS). At 1.0 GHz
-the ECO 3 top misses its energy goal, 1.5592 against 1.552 uJ per wordline (run S25,
-listed in signoff/pending), so that level is not signed off and release 1.4 cannot
-be released at that grade. With ECO 3, `make signoff` and `make release` have not yet
-passed at one commit at either grade: `make signoff` at 900 MHz passed to its end
-at `6b5e982` (S28), and `make release` has not been run. The later commits change
-the 1.0 GHz ECO 3 patch (trial X5), the spare patch's report and the documents, and
-leave every 900 MHz layout as it was. The figures below come from the runs named in
-each row. The ECO 3 runs read build B2 (commit `0377110` and the ECO 3 files of
-`000a605`), whose earlier levels have build B1's final DEFs (commit `323a01c`,
-runs/12-spares-eco2.rst and runs/13-eco3.rst).
+At 900 MHz release 1.4 has passed its bars at one commit: from a clean checkout at
+`6b5e982`, `make signoff` signed off all seven levels with every own check (S28),
+and `make release` on that build passed the release bars at all seven (R8). At
+1.0 GHz the ECO 3 top misses its energy goal, 1.5592 against 1.552 uJ per wordline
+(runs S25 and S29, listed in signoff/pending); every other check of its final layout
+passes (S29, O6b). That level is therefore SIGNOFF OPEN, `make signoff GRADE=1000`
+and `make release GRADE=1000` have not been run with ECO 3, and release 1.4 is not
+declared. The commits after `6b5e982` change the 1.0 GHz ECO 3 patch (trial X5), the
+spare patch's report and the documents, and leave every 900 MHz layout as it was.
+The figures below come from the runs named in each row. The ECO 3 runs read build B2
+(commit `0377110` and the ECO 3 files of `000a605`), whose earlier levels have build
+B1's final DEFs (commit `323a01c`, runs/12-spares-eco2.rst and runs/13-eco3.rst).
 
 ![The ECO 3 top with its sixteen spare tiles](doc/images/icd_top_eco3_small.png)
 
@@ -46,7 +47,7 @@ and S27 the spare tiles' on build B2, O5 and O6b the ECO 3 tops' own checks. S16
 | Target | Limit (900 MHz, 1.0 GHz) | 900 MHz | 1.0 GHz |
 |---|---|---|---|
 | Sign-off of the new levels | SIGNOFF PASS | spare tile (S16, S26), spare top (S20), ECO 2 top (S18), ECO 3 top (S24) | spare tile (S17, S27), spare top (S21), ECO 2 top (S19); ECO 3 top **fails** its energy goal alone (S29: SIGNOFF OPEN) |
-| Release bars at one commit | `make signoff`, then `make release` pass | `make signoff` passed at `6b5e982`: seven SIGNOFF PASS, every own check (S28); `make release` not run | not yet with ECO 3 |
+| Release bars at one commit | `make signoff`, then `make release` pass | passed at `6b5e982`: `make signoff`, seven SIGNOFF PASS and every own check (S28), then `make release`, seven PASS (R8) | not run with ECO 3; the ECO 3 top is SIGNOFF OPEN on its energy goal (S29) |
 | Setup at SS (goal) | at least +40 ps, +25 ps | top +48.1 ps (+48.1), tile +49.8 ps (S24, S26) | top +33.5 ps (+33.0), tile +33.9 ps (S29, S27) |
 | Hold at FF (goal) | at least +10 ps | top +12.5 ps (+12.5), tile +13.3 ps | top +13.0 ps (+13.0), tile +14.4 ps |
 | Flat setup / hold (own check) | within 15 ps of the top alone / at least +10 ps | +44.3 (top +48.1) / +12.5 ps (O5) | +33.1 (top +33.5) / +13.0 ps (O6b) |
@@ -100,6 +101,11 @@ and S27 the spare tiles' on build B2, O5 and O6b the ECO 3 tops' own checks. S16
   tile and 13 (191 cells) a top, ECO 2's hold of done in eight spares, SIGNOFF PASS
   at all six levels of both grades (S16 to S21), `make signoff GRADE=1000` passed
   at `5e8c738` (S23), and ECO 2's own mutants killed (EM1, EM2).
+- **Release bars at 900 MHz.** From a clean checkout at `6b5e982`, `make signoff`
+  passed to its end (S28: SIGNOFF PASS at all seven levels with the lock compared,
+  every own check and ECO 3's fault run, the final DEFs of builds B1 and B2, 9,366
+  s), and `make release` on that build passed the release bars at all seven levels
+  and wrote the hand-off folders (R8, 6,961 s).
 - **Documents.** The interface states the latency edge, input gaps, STATUS.busy,
   the perform edge, the fall of cfg_ack, ports across a reset, an access during a
   core reset alone and the first cfg_ack after a register-domain reset.
@@ -119,11 +125,10 @@ and S27 the spare tiles' on build B2, O5 and O6b the ECO 3 tops' own checks. S16
   `make release GRADE=1000` cannot pass. Lifting it needs 1.0 GHz base layers of
   lower power (top or tiles, and the levels above them laid out and signed off
   again), or a decision on the target.
-- **Release 1.4 is not released.** With ECO 3, `make signoff` at 900 MHz passed to
-  its end from a clean checkout at `6b5e982` (S28: SIGNOFF PASS at all seven levels
-  with the lock compared, every own check, the final DEFs of builds B1 and B2, 9,366
-  s). `make release` at 900 MHz, and both runs at 1.0 GHz at one later commit,
-  remain. Until then release 1.3 ships.
+- **Release 1.4 is not declared.** Its 900 MHz grade passed both bars at
+  `6b5e982` (S28, R8; see Closed), but at 1.0 GHz `make signoff GRADE=1000` and
+  `make release GRADE=1000` have not been run with ECO 3, and the release run cannot
+  pass while the energy item is open. Until then release 1.3 ships at both grades.
 - From W = 16 on, the drain would take a wordline past 8,270 cycles (WB-2); the
   block is built at W = 12.
 - The ECO 3 testbench's check is exact only for beats with no gap of their own
