@@ -52,7 +52,12 @@ $(top_BUILD)/floorplan.odb: $(top_BUILD)/floorplan.stamp
 	@cat $(top_BUILD)/reports/floorplan.rpt
 
 # Bump feed points, for the grid analysis and for sign-off
-$(top_BUILD)/bumps_%.vsrc: $(top_BUILD)/floorplan.odb flow/top/bumps.py $(top_SETTINGS)
+# They follow a content stamp of the floorplan report, the script and the settings, so
+# that a fresh checkout's new file dates do not redo the stages that read them.
+$(top_BUILD)/bumps.stamp: $(top_BUILD)/floorplan.odb FORCE
+	$(call stamp,$(top_BUILD)/reports/floorplan.rpt flow/top/bumps.py $(top_SETTINGS),$(top_SUPPLY))
+
+$(top_BUILD)/bumps_%.vsrc: $(top_BUILD)/bumps.stamp
 	python3 flow/top/bumps.py --settings $(top_SETTINGS) --floorplan $(top_BUILD)/reports/floorplan.rpt \
 	  --vsrc $* $(if $(filter VDD,$*),$(top_SUPPLY),0) -o $@
 
