@@ -11,15 +11,17 @@ and internal structure in the Chiffchaff-ICD specification.
 Views
 -----
 
-``make handoff`` builds the hand-off views into ``build/handoff/``, after the
-layouts of both levels. The macro that ships is the ECO 1 top (``icd_top_eco1``,
-or ``icd_top_g1000_eco1`` with ``GRADE=1000``) with the grade's released tiles.
-Its views keep the start's file names, LEF, pins and outline, so they replace
-release 1.1's or 1.2's in place. ``make handoff-start`` builds the start level's
-views, as released before the ECO, into ``build/handoff_start/``. ``make signoff`` builds them from a clean checkout at
-the end of its run, after both levels are signed off. ``make release`` then runs the
-release bars at both levels on that build and writes the folder again.
-``MANIFEST.rst`` in the folder names each file with its hash, the commit it
+``make handoff`` builds the hand-off views into ``build/handoff/`` (``build/handoff_g1000/``
+with ``GRADE=1000``), after the layouts of both levels. The macro that ships is
+release 1.4's ECO 3 top (``icd_top_eco3``, or ``icd_top_g1000_eco3`` with
+``GRADE=1000``) with the grade's spare tiles (section "Spare cells, ECO 2 and ECO 3
+views (release 1.4)" below). Its views keep release 1.1's file names, outline and
+pins, so they replace earlier releases' in place. ``make handoff-eco1`` builds release
+1.3's views (the ECO 1 top on the released tiles) and ``make handoff-start`` the start
+level's, as released before ECO 1. ``make signoff`` builds them from a clean checkout
+at the end of its run, after the grade's seven levels are signed off. ``make release``
+then runs the release bars at those levels on that build and writes the folders
+again. ``MANIFEST.rst`` in the folder names each file with its hash, the commit it
 came from, and both levels' sign-off and release verdicts.
 
 =============  ======================================  ===================================================

@@ -261,9 +261,8 @@ Unsampled reset pulses in release 1.4
 -------------------------------------
 
 This section gives the rule of release 1.4 (ECO 2), which also holds ECO 3's
-wordline boundary (section "Soft reads and LLRs"). Release 1.4 ships at 900 MHz.
-At 1.0 GHz release 1.3 still ships until release 1.4's runs at that grade have
-passed, and the behaviour stated for release 1.3 above holds there.
+wordline boundary (section "Soft reads and LLRs"). Release 1.4 ships at both
+speed grades.
 
 A low pulse on rst_core_n or rst_cfg_n that no edge of its own domain's clock
 samples, of any width and at any position relative to either clock, never

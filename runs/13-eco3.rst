@@ -251,8 +251,9 @@ ECO 1, ECO 2 and ECO 3. The last line of each run:
     SIGNOFF PASS icd_top_eco3: 31 passed; not applicable: antenna, rebuilt, faults
 
 With S28, ``make signoff`` and ``make release`` of the 900 MHz grade have passed at
-one commit. Release 1.4 is not declared, since its 1.0 GHz ECO 3 top is open on the
-energy goal.
+one commit, and release 1.4 is declared at 900 MHz at ``6b5e982``. At 1.0 GHz the ECO 3
+top became a new layout for the energy goal, and release 1.4 is declared there at
+``6055508`` (runs/14-energy-1000.rst, runs/releases.rst).
 
 Review
 ------

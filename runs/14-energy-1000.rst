@@ -168,5 +168,16 @@ The tiles and the ECO 1, spare and ECO 2 tops at 1.0 GHz are unchanged. From a c
 checkout at ``6055508``, ``make signoff GRADE=1000`` (S33) rebuilt every level of the grade
 with the same final DEFs (ECO 3 ``4f7dbe2e5781``), signed off all seven with the lock
 compared, and passed every own check, ECO 3's fault run and the hand-off folders, in
-7,277 s. ``make release GRADE=1000`` on that build has not been run yet; it is the last
-run before release 1.4 can be declared at 1.0 GHz.
+7,277 s. ``make release GRADE=1000`` on that build (R9, in a new clone of ``6055508``)
+passed the release bars at all seven levels and wrote the hand-off folders in 6,164 s, so
+release 1.4 is declared at 1.0 GHz at ``6055508`` (runs/releases.rst).
+
+R9's release runs, one line each::
+
+    SIGNOFF PASS icd_tile_g1000: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS icd_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS icd_top_g1000_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS icd_tile_g1000_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS icd_top_g1000_spare: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS icd_top_g1000_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS icd_top_g1000_eco3: 31 passed; not applicable: antenna, rebuilt, faults

@@ -401,9 +401,18 @@ S33     all       6055508  ``make signoff GRADE=1000`` (clean           SIGNOFF 
                            checkout, empty build)                       own check, ECO 3's fault run; the same final DEFs as
                                                                         the main build (ECO 3 ``4f7dbe2e5781``); 7,277 s,
                                                                         memory at most 34.6 GB beside CI
+R9      all       6055508  ``make release GRADE=1000`` on S33's build   SIGNOFF PASS at all seven levels with
+                           (a new clone of that commit)                 ``--release``, hand-off folders; the same final
+                                                                        DEFs; 6,164 s, memory at most 34.7 GB
 ======  ========  =======  ===========================================  ==================================================
 
-``-r`` stands for ``--record``. S30, O7 and S31 ran on the working tree on the way to
+``-r`` stands for ``--record``. R9 ran in a new clone of ``6055508`` on S33's build, and
+after the seven release runs its hand-off step redid the finish stages of the 1.0 GHz
+tops (the top, ECO 1, spare, ECO 2, and ECO 3's base and level) once, since their bump feed
+points followed the date of their script, which the new clone had renewed. Every final DEF
+came out as S33's, and every hand-off file has S33's hash but the tops' SPEF, which equals
+the main build's but for its ``*DATE`` line. From ``4c1f42e`` those points follow a content
+stamp. S30, O7 and S31 ran on the working tree on the way to
 ``2fe693e``: S30 and O7 without the scan multiplexers, S31 with them, both with leaves of
 40 in 80 um and the spare settings of that time (runs/14-energy-1000.rst). S3 and S4 ran on a top built by ``make top-handoff``
 at the commit named; S4's layout has the V6 cut spacing of the router raised to 45 nm.

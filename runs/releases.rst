@@ -3,12 +3,12 @@ Releases
 
 Each release of the macro, newest first, with its commit, the runs that signed it
 off, what it closed and left open, and its figures against the targets. Release 1.4
-ships at 900 MHz. At 1.0 GHz release 1.3 ships until release 1.4's runs at that grade
-pass at one commit. The run records beside this file give the detail, and
-runs/README.rst has a row for every run named here.
+ships at both speed grades: commit ``6b5e982`` at 900 MHz and ``6055508`` at 1.0 GHz.
+The run records beside this file give the detail, and runs/README.rst has a row for
+every run named here.
 
-Release 1.4 at 900 MHz: spare cells, ECO 2 and ECO 3
-----------------------------------------------------
+Release 1.4: spare cells, ECO 2 and ECO 3
+-----------------------------------------
 
 **Release 1.4 at 900 MHz is commit** ``6b5e982``. It puts spare cells into the base
 layers of the tile and of the top (``icd_tile_spare``, ``icd_top_spare``) and makes
@@ -24,13 +24,20 @@ records are runs/12-spares-eco2.rst and runs/13-eco3.rst, and the README's table
 gives the figures (S24, S26, O5). Later commits leave every 900 MHz final DEF as it is
 at ``6b5e982``.
 
-At 1.0 GHz release 1.4's ECO 3 top is a new layout of the top (runs/14-energy-1000.rst),
-since the metal-only one missed the grade's energy goal. ``make signoff GRADE=1000``
-passed with it from a clean checkout at ``6055508`` (S33); ``make release GRADE=1000`` has
-not been run yet, and release 1.3 ships at that grade until it passes.
+**Release 1.4 at 1.0 GHz is commit** ``6055508``. It has the same spare cells and ECO 2,
+but its ECO 3 top (``icd_top_g1000_eco3``) is a new layout of the patched RTL, since the
+metal-only one missed the grade's energy goal (1.5592 against at most 1.552 uJ a
+wordline, S29). In the new layout up to 64 registers share a clock gate with a tree
+behind it, and the top has 191 spare cells in 13 groups of its own
+(runs/14-energy-1000.rst). It takes 187.76 mW and 1.5502 uJ a wordline (S32). From a
+clean checkout at that commit ``make signoff GRADE=1000`` (run S33) signed off all seven
+levels of the grade with the lock compared and passed every own check and ECO 3's fault
+run, and ``make release GRADE=1000`` on that build (run R9) passed the release bars at
+all seven levels and wrote the hand-off folders. The README's table gives the figures
+(S32, S27, O9). Later commits leave every 1.0 GHz final DEF as it is at ``6055508``.
 
 ======================================  =========================================  ==========================================
-Behaviour                               Release 1.3                                Release 1.4 (900 MHz)
+Behaviour                               Release 1.3                                Release 1.4
 ======================================  =========================================  ==========================================
 A pause early in the next wordline      holds back the last LLRs of the wordline   holds back nothing of it; the wordline
                                         before it by the pause's length            before drains first
@@ -40,6 +47,9 @@ during an access                                                                
                                                                                    cycles later
 Spare cells                             none                                       228 in each tile, 191 in the top
 ======================================  =========================================  ==========================================
+
+What release 1.4 closed and leaves open at each grade is in the README, sections
+"Closed" and "Open".
 
 Release 1.3: ECO 1
 ------------------

@@ -9,14 +9,13 @@ and each tile runs an eight-state sliding-window trellis (W = 12) along its own
 segment of the wordline. The macro comes in two speed grades with the same RTL,
 outline and pins, clk_core at 900 MHz and at 1.0 GHz (`GRADE=1000`).
 
-**State.** Release 1.4 ships at 900 MHz, and release 1.3 (commit `043e446`, ECO 1
-tops on the released tiles) still ships at 1.0 GHz (runs/releases.rst). Release 1.4
+**State.** Release 1.4 ships at both grades: commit `6b5e982` at 900 MHz and
+`6055508` at 1.0 GHz (runs/releases.rst). Release 1.4
 puts spare cells into the base layers of every hardened level and makes two changes on
 the spare tops: ECO 2 stops an unsampled reset pulse from repeating a register access,
 and ECO 3 keeps a wordline's first cell out until the previous wordline has drained, so
 a pause in the next wordline no longer holds back the last LLRs of one sent in full.
-At 900 MHz both changes are in metal only, and release 1.4 is commit `6b5e982`: from a
-clean checkout there `make signoff` signed off all seven levels with every own check
+At 900 MHz both changes are in metal only: from a clean checkout at `6b5e982`, `make signoff` signed off all seven levels with every own check
 (S28), and `make release` on that build passed the release bars at all seven (R8). At
 1.0 GHz the metal-only ECO 3 top missed the grade's energy goal (1.5592 against 1.552 uJ
 per wordline, S25, S29), so there ECO 3 is a new layout of the top, whose clock gates
@@ -24,10 +23,10 @@ each drive up to 64 registers through a tree of their own (runs/14-energy-1000.r
 signs off with every check at 1.5502 uJ a wordline (S32) and passes every own
 check (O9). From a clean checkout at `6055508`, `make signoff GRADE=1000` signed off all
 seven levels of the grade with the lock compared and passed every own check and ECO 3's
-fault run (S33). `make release GRADE=1000` has not yet been run on that build, so
-release 1.4 is not declared at 1.0 GHz. The commits after
-`6b5e982` leave every 900 MHz final DEF and the 1.0 GHz levels below ECO 3 as they
-were. The figures below come from the runs named in each row: the 900 MHz ECO 3 runs
+fault run (S33), and `make release GRADE=1000` on that build passed the release bars at
+all seven (R9). The commits after
+`6b5e982` leave every 900 MHz final DEF as it was, and the commits after `6055508`
+every 1.0 GHz one. The figures below come from the runs named in each row: the 900 MHz ECO 3 runs
 read build B2 (commit `0377110` and the ECO 3 files of `000a605`), whose earlier levels
 have build B1's final DEFs (commit `323a01c`), and the 1.0 GHz ECO 3 top is the new
 layout of commit `2fe693e` (final DEF `4f7dbe2e5781`).
@@ -52,7 +51,7 @@ release 1.4 runs of build B1 (runs/12-spares-eco2.rst).
 | Target | Limit (900 MHz, 1.0 GHz) | 900 MHz | 1.0 GHz |
 |---|---|---|---|
 | Sign-off of the new levels | SIGNOFF PASS | spare tile (S16, S26), spare top (S20), ECO 2 top (S18), ECO 3 top (S24) | spare tile (S17, S27), spare top (S21), ECO 2 top (S19), ECO 3 top as a new layout (S32); all seven again in S33 |
-| Release bars at one commit | `make signoff`, then `make release` pass | passed at `6b5e982`: `make signoff`, seven SIGNOFF PASS and every own check (S28), then `make release`, seven PASS (R8) | `make signoff GRADE=1000` passed at `6055508`: seven SIGNOFF PASS and every own check (S33); `make release GRADE=1000` not yet run |
+| Release bars at one commit | `make signoff`, then `make release` pass | passed at `6b5e982`: `make signoff`, seven SIGNOFF PASS and every own check (S28), then `make release`, seven PASS (R8) | passed at `6055508`: `make signoff GRADE=1000`, seven SIGNOFF PASS and every own check (S33), then `make release GRADE=1000`, seven PASS (R9) |
 | Setup at SS (goal) | at least +40 ps, +25 ps | top +48.1 ps (+48.1), tile +49.8 ps (S24, S26) | top +32.4 ps (+33.0), tile +33.9 ps (S32, S27) |
 | Hold at FF (goal) | at least +10 ps | top +12.5 ps (+12.5), tile +13.3 ps | top +18.3 ps (+13.0), tile +14.4 ps |
 | Flat setup / hold (own check) | within 15 ps of the top alone / at least +10 ps | +44.3 (top +48.1) / +12.5 ps (O5) | +32.0 (top +32.4) / +14.4 ps (O9) |
@@ -121,6 +120,13 @@ release 1.4 runs of build B1 (runs/12-spares-eco2.rst).
   every own check and ECO 3's fault run, the final DEFs of builds B1 and B2, 9,366
   s), and `make release` on that build passed the release bars at all seven levels
   and wrote the hand-off folders (R8, 6,961 s).
+- **Release 1.4 at 1.0 GHz** is commit `6055508`. From a clean checkout there, `make
+  signoff GRADE=1000` passed to its end (S33: SIGNOFF PASS at all seven levels with the
+  lock compared, every own check and ECO 3's fault run, 7,277 s), and `make release
+  GRADE=1000` on that build passed the release bars at all seven levels and wrote the
+  hand-off folders (R9, 6,164 s, in a new clone of that commit; its hand-off step redid
+  the tops' finish stages once with the same final DEFs, and since `4c1f42e` the bump
+  feed points that caused it follow a content stamp).
 - **Documents.** The interface states the latency edge, input gaps, STATUS.busy,
   the perform edge, the fall of cfg_ack, ports across a reset, an access during a
   core reset alone and the first cfg_ack after a register-domain reset.
@@ -130,9 +136,6 @@ release 1.4 runs of build B1 (runs/12-spares-eco2.rst).
 
 ## Open
 
-- **Release 1.4 at 1.0 GHz is not declared.** `make signoff GRADE=1000` passed from a
-  clean checkout at `6055508` (S33), but `make release GRADE=1000` has not been run on
-  that build. Until it passes, release 1.3 ships at that grade.
 - The 1.0 GHz ECO 3 top has no spare flop on clk_cfg: the leaves of clk_cfg near the
   register port lie at the late end of that clock's 4 ps spread, and a spare flop on
   them came after the latest register once routed, so that group's flop is on clk_core
@@ -174,19 +177,18 @@ release 1.4 runs of build B1 (runs/12-spares-eco2.rst).
 | Grade | Release that ships | Commit | Release bars |
 |---|---|---|---|
 | 900 MHz | 1.4: spare cells, ECO 2 and ECO 3 in metal | `6b5e982` | `make signoff` (S28), `make release` (R8) |
-| 1.0 GHz | 1.3: ECO 1 | `043e446` | `make signoff GRADE=1000` (S15), `make release GRADE=1000` (R7) |
-| 1.0 GHz, next | 1.4, with ECO 3 as a new layout (not declared) | -- | `make signoff GRADE=1000` at `6055508` (S33); `make release GRADE=1000` not yet run |
+| 1.0 GHz | 1.4: spare cells, ECO 2 in metal, ECO 3 as a new layout of the top | `6055508` | `make signoff GRADE=1000` (S33), `make release GRADE=1000` (R9) |
 
-Releases 1.1 to 1.3 keep the old wordline boundary, so the 1.0 GHz macro that ships
-still has it. The tables below give each release's behaviour, and runs/releases.rst
-each release's runs.
+Releases 1.1 to 1.3 keep the old wordline boundary and the old handling of unsampled
+reset pulses; release 1.4 has the new ones at both grades. The tables below give each
+release's behaviour, and runs/releases.rst each release's runs.
 
 ## Wordline boundary
 
 | Release | A pause early in the next wordline | Wordline time at SEG_LEN 8192 |
 |---|---|---|
 | 1.1 to 1.3, and the ECO 2 top | Holds back the last LLRs of the wordline before it by the pause's length | 8,196 cycles |
-| 1.4 (ECO 3; ships at 900 MHz, not yet released at 1.0 GHz) | Holds back nothing of the wordline before it, which drains first | 8,256 cycles |
+| 1.4 (ECO 3) | Holds back nothing of the wordline before it, which drains first | 8,256 cycles |
 
 The exact edges are in the Chiffchaff-ICD interface, section "Soft reads and LLRs".
 
@@ -196,7 +198,7 @@ The exact edges are in the Chiffchaff-ICD interface, section "Soft reads and LLR
 |---|---|---|
 | 1.1 and 1.2 | Each reset low for at least two cycles of its running clock, and rst_core_n low until rst_cfg_n has been sampled low at two clk_cfg edges, with both clocks running | Resets nothing |
 | 1.3 (ECO 1) | Each reset low for at least two cycles of its running clock, the two low periods overlapping, then release in either order, and either clock may start late | Resets nothing and can delay the handshake. On rst_cfg_n during an access it can make the core perform the access twice |
-| 1.4 (ECO 2; ships at 900 MHz, not yet released at 1.0 GHz) | As 1.3 | Repeats no access, loses none and acknowledges none unperformed. It can delay cfg_ack by at most 3 clk_cfg cycles (rst_cfg_n) or 4 (rst_core_n) |
+| 1.4 (ECO 2) | As 1.3 | Repeats no access, loses none and acknowledges none unperformed. It can delay cfg_ack by at most 3 clk_cfg cycles (rst_cfg_n) or 4 (rst_core_n) |
 
 Releases 1.1 and 1.2 stay buildable (`make handoff-start`) and need their stricter
 order; release 1.3's views are `make handoff-eco1`, and the ECO 2 top's `make
