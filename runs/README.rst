@@ -404,6 +404,7 @@ S33     all       6055508  ``make signoff GRADE=1000`` (clean           SIGNOFF 
 R9      all       6055508  ``make release GRADE=1000`` on S33's build   SIGNOFF PASS at all seven levels with
                            (a new clone of that commit)                 ``--release``, hand-off folders; the same final
                                                                         DEFs; 6,164 s, memory at most 34.7 GB
+CI      --        b1316a4  ``.ci/run``, fresh clone, empty HOME         pass in 12.4 min (741 s), otherwise idle
 ======  ========  =======  ===========================================  ==================================================
 
 ``-r`` stands for ``--record``. R9 ran in a new clone of ``6055508`` on S33's build, and

@@ -252,8 +252,9 @@ the top's synthesized netlist, `--only lock,design` on both levels of speed grad
 of the metal-only patch call the SAT solver through `SAT_SOLVER`, which the tools'
 make include exports.
 
-`.ci/run` passed in a fresh clone with an empty HOME at `6055508` in 12.0 minutes
-(718 s), beside the tile and top sign-off runs of S33. At `9443388` it took 10.3 minutes
+`.ci/run` passed in a fresh clone with an empty HOME at `b1316a4` in 12.4 minutes
+(741 s) on an otherwise idle machine, and at `6055508` in 12.0 minutes (718 s), beside
+the tile and top sign-off runs of S33. At `9443388` it took 10.3 minutes
 (617 s), with the ECO 3 runs in, beside a top sign-off run of S28. On the machine before, it took 17.1 minutes at `5e8c738` and 17.8 minutes
 at `45fd5ff` (1,069 s), each otherwise idle. Beside two top sign-off runs and a DRC draw it took 24.6 minutes (at
 `f10b1a3`). The CI rows of runs/README.rst give every measurement.
